@@ -77,10 +77,16 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# One engine, so the two-engine rate of 28 cycles a line in proportion
 [[goal]]
 figure = "bench_cycles_per_line"
-max = 28
+max = 56
 
 [[goal]]
 figure = "bench_max_verdict_cycles"
 max = 59
+
+# Outline fixed at RTL freeze, 3160.88 x 2117.12 um at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6700000
