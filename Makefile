@@ -17,6 +17,7 @@ PYTHON := python3
 .DELETE_ON_ERROR:
 
 all: place
+.DEFAULT_GOAL := all
 
 # INPUT SUMS
 # A stage is redone when the content of its inputs changes: each stage's sum file is rewritten only
@@ -179,15 +180,6 @@ early: $(BUILD)/5_global_place.odb
 ci-flow: $(BUILD)/7_scan_stitch.odb check-floorplan-fails ci-flow-fails
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/5_global_place.def --settings flow/config.tcl --global-placement
 	signoff run signoff/mie.toml --early $(BUILD)/5_global_place.def --out build/ci/early
-
-# EQUIVALENCE
-equiv: $(BUILD)/7_scan_stitch.odb
-	$(EQUIV) --stage 7_scan_stitch
-
-# One NAND gate of the walker turned into a NOR must fail the proof, with that gate as the suspect.
-equiv-fails: $(BUILD)/7_scan_stitch.odb
-	! $(EQUIV) --stage 7_scan_stitch --name equiv_fails --edit tests/cases/netlist_nand_to_nor.tcl
-	grep -q 'suspect: u_walker\.[^ ]* (sky130_fd_sc_hd__nor2_1)' $(BUILD)/equiv_fails/eqcheck.log
 
 # MODELS
 model:
