@@ -39,8 +39,68 @@ The insertion delay of ``clk`` inside the block is at most 3.5 ns at the slow
 corner, matching that of the crossbar and the DRAM controller, so the port
 budgets are counted from the mean clock arrival on both sides. The chip's
 clock tree must deliver ``clk`` to the block's pin with the same latency as
-to those two blocks' pins. The block needs no phase relation between ``clk``
-and ``hclk``, and the chip must not time paths between them.
+to those two blocks' pins, and the crossbar's and DRAM controller's own trees
+must match the block's insertion delay at every corner. The block needs no
+phase relation between ``clk`` and ``hclk``, and the chip must not time paths
+between them.
+
+The insertion delays below are read from the preliminary layout (the working
+tree on 7aae68b, with RTL changes not yet committed, views built by ``make
+views``), with the view SPEF of each corner and
+the functional SDC, by ``make clock-report``. The reference arrival is the
+clock arrival at the register that the port budgets count from, as written
+into the standalone SDC of each corner. Every figure must be refreshed on the
+final run of each revision.
+
+.. list-table:: Clock insertion, preliminary layout, functional mode (refresh on the final runs)
+   :header-rows: 1
+   :widths: 16 10 14 14 14 32
+
+   * - Corner
+     - Clock
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Reference arrival, late / early (ns)
+   * - ss_100C_1v60
+     - ``clk``
+     - 3.273
+     - 3.449
+     - 0.531
+     - 3.273 / 2.961
+   * - tt_025C_1v80
+     - ``clk``
+     - 1.798
+     - 1.890
+     - 0.271
+     - 1.799 / 1.627
+   * - ff_n40C_1v95
+     - ``clk``
+     - 1.206
+     - 1.264
+     - 0.173
+     - 1.206 / 1.091
+   * - ss_100C_1v60
+     - ``hclk``
+     - 0.794
+     - 0.797
+     - 0.008
+     - 0.794 / 0.719
+   * - tt_025C_1v80
+     - ``hclk``
+     - 0.460
+     - 0.462
+     - 0.006
+     - 0.460 / 0.416
+   * - ff_n40C_1v95
+     - ``hclk``
+     - 0.325
+     - 0.326
+     - 0.005
+     - 0.324 / 0.294
+
+The latest ``clk`` arrival at ss_100C_1v60 is 51 ps inside the 3.5 ns
+limit in this layout. Shift mode gives the same figures.
 
 Resets
 ------
@@ -122,12 +182,59 @@ controller must:
   failed commit is retried at once, so a controller that rejects or drops
   writes sees them back to back.
 
-Every snapshot and every open commits a new monotonic value, and the values
-have 32 bits. A product that is powered for P seconds over its life needs a
-``SNAP_INTERVAL`` of at least P / 2\ :sup:`32` seconds, which for ten years
-of powered time is 73.5 ms (5.73 million cycles). The timer requests a
-snapshot only when something was written, so the figure is for steady
-writes.
+Seal interval
+~~~~~~~~~~~~~
+
+Every commit takes a new monotonic value, and the values have 32 bits. A
+snapshot commits once, and every power cycle commits at least twice (the
+restore that opens the root and the brownout seal). Every commit is also one
+record write of the flash controller, whose storage lasts for E x N record
+writes, where E is the endurance of one record slot and N the number of slots
+that the controller rotates the record over. With the product powered for P
+seconds over its life, C power cycles, and steady writes, the timed snapshots
+must therefore meet both of these bounds:
+
+- value space: P / T + 2C < 2\ :sup:`32`, so T > P / (2\ :sup:`32` - 2C),
+- flash wear: P / T + 2C < E x N, so T > P / (E x N - 2C).
+
+2C is below 0.5% of the value space for any C under 10\ :sup:`7`, so the
+value space alone asks for T > P / 2\ :sup:`32`. For ten years of powered
+time (P = 3.16 x 10\ :sup:`8` s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - Bound
+     - T at least
+     - ``SNAP_INTERVAL`` at least (cycles)
+   * - value space, 2\ :sup:`32` commits
+     - 73.5 ms
+     - 5,730,000
+   * - flash, E x N = 10\ :sup:`9` record writes
+     - 0.32 s
+     - 24,600,000
+   * - flash, E x N = 10\ :sup:`8` record writes
+     - 3.16 s
+     - 246,200,000
+   * - flash, E x N = 10\ :sup:`7` record writes
+     - 31.6 s
+     - 2,462,000,000
+
+The interval to program is the largest bound that applies, and never less
+than the 1,000,000 cycles that the rate needs (see the boot sequence). The
+register holds at most 2\ :sup:`32` - 1 cycles, which is 55.1 s, so a flash
+that lasts for fewer than P / 55.1 s = 5.73 x 10\ :sup:`6` record writes over
+ten powered years can't be served by the timer. Software must then turn the
+timer off and request snapshots itself. A longer interval loses more on an
+unsealed power loss, as described under resets above.
+
+The timer requests a snapshot only when something was written, so the bounds
+are for steady writes. A full log bank (512 blocks made dirty since the last
+boundary), a snapshot command and a failed commit, which is retried at once,
+each take a value and a record write beyond the timer's. Their rate depends
+on the chip's workload and has not been measured, so the chip's budget must
+leave room for them.
 
 The block waits ``FLASH_TIMEOUT`` core cycles for a response (100,000 after
 reset, set by software). The value must cover the controller's slowest record
@@ -168,8 +275,10 @@ and single-beat writes with 8 of the 16 strobes set. It may return responses
 to different IDs in any order but must not interleave the beats of two read
 bursts.
 
-Software sequence
------------------
+Boot sequence
+-------------
+
+After each core reset, software brings the block up in this order:
 
 #. Write ``KEY0`` to ``KEY3`` and issue key load.
 #. Write ``DATA_BASE``, ``TAG_BASE`` and ``NODE_BASE``.
@@ -186,7 +295,7 @@ Software sequence
 A ``SNAP_INTERVAL`` of at least 1,000,000 cycles (12.8 ms) keeps the
 sustained rate within 5% of one line per 28 cycles. A shorter interval loses
 less on an unsealed power loss and costs rate, and the interval must also
-meet the flash limit above.
+meet the seal interval bounds above.
 
 Interrupt
 ---------
@@ -200,18 +309,31 @@ Power
 -----
 
 The block's grid uses met1 rails, met4 vertical straps and met5 horizontal
-straps. The met5 straps are the block's supply pins, and the chip's met5
-straps connect to them directly. The straps are at the pitch and offset given
-by ``flow/pdn.tcl``. The chip's met5 grid over the block must use the same
-pitch and offset, so that each of its straps lies on a strap of the block,
-VPWR on VPWR and VGND on VGND, and the chip routes no other met5 over the
-block. Signals in the block use met1 to met4, so the chip may route over it
-only on met5, between the straps.
+straps. The met5 straps are the block's supply pins (``vccd1`` and ``vssd1``
+in the LEF), 1.6 um wide at a pitch of 54.4 um for each net, and run the full
+width of the core. In the preliminary layout the ``vssd1`` straps start at
+y = 23.68 um and the ``vccd1`` straps at y = 50.88 um (lower edges), 39 and 38
+of them, from x = 10.12 um to 3,153.76 um. The LEF of each revision gives the
+exact shapes. The SRAM rings inside each macro are tied to the met5 straps
+that pass over it.
+
+The chip's met5 grid over the block must use the same pitch and offset, so
+that each of its straps lies on a strap of the block, VPWR on VPWR and VGND on
+VGND. The chip lands on every strap, because the block's IR drop is computed
+with the supply held along each met5 strap. Signals in the block use met1 to
+met4, and the abstract obstructs exactly those layers (and li1 and the wells),
+so the chip may route over the block only on met5, in the 25.6 um gaps
+between the straps.
 
 The static IR drop inside the block is held to 3% a rail (48 mV at 1.60 V),
-with 4 mW assumed for each SRAM macro. That is the block's share. The chip's
-grid down to the block's met5 straps must stay within its own share, because
-the drops add.
+with 4 mW assumed for each SRAM macro and the standard cells at the power of
+the sign-off workload (115 mW in the third whole sign-off run, an estimate
+because the SRAM view is typical-only). That is the block's share. The
+chip's grid down to the block's met5 straps must stay within its own share,
+because the drops add.
+
+The sign-off runs no DRC density deck, and the block's GDS holds no metal
+fill. Density is checked by the chip after its own fill, over the block too.
 
 Pins and outline
 ----------------
@@ -234,8 +356,8 @@ Pins and outline
      - ``clk`` at the middle, ``hclk`` beside the AHB pins
 
 The crossbar should sit north of the block's west end and the DRAM controller
-south of it. The core is about 2,955 x 1,969 um, and the exact outline comes
-with the LEF.
+south of it. The block is 3,164.1 x 2,117.12 um in the preliminary layout, and
+the exact outline comes with the LEF.
 
 Port timing
 -----------
@@ -268,6 +390,10 @@ output loaded with 20 fF.
      - 40 ns clocks
 
 Every input goes to a flop next to its pin and every output comes from one.
+The standalone SDC of each mode and corner writes each budget as a number,
+with the block's clock arrival at its reference register added (see the
+reference arrivals under clocks), so that the chip can read it without the
+sign-off helper.
 
 Scan
 ----
@@ -295,4 +421,218 @@ Hand-off views
 --------------
 
 Each revision is handed off as GDS, LEF, Liberty, the netlist, SPEF and the
-constraints (SDC), all built by make from the repository.
+constraints (SDC), all built by make from the revision's final database. None
+of them is committed. The base is built from this repository's routed
+database, and the late change from its own database and GDS:
+
+::
+
+   make views check-views
+   make views check-views VIEWS_REV=eco VIEWS_DB=<late change database> VIEWS_GDS=<its merged GDS>
+
+The views land in ``build/mie/handoff/base`` or ``build/mie/handoff/eco``.
+``VIEWS_GDS`` defaults to ``final.gds`` beside the database. The netlists and
+the SPEF are written from the database itself, so the late change needs no
+other variable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``mie.gds``
+     - The merged final GDS, copied.
+   * - ``mie.lef``
+     - Abstract with every signal pin, met1 to met4 (and li1 and well)
+       obstructions over the whole block, and the met5 straps as the
+       ``vccd1`` and ``vssd1`` pins. met5 carries no obstruction.
+   * - ``mie.v``, ``mie.pg.v``
+     - Final netlist without power pins (no taps, decaps or fill, as the
+       routed netlist), and with power pins (every cell but the two fill
+       masters, which hold no devices).
+   * - ``mie_<corner>.spef``
+     - Parasitics extracted from the final layout at each corner.
+   * - ``mie_<corner>.lib``
+     - Timing model of the functional mode, one a corner.
+   * - ``mie_<mode>_<corner>.sdc``
+     - Standalone constraints of ``func`` and ``shift``, one a corner.
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The SRAMs have
+a typical view only, which every corner takes with the derates of the SDC,
+so all figures on SRAM paths are estimates.
+
+We extract each corner with the kit's calibrated rules, the max set at
+ss_100C_1v60, nom at tt_025C_1v80 and min at ff_n40C_1v95, and with the cut
+resistances of the kit's nominal technology LEF. These are the rules and
+pairing that the sign-off extracts with, so the views time as the sign-off
+does. The flow's own platform rules are only used for estimates during the
+layout.
+
+Each timing model is written in a session of its own corner, from that
+corner's SPEF and a view SDC that make derives from the functional SDC by
+deleting its ``set_driving_cell`` line. A model's arcs are tables over the
+slew at each pin, so the chip's own drivers give that slew, and the clock
+port's driver is not counted into every arc. The model keeps the functional
+mode's case analysis, so scan shift has no model and is timed flat.
+
+Derates
+~~~~~~~
+
+The view SDC keeps the block's OCV derates, 5% on cells and nets and 10% on
+the SRAMs' own delays, whose view is typical-only. The model writer puts them
+into the setup and hold arcs only, where the block's clock latency counts
+early and its data path late. The clock-to-output arcs carry no derate. The
+chip must therefore time the model as follows:
+
+- derate the model's delay arcs as it derates every cell, by 5% late and
+  early (``set_timing_derate -cell_delay``), and its own nets by 5%,
+- add no check derate (``-cell_check``) to the model, because its setup and
+  hold arcs already hold the block's OCV,
+- give the model no SRAM derate. Every port is registered, so no port arc
+  passes through an SRAM.
+
+Note that this relies on a timer that applies a cell delay derate to the
+model's delay arcs and leaves its setup and hold arcs alone, as the static
+timer does. A timer that also derates check arcs by default would count the
+block's OCV twice on every input.
+
+We also tried a model written without derates, as is usual for a block
+model, on the preliminary layout at ss_100C_1v60 only. With the chip's 5% on
+it, the output arcs agreed with the routed block within 7 ps, but the setup
+and hold slacks of the sampled inputs came out 0.05 to 0.19 ns optimistic,
+the most on the ``clk`` ports with their longer clock latency, and up to
+0.28 ns with a 5% check derate added.
+A derate on a whole setup arc can't count the block's own clock latency early
+and its data path late, so the un-derated model is not handed off. For flat
+timing, the standalone SDC carries the same derates as the sign-off, the SRAM
+lines included.
+
+The standalone SDC is made by the static timer on the hand-off netlist with
+the SPEF of its corner. It reads the mode's SDC as the sign-off does, with
+the sign-off helper and the layout's clock latency, writes the constraints
+out resolved, and replaces each port delay against a reference register by a
+number: the budget plus the register's late clock arrival for setup and its
+early arrival for hold (less, for an output delay). The arrivals stand in the
+file's header. The layout tool evaluates the helper with another reference
+register and another capture arrival than the timer, which put the setup
+slack of ``s_axi_rdata[0]`` 0.13 ns apart at ss_100C_1v60, so the timer
+writes this view.
+
+``make check-views`` reads every view back once with the open tools and
+compares:
+
+- every view of each corner and mode, present and not empty,
+- LEF and GDS in KLayout: one top cell ``mie``, the outline, the pins against
+  the netlist's ports, signal pins on met1 to met4, supply pins on met5 only,
+  and no met5 obstruction,
+- the plain netlist, linked in the timer, and the powered netlist, linked in
+  Yosys against the kit's cell and SRAM models with their supply pins,
+- each SPEF, read in the timer, where no driver of a loaded net may lack
+  parasitics (the tie, spare and antenna cells whose outputs are open have
+  none),
+- each standalone SDC, read alone in the timer with no helper and without a
+  warning (the timer drops a constraint that matches nothing with a warning
+  only), where the worst setup and hold slack at every port must equal that
+  of the mode's own SDC within 1 ps,
+- each model, through a wrapper that instantiates it and with the chip's
+  derates given under derates above, against the routed block with the SDC
+  and its derates: the setup and hold slack of one input and the late and
+  early slack of one output of each interface (crossbar, DRAM, flash and
+  AHB), within 20 ps.
+
+A view that is missing or can't be read, a timer session that ends early and
+a line of the port slacks that can't be parsed each fail the check.
+
+``make check-views-fails`` spoils one view of ss_100C_1v60 in a linked copy of
+the views for each case below, and each case must fail on its own item. The
+same items must pass on the views as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Case
+     - Spoiled view
+     - Failing item
+   * - ``arc``
+     - model with the setup arc of ``s_axi_wdata[0]`` 0.3 ns late
+       (``tests/cases/views_late_setup_arc.py``)
+     - liberty, that arc
+   * - ``budget``
+     - functional SDC with the late output delay of ``s_axi_rdata[0]``
+       0.2 ns larger (``tests/cases/views_changed_budget.py``)
+     - sdc ports, that port
+   * - ``pin``
+     - LEF without the pin ``s_axi_rdata[0]``
+       (``tests/cases/views_removed_pin.py``)
+     - layout pins, that pin missing
+   * - ``missing``
+     - SPEF removed
+     - files, and the timer session
+   * - ``unmatched``
+     - functional SDC with a line for a port that does not exist
+       (``tests/cases/views_unmatched_port.sdc``)
+     - sdc read, one warning
+
+Results on the preliminary layout (views of the layout described under
+clocks, ``make check-views``):
+
+.. list-table:: View check, base revision, preliminary layout (refresh on the final runs)
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Group
+     - Result
+     - Figures
+   * - files
+     - 22 pass
+     - every view of three corners and two modes
+   * - layout
+     - 10 pass
+     - 988 signal pins and two met5 supply pins in the LEF, one top cell in
+       the GDS over the 3,164.1 x 2,117.12 um outline
+   * - netlists
+     - 2 pass
+     - 988 ports, powered netlist 423,185 cells with supply pins
+   * - spef
+     - 3 pass
+     - 577 drivers without parasitics at each corner, none of them loaded
+   * - sdc
+     - 18 pass
+     - 988 ports in each mode and corner, no warning, largest slack
+       difference under 0.01 ps
+   * - liberty
+     - 54 pass
+     - pins and SDC of each model, and the 48 sampled arcs within 7.0 ps (ss),
+       3.9 ps (tt) and 2.5 ps (ff), inputs and outputs alike
+
+``make check-views-fails`` passed on the same views. Each case failed on its
+item, which passed on the views as built: the late arc read 296.8 ps short of
+the routed block, the changed budget 200 ps off at ``s_axi_rdata[0]``, the LEF
+987 signal pins with ``s_axi_rdata[0]`` missing, the missing SPEF failed both
+its file item and the timer session, and the unmatched port gave one warning.
+
+Open items
+----------
+
+These stand open for the hand-off and must be closed or accepted before the
+views of the final runs are released.
+
+#. Derates on the timing models. The chip must time the models with a cell
+   delay derate and no check derate, as given under derates above. This was
+   checked in the static timer only.
+#. Pin positions. The view check compares the LEF's pins with the netlist's
+   ports by name and checks their layers, but not their positions, so a pin
+   moved in the LEF alone would pass it.
+#. Late change. Its views are built and checked by the same rules, with
+   ``VIEWS_REV=eco`` and the late change's database and GDS, but no rule names
+   that database yet, and its views have not been built or checked. The
+   figures above are for the base only.
+#. Final figures. Every figure in this note that names the preliminary layout
+   must be refreshed on the final run of each revision.
+#. Snapshots beyond the timer. The rate of full-bank, commanded and retried
+   commits under the chip's workload is not measured, so it is not in the
+   seal interval.
+#. Density. The DRC density deck is not run by the sign-off, and the block
+   carries no fill. The chip checks density after its own fill.
