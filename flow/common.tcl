@@ -46,6 +46,10 @@ proc load_stage {stage {corners single}} {
         read_libraries
     }
     read_db $::build/$stage.odb
+
+    # Databases from the clock tree on hold a built tree, so the constraints propagate the clocks and
+    # the port delays follow the tree's mean arrival.
+    set ::clock_tree_built [expr {[scan $stage %d] >= 9}]
     read_constraints $::sdc
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers

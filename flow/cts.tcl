@@ -8,19 +8,20 @@ set_placement_padding -masters $spare_tie -left $tie_padding -right $tie_padding
 # CLOCK GATE COPIES
 # The registers behind one gate spread over up to a millimetre, which costs that branch four to six
 # levels below the gate, and the tree then pads every other branch to the same depth. Each gate's
-# registers are split into compact groups, and each group is clocked by its own copy of the gate,
-# placed at the group's centre.
-proc register_groups {sinks size} {
-    if {[llength $sinks] <= $size} {
-        return [list $sinks]
-    }
+# registers are split into groups bounded in count and in span, and each group is clocked by its
+# own copy of the gate, placed at the group's centre.
+proc register_groups {sinks size span} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $width + $height <= [dbu $span]} {
+        return [list $sinks]
+    }
     set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [register_groups [lrange $sorted 0 $half-1] $size] [register_groups [lrange $sorted $half end] $size]]
+    return [concat [register_groups [lrange $sorted 0 $half-1] $size $span] \
+        [register_groups [lrange $sorted $half end] $size $span]]
 }
 
 set copies 0
@@ -34,7 +35,7 @@ foreach gate [[block] getInsts] {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     set index 0
-    foreach group [register_groups $sinks $gate_group_size] {
+    foreach group [register_groups $sinks $gate_group_size $gate_group_span] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
         if {$index == 0} {
