@@ -448,22 +448,21 @@ def check_chains(design, masters, settings, summary_path, findings):
 
     domains = dict(zip(*[iter(words(settings["scan_chains"]))] * 2))
     async_inputs = words(settings["async_inputs"])
-    def buffered(net, depth=0):
-        """The net and the nets behind the buffers, delay cells and inverter pairs that it drives."""
-        found = [net]
+    def buffered(net, inverted=False, depth=0):
+        """The net and the nets of the same polarity behind the buffers, delay cells and inverters
+        that it drives. Repair puts buffers between the two inverters of a pair too."""
+        found = [] if inverted else [net]
         if depth > 64:
             return found
         for component, pin in loads.get(net, []):
             master = design["components"].get(component, {}).get("master", "")
-            if pin == "A" and re.search(r"__((clk)?buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) \
+            if pin != "A":
+                continue
+            if re.search(r"__((clk)?buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) \
                     and (component, "X") in pin_net:
-                found += buffered(pin_net[(component, "X")], depth + 1)
-            elif pin == "A" and re.search(r"__(clk)?inv_\d+$", master) and (component, "Y") in pin_net:
-                for second, second_pin in loads.get(pin_net[(component, "Y")], []):
-                    second_master = design["components"].get(second, {}).get("master", "")
-                    if second_pin == "A" and re.search(r"__(clk)?inv_\d+$", second_master) \
-                            and (second, "Y") in pin_net:
-                        found += buffered(pin_net[(second, "Y")], depth + 1)
+                found += buffered(pin_net[(component, "X")], inverted, depth + 1)
+            elif re.search(r"__(clk)?inv_\d+$", master) and (component, "Y") in pin_net:
+                found += buffered(pin_net[(component, "Y")], not inverted, depth + 1)
         return found
 
     counts = {}
