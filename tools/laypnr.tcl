@@ -1,2 +1,6 @@
 # Ports under case analysis (scan_en in functional mode) are buffered too; laypnr leaves them alone by default.
 set repair_design_options {-case_ports}
+# ECO setup repair changes only cells of failing paths.
+if {[info exists eco_timing_options]} {
+    lappend eco_timing_options -few_cells
+}
