@@ -1,7 +1,7 @@
 # LATE CHANGE
 # The frozen RTL stays as it is. The change is a patch that is applied to a copy of rtl/ and
-# design.json, and that copy is synthesized, simulated and timed under build/eco.
-ECO := build/eco
+# design.json, and that copy is synthesized, simulated and timed in a folder beside the base build.
+ECO ?= $(dir $(BUILD))eco
 ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/late_change.patch
 ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -48,8 +48,138 @@ eco-bench: eco-rtl
 
 # The patched copy through the flow to detailed placement, for the load control at placement. The
 # routed ECO itself is a script on the base database, not this rebuild.
-ECO_PLACED := build/eco-pl
+ECO_PLACED ?= $(dir $(BUILD))eco-pl
 
 eco-place: eco-rtl
 	$(MAKE) --no-print-directory $(ECO_PLACED)/8_place.odb BUILD=$(ECO_PLACED) RTL="$(ECO_RTL)"
 	@cat $(ECO_PLACED)/reports/loops.txt
+
+# ECO LAYOUT
+# The routed base database is patched by script. The patch is the difference between the base
+# synthesis and the revised one, and the database only takes what it needs from the base.
+ECO_BUILD ?= $(BUILD)_eco
+ECO_NETLIST := $(ECO)/synth/$(TOP).v
+ECO_SLOW_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_LEFS := $(foreach sram,$(SRAMS),--lef $(BUILD)/views/$(sram).lef)
+ECO_STAGE = MIE_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl \
+            ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(ECO_BUILD)/logs/$(2).log)
+
+.PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
+        eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops eco-signoff eco-signoff-run
+
+# The synthesis of the copy runs in a make of its own, whose input sums decide whether it is redone.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
+$(ECO_NETLIST): $(ECO_SRC)/patched FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO) RTL="$(ECO_RTL)"
+endif
+
+$(ECO_BUILD)/views/%: $(BUILD)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/eco_0_base.odb: $(BUILD)/11_detail_route.odb
+	@mkdir -p $(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ln -sf $(abspath $<) $@
+
+$(ECO_BUILD)/patch.tcl: $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(BUILD)/11_detail_route.odb scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) patch --base $(ECO_BASE_NETLIST) \
+	    --revised $(ECO_NETLIST) --layout $(BUILD)/11_detail_route.v --out $@ --report $(ECO_BUILD)/patch.txt \
+	    > $(ECO_BUILD)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -E '^(changed|registers|substituted|rewired|new gates)' $(ECO_BUILD)/patch.txt
+
+$(ECO_BUILD)/eco_3_global_route.odb: $(ECO_BUILD)/eco_0_base.odb $(ECO_BUILD)/patch.tcl flow/eco_patch.tcl \
+        $(FLOW_COMMON) $(subst $(BUILD)/,$(ECO_BUILD)/,$(VIEWS))
+	$(call ECO_STAGE,flow/eco_patch.tcl,eco_patch) > /dev/null || { tail -30 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+	@grep '^ECO' $(ECO_BUILD)/logs/eco_patch.log
+
+$(ECO_BUILD)/eco_4_detail_route.odb: $(ECO_BUILD)/eco_3_global_route.odb flow/eco_route.tcl flow/report_loops.tcl
+	$(call ECO_STAGE,flow/eco_route.tcl,eco_route) > /dev/null || { tail -30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_4_detail_route_summary.txt
+
+eco-layout: $(ECO_BUILD)/eco_4_detail_route.odb
+
+# ECO FINAL VIEWS
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_4_detail_route.odb
+	cp $(ECO_BUILD)/eco_4_detail_route.def $@
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/eco_4_detail_route.odb
+	cp $(ECO_BUILD)/eco_4_detail_route.v $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM)/sky130hd.lyt \
+	    --lef $(subst $(BUILD)/,$(ECO_BUILD)/,$(FINAL_LEFS)) --gds $(FINAL_LAYOUTS) --out $@ \
+	    > $(ECO_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/eco_gds.log
+
+$(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/final.def flow/final_image.tcl
+	MIE_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/final_image.tcl \
+	    > $(ECO_BUILD)/logs/final_image.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/final_image.log; exit 1; }
+
+eco-final: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/reports/final.png
+
+# ECO CHECKS
+# The count compares the ECO layout with the base layout it started from.
+eco-count: $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/eco_count.py --base $(BUILD)/11_detail_route.def --eco $(ECO_BUILD)/final.def \
+	    --out $(ECO_BUILD)/reports/eco_count.txt > $(ECO_BUILD)/reports/eco_count.log \
+	    || { tail -4 $(ECO_BUILD)/reports/eco_count.log; exit 1; }
+	@tail -4 $(ECO_BUILD)/reports/eco_count.log
+
+# Three cells moved against a limit of two must fail.
+eco-count-fails:
+	@mkdir -p $(ECO_BUILD)/reports
+	! $(PYTHON) scripts/eco_count.py --base tests/cases/eco_count_base_def.txt --eco tests/cases/eco_count_moved_def.txt \
+	    --limit 2 > $(ECO_BUILD)/reports/eco_count_fails.txt
+	grep -q 'eco count: FAIL (3 cells over the limit of 2)' $(ECO_BUILD)/reports/eco_count_fails.txt
+
+# The routed ECO netlist against the revised synthesis, by simulation of every register input.
+eco-netlist-check: $(ECO_BUILD)/final.v $(ECO_NETLIST)
+	$(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(ECO_BUILD)/final.v \
+	    --revised $(ECO_NETLIST)
+
+# The base layout is not the revised design and must fail.
+eco-netlist-check-fails: $(ECO_NETLIST)
+	! $(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(BUILD)/11_detail_route.v \
+	    --revised $(ECO_NETLIST) > $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
+	grep -q 'small_epoch D: missing' $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
+
+eco-scan-sim: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_BUILD)/final.def \
+	    SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt
+
+eco-clock-report: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(ECO_BUILD)/final.def \
+	    FINAL_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/{corner}.spef'
+
+eco-xcheck: $(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_BUILD)/final.v
+
+eco-check-floorplan: $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/config.tcl \
+	    --chains $(ECO_BUILD)/reports/scan_chains.txt \
+	    --only layers --only macros --only keepouts --only pins --only chains
+
+# Loop slack of the routed base and ECO layouts, both from extracted parasitics.
+eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
+	@printf '%-22s %10s %10s\n' loop base eco
+	@awk 'NR == FNR { for (i = 1; i <= NF; i++) if ($$i == "slack") base[$$1] = $$(i + 1); next } \
+	      { for (i = 1; i <= NF; i++) if ($$i == "slack") printf "%-22s %10s %10s\n", $$1, base[$$1], $$(i + 1) }' \
+	    $(BUILD)/reports/11_detail_route_loops.txt $(ECO_BUILD)/reports/eco_4_detail_route_loops.txt
+
+# ECO SIGN-OFF
+# The sign-off configuration names the ECO build under build/; ECO_SIGNOFF_OUT is where its run writes.
+ECO_SIGNOFF_OUT ?= build/signoff/mie_eco
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check eco-scan-sim eco-clock-report \
+                     eco-xcheck eco-check-floorplan eco-loops
+
+eco-signoff-run: eco-final
+	signoff run signoff/mie_eco.toml -j 8
+
+eco-signoff:
+	@failed=0; for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "ECO sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
