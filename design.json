@@ -41,8 +41,10 @@
       "+test=counters",
       "+test=tree",
       "+test=tamper",
+      "+test=carry",
       "+test=seal",
       "+test=brownout",
+      "+test=seal_evictions",
       "+test=resets +verilator+rand+reset+2",
       "+test=scan +verilator+rand+reset+2"
     ]

@@ -54,4 +54,5 @@ ci-flow-fails: $(BUILD)/4_scan_swap.odb
 # The comparison must reject a trace with one tag beat a cycle late.
 trace-check-fails:
 	! python3 scripts/compare_trace.py tests/cases/trace_sample.txt tests/cases/trace_sample_late_tag.txt
+	! python3 scripts/compare_trace.py tests/cases/trace_sample.txt tests/cases/trace_sample_late_ahb.txt
 .PHONY: trace-check-fails

@@ -4,8 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 reference="$root/tests/cases/workload_trace.txt"
-candidate="$root/build/trace/candidate.txt"
-mkdir -p "$root/build/trace"
+work=${MIE_TRACE_BUILD:-$root/build/trace}
+candidate="$work/candidate.txt"
+mkdir -p "$work"
 
-MIE_BENCH_BUILD="$root/build/trace/candidate" "$root/scripts/trace_ports.sh" "$candidate"
+MIE_BENCH_BUILD="$work/candidate" "$root/scripts/trace_ports.sh" "$candidate"
 python3 "$root/scripts/compare_trace.py" "$reference" "$candidate"

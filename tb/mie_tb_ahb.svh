@@ -68,7 +68,10 @@ task automatic ahb_call(input bit write, input logic [31:0] addr, input logic [3
   int ticket;
   ticket = ahb_issued++;
   ahb_requests.push_back('{write: write, addr: addr, wdata: wdata, size: size, checked: checked});
-  wait (ahb_served > ticket);
+  // The wait names no variable of the task, so the simulator keeps one trigger for all call sites instead of one for
+  // each inlined call, whose checks took most of the run time. Callers run one at a time, so the queue is empty
+  // exactly when this transfer is done.
+  wait (ahb_served == ahb_issued);
   rdata = ahb_result_data[ticket];
   status = ahb_result_status[ticket];
   ahb_result_data.delete(ticket);

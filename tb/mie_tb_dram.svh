@@ -135,6 +135,8 @@ int tag_write_count [int];
 bit dram_reorder = 0;
 int dram_reorder_b_latency = 80;
 int dram_order_faults = 0;
+int last_node_write_cycle = 0;   // burst complete at the port
+int last_node_write_index = 0;
 
 typedef struct packed {
   logic [3:0]   id;
@@ -428,6 +430,10 @@ always @(posedge clk) begin
       end
       dram_wlate.push_back(late);
       dram_writes[command.kind]++;
+      if (command.kind == KIND_NODE) begin
+        last_node_write_cycle = int'(cycle);
+        last_node_write_index = command.index;
+      end
       dram_bresps.push_back('{id: command.id, resp: resp,
                               ready_at: int'(cycle) + (dram_reorder ? dram_reorder_b_latency : dram_write_latency)});
     end

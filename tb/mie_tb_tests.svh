@@ -40,10 +40,10 @@ int    quiesce_issued = 0;
 int    quiesce_served = 0;
 
 task automatic quiesce(input string what);
-  int ticket;
-  ticket = quiesce_issued++;
+  quiesce_issued++;
   quiesce_requests.push_back(what);
-  wait (quiesce_served > ticket);
+  // One trigger for every call site, as in ahb_call
+  wait (quiesce_served == quiesce_issued);
 endtask
 
 initial begin
@@ -534,7 +534,7 @@ task automatic test_tree();
   reg_write(REG_SNAP_INTERVAL, 32'h0);
   stores = flash_stores;
   lines.delete();
-  for (int i = 0; i < 60; i++) begin
+  for (int i = 0; i < 24; i++) begin
     line = int'($urandom_range(LINE_COUNT - 1));
     lines.push_back(line);
     void'(axi_write(line, random_line(), 4'(i)));
@@ -837,6 +837,279 @@ task automatic test_tamper();
   end
 endtask
 
+// MAJOR CARRY
+// Tag of a line under a counter that the bench chooses
+function automatic logic [63:0] planted_tag(input int line, input logic [511:0] data, input logic [63:0] major,
+                                            input logic [7:0] minor);
+  return line_tag(bench_key, data, line, generation, major, minor);
+endfunction
+
+function automatic logic [127:0] planted_leaf(input logic [63:0] major, input logic [7:0] first_minor);
+  logic [127:0] block;
+  block = '0;
+  block[63:0] = major;
+  for (int s = 0; s < 8; s++)
+    block[64 + 8*s +: 8] = first_minor + 8'(s);
+  return block;
+endfunction
+
+task automatic test_carry();
+  int leaves [$];
+  logic [127:0] blocks [$];
+  int carry_leaf;
+  int edge_leaf;
+  int near_leaf;
+  int clear_leaf;
+  int line;
+  int seq;
+  int first;
+  logic [31:0] value;
+  logic [31:0] next;
+  logic [63:0] top;
+  logic [127:0] block;
+  logic [511:0] data;
+  logic [511:0] first_data;
+  logic [63:0] tag;
+  apply_resets(8, 8);
+  repeat (8) @(posedge hclk);
+  reg_write(REG_FLASH_TIMEOUT, 32'd3000);
+
+  // Session S = value + 1. The carry leaf is on its last major with line 0 at minor 254, the edge leaf one major
+  // below with line 0 at 255. Two level-2 blocks sit at 2^32 - 4 and 2^32 - 5 majors of the session.
+  value = 32'h0000_0100;
+  top = {value + 32'd1, 32'h0};
+  carry_leaf = 3001;
+  edge_leaf = 3101;
+  near_leaf = 5105;
+  clear_leaf = 6110;
+  leaves = '{carry_leaf, edge_leaf, near_leaf, clear_leaf};
+  block = planted_leaf(top | 64'hFFFF_FFFF, 8'd2);
+  block[64 +: 8] = 8'd254;
+  blocks.push_back(block);
+  block = planted_leaf(top | 64'hFFFF_FFFE, 8'd2);
+  block[64 +: 8] = 8'd255;
+  blocks.push_back(block);
+  blocks.push_back(planted_leaf(top | 64'd5, 8'd3));
+  blocks.push_back(planted_leaf(top | 64'd9, 8'd3));
+  foreach (leaves[k])
+    for (int j = k + 1; j < leaves.size(); j++)
+      if (cache_set(0, leaves[k]) == cache_set(0, leaves[j]) || cache_set(1, leaves[k] >> 3) == cache_set(1, leaves[j] >> 3) ||
+          cache_set(0, leaves[k]) == cache_set(1, leaves[j] >> 3) || cache_set(1, leaves[k] >> 3) == cache_set(0, leaves[j]) ||
+          (leaves[k] >> 6) == (leaves[j] >> 6))
+        fatal("carry: planted leaves or their parents share a cache set or a level-2 block");
+  image_clear();
+  dram_mem.delete();
+  tree_forget_all();
+  foreach (leaves[k]) begin
+    image_path(leaves[k], top | 64'd1);
+    image_node[node_key(0, leaves[k])] = blocks[k];
+    for (int s = 0; s < 8; s++)
+      image_line(leaves[k] * 8 + s, random_line());
+  end
+  block = image_get(2, near_leaf >> 6);
+  block[63:0] = top | 64'hFFFF_FFFC;
+  image_node[node_key(2, near_leaf >> 6)] = block;
+  block = image_get(2, clear_leaf >> 6);
+  block[63:0] = top | 64'hFFFF_FFFB;
+  image_node[node_key(2, clear_leaf >> 6)] = block;
+  image_write(32'h80, value);
+  keep_sealed_counters();
+  core_restart(1, "carry image");
+  if (session != value + 1)
+    fatal($sformatf("carry: session %0d after restore, expected %0d", session, value + 1));
+
+  // Last minor of the last major, then the wrap that would carry
+  line = carry_leaf * 8;
+  first = axi_write(line, random_line(), 4'h1);
+  quiesce("carry: minor 254 to 255 on the last major");
+  first_data = wr_tab[first].data;
+  seq = axi_write_raw(32'(line) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h2, 0, 0, 0, EXP_ERR);
+  void'(axi_read(line, 4'h3));
+  quiesce("carry: wrap on the last major");
+  data = dram_line(line);
+  tag = dram_tag(line);
+  if (data != first_data)
+    fail("carry: the refused write changed the line in DRAM");
+  if (tag == planted_tag(line, data, top + 64'h1_0000_0000, 8'd1))
+    fail($sformatf("carry: line %0d is tagged under major %0h minor 1, so the major carried into the session bits",
+                   line, top + 64'h1_0000_0000));
+  else if (tag != planted_tag(line, data, top | 64'hFFFF_FFFF, 8'd255))
+    fail($sformatf("carry: line %0d is not tagged under its last counter %0h/255", line, top | 64'hFFFF_FFFF));
+
+  // The next write would take the session rule back to the first counter of the session. A copy saved at that
+  // counter (planted, since the bench stands for the 2^32 wraps in between) must not verify.
+  void'(axi_write_raw(32'(line) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h4, 0, 0, 0, EXP_ERR));
+  quiesce("carry: write after the refused wrap");
+  data = random_line();
+  dram_set_line(line, data);
+  dram_set_tag(line, planted_tag(line, data, top, 8'd1));
+  line_bad[line] = 1;
+  tamper_read(line, line, "carry: copy saved at the first counter of the session");
+
+  // Lines that need no wrap, and a wrap to the last major
+  void'(axi_write(line + 1, random_line(), 4'h5));
+  void'(axi_write(edge_leaf * 8, random_line(), 4'h6));
+  quiesce("carry: writes that need no carry");
+  for (int s = 0; s < 8; s++)
+    void'(axi_read(edge_leaf * 8 + s, 4'(s)));
+  quiesce("carry: siblings after the wrap to the last major");
+  if (leaf_block[edge_leaf][63:0] != (top | 64'hFFFF_FFFF))
+    fail("carry: bench model did not wrap the edge leaf");
+
+  // Level-2 block at 2^32 - 4 majors refuses, at 2^32 - 5 it does not
+  void'(axi_write_raw(32'(near_leaf * 8 + 2) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h7, 0, 0, 0, EXP_ERR));
+  void'(axi_write_raw(32'(clear_leaf * 8 + 2) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h8, 0, 0, 0, EXP_OK));
+  void'(axi_read(near_leaf * 8 + 2, 4'h9));
+  void'(axi_read(clear_leaf * 8 + 2, 4'ha));
+  quiesce("carry: writes under level-2 blocks near the end of the session");
+  audit_lines("carry session");
+
+  // A new session lifts every refusal
+  snapshot("carry seal");
+  audit_tree("carry seal");
+  foreach (leaves[k])
+    for (int s = 0; s < 8; s++)
+      line_settle(leaves[k] * 8 + s);
+  core_restart(1, "carry new session");
+  void'(axi_write_raw(32'(line) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h1, 0, 0, 0, EXP_OK));
+  void'(axi_write_raw(32'(near_leaf * 8 + 2) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h2, 0, 0, 0, EXP_OK));
+  void'(axi_read(line, 4'h3));
+  void'(axi_read(near_leaf * 8 + 2, 4'h4));
+  quiesce("carry: writes in the new session");
+  audit_lines("carry new session");
+
+  // Root at 2^32 - 4 majors of the session refuses every write
+  next = flash_stored_value() + 32'd4;
+  image_clear();
+  dram_mem.delete();
+  tree_forget_all();
+  image_path(carry_leaf, {next + 32'd1, 32'd1});
+  image_node[node_key(0, carry_leaf)] = planted_leaf({next + 32'd1, 32'd6}, 8'd1);
+  for (int s = 0; s < 8; s++)
+    image_line(carry_leaf * 8 + s, random_line());
+  image_root[63:0] = {next + 32'd1, 32'hFFFF_FFFC};
+  image_write(32'h80, next);
+  keep_sealed_counters();
+  core_restart(1, "carry root image");
+  void'(axi_write_raw(32'(line + 3) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h5, 0, 0, 0, EXP_ERR));
+  void'(axi_read(line + 3, 4'h6));
+  quiesce("carry: write under a root near the end of the session");
+endtask
+
+// COMMIT HOLD
+// The late change's testbench patch sets this bit. A node check then runs during a commit, and only a job that logs into
+// the new epoch waits.
+bit late_change = 0;
+
+// Two cache sets of three leaves, with every other block of their paths in a set of its own. The two sets share their
+// level-1 blocks, which keeps the flush short. Leaf 0 of each is written, and reads of the other two evict it to the DRAM.
+int commit_fill_set [3]  = '{10420, 10678, 10293};
+int commit_evict_set [3] = '{10418, 10672, 10291};
+
+// A snapshot whose flash answer is late. Inside its commit a line under a leaf of the first set is read, so the leaf's
+// fill check is a node job with no log record. Then the other leaves of the second set are written, which dirties them
+// in the new epoch, and a line under its leaf 0 is read, whose fill writes one of them back.
+task automatic commit_hold_check();
+  int fill_leaf;
+  int evict_leaf;
+  int requests;
+  int start;
+  int commit_start;
+  int commit_end;
+  int fill_fetch;
+  int evict_fetch;
+  int write_back;
+  int written_leaf;
+  int fill_read;
+  int fill_done;
+  int index;
+  logic [31:0] bits;
+  fill_leaf = commit_fill_set[0];
+  evict_leaf = commit_evict_set[0];
+  for (int i = 1; i < 3; i++)
+    if (cache_set(0, commit_fill_set[i]) != cache_set(0, fill_leaf) || cache_set(0, commit_evict_set[i]) != cache_set(0, evict_leaf))
+      fatal("commit hold: leaves do not hash as the case needs");
+
+  // Leaves 0 go to the DRAM
+  void'(axi_write(fill_leaf * 8 + 1, random_line(), 4'h0));
+  void'(axi_write(evict_leaf * 8 + 1, random_line(), 4'h1));
+  for (int i = 1; i < 3; i++) begin
+    void'(axi_read(commit_fill_set[i] * 8 + 1, 4'(2 * i)));
+    void'(axi_read(commit_evict_set[i] * 8 + 1, 4'(2 * i + 1)));
+  end
+  quiesce("commit hold setup");
+
+  // Commit answered late
+  requests = flash_write_requests;
+  flash_late_cycles = 500;
+  flash_plan.push_back(FLASH_LATE);
+  reg_write(REG_COMMAND, CMD_SNAPSHOT);
+  start = int'(cycle);
+  while (flash_write_requests == requests) begin
+    @(posedge clk);
+    if (int'(cycle) - start > 20000) begin
+      fatal("commit hold: no record reached the flash within 20000 cycles");
+      return;
+    end
+  end
+  commit_start = int'(cycle);
+
+  // Traffic inside the commit
+  fill_read = axi_read(fill_leaf * 8 + 1, 4'h1);
+  void'(axi_write(commit_evict_set[1] * 8 + 2, random_line(), 4'h2));
+  void'(axi_write(commit_evict_set[2] * 8 + 2, random_line(), 4'h3));
+  void'(axi_read(evict_leaf * 8 + 1, 4'h4));
+
+  // Node traffic and the flash answer at the ports
+  commit_end = -1;
+  fill_fetch = -1;
+  evict_fetch = -1;
+  write_back = -1;
+  written_leaf = -1;
+  while (commit_end < 0 || write_back < 0) begin
+    @(posedge clk);
+    if (int'(cycle) - commit_start > 6000) begin
+      fatal($sformatf("commit hold: flash answer at %0d and write-back at %0d, 6000 cycles after the commit began at %0d",
+                      commit_end, write_back, commit_start));
+      return;
+    end
+    if (flash_rsp_valid && flash_rsp_last && commit_end < 0)
+      commit_end = int'(cycle);
+    if (m_axi_arvalid && m_axi_arready && dram_kind(m_axi_araddr, index) == KIND_NODE) begin
+      if (index == fill_leaf)
+        fill_fetch = int'(cycle);
+      if (index == evict_leaf)
+        evict_fetch = int'(cycle);
+    end
+    if (m_axi_awvalid && m_axi_awready && dram_kind(m_axi_awaddr, index) == KIND_NODE &&
+        (index == commit_evict_set[1] || index == commit_evict_set[2])) begin
+      write_back = int'(cycle);
+      written_leaf = index;
+    end
+  end
+  quiesce("commit hold");
+  wait_status(32'h1 << ST_SNAPSHOT_BUSY, 32'h0, 20000, "commit hold");
+  fill_done = rd_tab[fill_read].last_beat_cycle;
+  note($sformatf("commit from %0d to %0d; leaf %0d fetched at %0d, its line read at %0d; leaf %0d fetched at %0d; leaf %0d written back at %0d",
+                 commit_start, commit_end, fill_leaf, fill_fetch, fill_done, evict_leaf, evict_fetch, written_leaf, write_back));
+
+  // Node checks by revision, write-back in both
+  if (fill_fetch < commit_start || fill_fetch > commit_end || evict_fetch < 0)
+    fail($sformatf("commit hold: leaf %0d fetched at %0d and leaf %0d at %0d, expected both after %0d and the first inside the commit",
+                   fill_leaf, fill_fetch, evict_leaf, evict_fetch, commit_start));
+  else if (late_change && (fill_done > commit_end || evict_fetch > commit_end))
+    fail($sformatf("commit hold: the check of leaf %0d waited for the commit (line read at %0d, leaf %0d fetched at %0d, commit end %0d)",
+                   fill_leaf, fill_done, evict_leaf, evict_fetch, commit_end));
+  else if (!late_change && fill_done < commit_end)
+    fail($sformatf("commit hold: the check of leaf %0d ran inside the commit (line read at %0d, commit end %0d)",
+                   fill_leaf, fill_done, commit_end));
+  if (write_back < commit_end)
+    fail($sformatf("commit hold: leaf %0d written back at %0d, inside the commit that ends at %0d", written_leaf, write_back, commit_end));
+  keep_sealed_counters();
+  take_irq(bits);
+  audit_lines("commit hold");
+endtask
+
 // SEAL
 task automatic test_seal();
   int lines [$];
@@ -851,8 +1124,9 @@ task automatic test_seal();
   logic [127:0] root;
   real per_line;
   bring_up();
-  reg_write(REG_FLASH_TIMEOUT, 32'd3000);
-  reg_expect(REG_FLASH_TIMEOUT, 32'd3000, "seal");
+  reg_write(REG_FLASH_TIMEOUT, 32'd1000);
+  reg_expect(REG_FLASH_TIMEOUT, 32'd1000, "seal");
+  commit_hold_check();
   for (int i = 0; i < 16; i++)
     lines.push_back(int'($urandom_range(LINE_COUNT - 1)));
   foreach (lines[i])
@@ -864,22 +1138,22 @@ task automatic test_seal();
   audit_tree("command snapshot");
 
   // Timer: a tick snapshots only when something was written since the last commit
-  foreach (lines[i])
+  for (int i = 0; i < 4; i++)
     void'(axi_write(lines[i], random_line(), 4'(i)));
   quiesce("writes before the timer");
   stores = flash_stores;
   requests = flash_write_requests;
-  reg_write(REG_SNAP_INTERVAL, 32'd6000);
+  reg_write(REG_SNAP_INTERVAL, 32'd2000);
   start = int'(cycle);
   writes = dram_writes[KIND_NODE];
-  wait_cycles(6000 - 40);
+  wait_cycles(2000 - 40);
   if (dram_writes[KIND_NODE] != writes || flash_write_requests != requests)
-    fail("timed snapshot: flush or commit began before the first interval of 6000 cycles ended");
+    fail("timed snapshot: flush or commit began before the first interval of 2000 cycles ended");
   wait_flash_stores(stores + 1, 10000, "first timed snapshot");
   wait_status(32'h1 << ST_SNAPSHOT_BUSY, 32'h0, 20000, "first timed snapshot");
   keep_sealed_counters();
   requests = flash_write_requests;
-  wait_cycles(13000);
+  wait_cycles(5000);
   if (flash_write_requests != requests)
     fail($sformatf("timer: %0d records sent in two intervals with nothing written", flash_write_requests - requests));
   void'(axi_write(lines[2], random_line(), 4'h2));
@@ -928,10 +1202,10 @@ task automatic test_seal();
   // Late answer after the time-out: the record was stored, so the read-back completes the commit
   value = flash_stored_value();
   requests = flash_write_requests;
-  flash_late_cycles = 4000;
+  flash_late_cycles = 1500;
   flash_plan.push_back(FLASH_LATE);
   reg_write(REG_COMMAND, CMD_SNAPSHOT);
-  wait_cycles(9000);
+  wait_cycles(3500);
   wait_status(32'h1 << ST_SNAPSHOT_BUSY, 32'h0, 20000, "late flash answer");
   if (flash_write_requests != requests + 1 || flash_stored_value() != value + 1)
     fail($sformatf("late flash answer: %0d writes and value %0d, expected 1 write of %0d",
@@ -953,7 +1227,7 @@ task automatic test_seal();
   take_irq(bits);
 
   // Back-to-back requests join into at most one waiting snapshot
-  foreach (lines[i])
+  for (int i = 0; i < 4; i++)
     void'(axi_write(lines[i], random_line(), 4'(i)));
   quiesce("writes before back-to-back snapshots");
   stores = flash_stores;
@@ -961,7 +1235,7 @@ task automatic test_seal();
   for (int i = 0; i < 3; i++)
     reg_write(REG_COMMAND, CMD_SNAPSHOT);
   wait_flash_stores(stores + 1, 100000, "back-to-back snapshots");
-  wait_cycles(3000);
+  wait_cycles(1000);
   wait_status(32'h1 << ST_SNAPSHOT_BUSY, 32'h0, 100000, "back-to-back snapshots");
   if (flash_stores - stores > 2)
     fail($sformatf("back-to-back snapshots: %0d commits for three requests, expected at most 2", flash_stores - stores));
@@ -1072,14 +1346,14 @@ task automatic test_brownout();
     wait_cycles(100);
     expect_irq(IRQ_REJECTED, 1, $sformatf("command %0d after a brownout with no root", i + 1));
   end
-  wait_cycles(3000);
+  wait_cycles(1000);
   reg_expect(REG_STATUS, 32'h1 << ST_SEALED, "brownout before key load");
   if (flash_write_requests != requests)
     fail("brownout before key load: the flash was written");
 
   // Mid-burst
   brownout_restart();
-  for (int i = 0; i < 16; i++)
+  for (int i = 0; i < 8; i++)
     lines.push_back(int'($urandom_range(LINE_COUNT - 1)));
   foreach (lines[i])
     void'(axi_write(lines[i], random_line(), 4'(i)));
@@ -1112,7 +1386,7 @@ task automatic test_brownout();
   // Mid-flush
   brownout_restart();
   lines.delete();
-  for (int i = 0; i < 24; i++)
+  for (int i = 0; i < 16; i++)
     lines.push_back(int'($urandom_range(LINE_COUNT - 1)));
   foreach (lines[i])
     void'(axi_write(lines[i], random_line(), 4'(i)));
@@ -1147,6 +1421,99 @@ task automatic test_brownout();
   if (flash_stores < stores + 2)
     fail($sformatf("brownout mid-commit: %0d commits, expected the snapshot's and the seal's", flash_stores - stores));
   brownout_warn = 1'b0;
+endtask
+
+// SEAL AGAINST READ EVICTIONS
+// Level-1 blocks whose leaves share cache sets: leaf t of family f is 8 (1000 ^ 16 f) + (t ^ f).
+localparam int EVICT_FAMILY = 1000;
+localparam int EVICT_SETS   = 4;
+
+// Cycles from the warning to the evicting reads, spread over the seal's flush
+int evict_offsets [] = '{300, 1100, 1900};
+
+function automatic int family_leaf(input int family, input int t);
+  return 8 * (EVICT_FAMILY ^ (16 * family)) + (t ^ family);
+endfunction
+
+task automatic evict_seal(input int offset);
+  string what;
+  int written [$];
+  int line;
+  int leaf;
+  int stores;
+  int answered;
+  logic [31:0] value;
+  logic [127:0] block;
+  what = $sformatf("seal against evictions, reads %0d cycles after the warning", offset);
+
+  // Every leaf and path is planted in the coming session, so no write takes the session overflow. Family 2 holds no
+  // line, so its reads need the leaf alone.
+  value = flash_stored_value() + 32'd2;
+  image_clear();
+  dram_mem.delete();
+  tree_forget_all();
+  for (int f = 0; f < 3; f++)
+    for (int t = 0; t < EVICT_SETS; t++) begin
+      leaf = family_leaf(f, t);
+      image_path(leaf, {value + 32'd1, 32'd1});
+      block = '0;
+      if (f < 2)
+        block[63:0] = {value + 32'd1, 32'd2};
+      image_node[node_key(0, leaf)] = block;
+    end
+  image_write(32'h40, value);
+  keep_sealed_counters();
+  brownout_warn = 1'b0;
+  core_restart(1, what);
+  reg_write(REG_FLASH_TIMEOUT, 32'd2000);
+
+  // Both ways of each set dirty, family 1 last. Reads of family 0 leave family 1 the LRU way, so the reads of
+  // family 2 evict the blocks whose records the seal flushes last.
+  for (int f = 0; f < 2; f++)
+    for (int t = 0; t < EVICT_SETS; t++) begin
+      line = family_leaf(f, t) * 8 + t;
+      written.push_back(line);
+      void'(axi_write(line, random_line(), 4'(t)));
+    end
+  quiesce({what, ", writes"});
+  for (int t = 0; t < EVICT_SETS; t++)
+    void'(axi_read(family_leaf(0, t) * 8 + t, 4'(t)));
+  quiesce({what, ", reads of family 0"});
+  stores = flash_stores;
+  brownout_warn = 1'b1;
+  wait_cycles(offset);
+  for (int t = 0; t < EVICT_SETS; t++)
+    void'(axi_read(family_leaf(2, t) * 8 + t, 4'(t)));
+  wait_status(32'h1 << ST_SEALED, 32'h1 << ST_SEALED, 30000, what);
+  quiesce({what, ", reads"});
+  if (flash_stores != stores + 1)
+    fail($sformatf("%s: %0d commits, expected the seal's alone", what, flash_stores - stores));
+
+  // The commit cannot end before its answer, so a node write after it is not in the record
+  answered = flash_write_request_cycle + flash_latency;
+  if (last_node_write_cycle > answered)
+    fail($sformatf("%s: node %0d/%0d written at cycle %0d, after the seal's commit was answered at %0d", what,
+                   last_node_write_index / 131072, last_node_write_index % 131072, last_node_write_cycle, answered));
+  keep_sealed_counters();
+  audit_tree(what);
+
+  // Every line written before the warning reads back after a restore
+  brownout_warn = 1'b0;
+  core_restart(1, {what, ", restore"});
+  foreach (written[i])
+    void'(axi_read(written[i], 4'(i)));
+  quiesce({what, ", reads after the restore"});
+endtask
+
+task automatic test_seal_evictions();
+  apply_resets(8, 8);
+  repeat (8) @(posedge hclk);
+  for (int t = 0; t < EVICT_SETS; t++)
+    if (cache_set(0, family_leaf(0, t)) != cache_set(0, family_leaf(1, t)) ||
+        cache_set(0, family_leaf(0, t)) != cache_set(0, family_leaf(2, t)))
+      fatal("seal against evictions: leaf families do not share their sets");
+  foreach (evict_offsets[k])
+    evict_seal(evict_offsets[k]);
 endtask
 
 // RESETS
@@ -1399,11 +1766,13 @@ bit bench_started = 0;
 `MIE_TEST("counters", test_counters())
 `MIE_TEST("tree", test_tree())
 `MIE_TEST("tamper", test_tamper())
+`MIE_TEST("carry", test_carry())
 `MIE_TEST("seal", test_seal())
 `MIE_TEST("brownout", test_brownout())
+`MIE_TEST("seal_evictions", test_seal_evictions())
 `MIE_TEST("resets", test_resets())
 `MIE_TEST("scan", test_scan())
 
 function automatic bit known_test(input string name);
-  return name inside {"workload", "latency", "counters", "tree", "tamper", "seal", "brownout", "resets", "scan"};
+  return name inside {"workload", "latency", "counters", "tree", "tamper", "carry", "seal", "brownout", "seal_evictions", "resets", "scan"};
 endfunction

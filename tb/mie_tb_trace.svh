@@ -29,24 +29,53 @@ always @(posedge clk)
   end
 
 // AHB events carry the hclk cycle, so that no line depends on how the two clock edges interleave.
+// The bus is read at the falling edge and judged at the next rising edge, the one at which the slave samples it. The bus
+// process drives its outputs from a suspended task, whose new values a process at the same rising edge can already see.
+int          sampled_hcycle = 0;
+logic        sampled_hsel = 0;
+logic [31:0] sampled_haddr = '0;
+logic [1:0]  sampled_htrans = '0;
+logic        sampled_hwrite = 0;
+logic [2:0]  sampled_hsize = '0;
+logic [31:0] sampled_hwdata = '0;
+logic        sampled_hready = 0;
+logic [31:0] sampled_hrdata = '0;
+logic        sampled_hresp = 0;
+logic        sampled_irq = 0;
+
+always @(negedge hclk) begin
+  sampled_hcycle <= int'(hcycle);
+  sampled_hsel <= ahb_hsel;
+  sampled_haddr <= ahb_haddr;
+  sampled_htrans <= ahb_htrans;
+  sampled_hwrite <= ahb_hwrite;
+  sampled_hsize <= ahb_hsize;
+  sampled_hwdata <= ahb_hwdata;
+  sampled_hready <= ahb_hready;
+  sampled_hrdata <= ahb_hrdata;
+  sampled_hresp <= ahb_hresp;
+  sampled_irq <= ahb_irq;
+end
+
+// Address and data phases
 bit   trace_ahb_data = 0;
 bit   trace_ahb_write = 0;
 logic trace_irq = 0;
 
 always @(posedge hclk)
   if (trace_on) begin
-    if (trace_ahb_data && ahb_hreadyout) begin
-      $display("TRACE h%0d ahb_d %s=%h resp=%b", hcycle, trace_ahb_write ? "wdata" : "rdata",
-               trace_ahb_write ? ahb_hwdata : ahb_hrdata, ahb_hresp);
+    if (trace_ahb_data && sampled_hready) begin
+      $display("TRACE h%0d ahb_d %s=%h resp=%b", sampled_hcycle, trace_ahb_write ? "wdata" : "rdata",
+               trace_ahb_write ? sampled_hwdata : sampled_hrdata, sampled_hresp);
       trace_ahb_data <= 0;
     end
-    if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
-      $display("TRACE h%0d ahb_a addr=%h write=%b size=%h", hcycle, ahb_haddr, ahb_hwrite, ahb_hsize);
+    if (sampled_hsel && sampled_htrans[1] && sampled_hready) begin
+      $display("TRACE h%0d ahb_a addr=%h write=%b size=%h", sampled_hcycle, sampled_haddr, sampled_hwrite, sampled_hsize);
       trace_ahb_data <= 1;
-      trace_ahb_write <= ahb_hwrite;
+      trace_ahb_write <= sampled_hwrite;
     end
-    if (ahb_irq !== trace_irq) begin
-      $display("TRACE h%0d irq %b", hcycle, ahb_irq);
-      trace_irq <= ahb_irq;
+    if (sampled_irq !== trace_irq) begin
+      $display("TRACE h%0d irq %b", sampled_hcycle, sampled_irq);
+      trace_irq <= sampled_irq;
     end
   end

@@ -41,6 +41,10 @@ verilator --binary --timing -CFLAGS -O1 --timescale 1ns/1ps -j 4 \
 [ $build_only = 1 ] && exit 0
 
 failed=0
+count=0
+total_seconds=0
+total_cpu=0
+no_cpu=0
 for plusargs in "${runs[@]}"; do
   if [ ${#filters[@]} -gt 0 ]; then
     hit=0
@@ -53,14 +57,27 @@ for plusargs in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$build/obj/mie_tb" +verilator+seed+1 $plusargs "${extra[@]}" +period_ns=$period > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # The simulator's own closing report starts with "- " and follows the bench's last line.
+  # The simulator's own closing report starts with "- " and follows the bench's last line. It also gives the CPU time,
+  # which a busy machine inflates less than the wall time.
   last=$(grep -v '^- ' "$log" | tail -n 1)
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
+  count=$((count + 1))
+  total_seconds=$(echo "$total_seconds + $seconds" | bc)
+  if [ -n "$cpu" ]; then
+    total_cpu=$(echo "$total_cpu + $cpu" | bc)
+    cpu_text=$(printf '%6.1f s cpu' "$cpu")
+  else
+    no_cpu=$((no_cpu + 1))
+    cpu_text="   no cpu time"
+  fi
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf '%-44s PASS  %6.1f s\n' "$name" "$seconds"
+    printf '%-44s PASS  %6.1f s  %s\n' "$name" "$seconds" "$cpu_text"
   else
     failed=$((failed + 1))
-    printf '%-44s FAIL  %6.1f s  %s\n' "$name" "$seconds" "$(grep -m1 -E '^ERROR|BENCH FAIL|%Error' "$log" | cut -c1-160)"
+    printf '%-44s FAIL  %6.1f s  %s  %s\n' "$name" "$seconds" "$cpu_text" "$(grep -m1 -E '^ERROR|BENCH FAIL|%Error' "$log" | cut -c1-160)"
   fi
 done
+printf '%-44s       %6.1f s  %6.1f s cpu\n' "total of $count runs" "$total_seconds" "$total_cpu"
+[ $no_cpu = 0 ] || echo "the cpu total leaves out $no_cpu run(s) that gave no cpu time"
 echo "logs in $build"
 [ $failed = 0 ]
