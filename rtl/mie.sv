@@ -220,6 +220,7 @@ module mie #(
   logic [31:0]  generation;
   logic [31:0]  monotonic;
   logic [31:0]  session;
+  logic         counter_limit;
   logic         ev_integrity;
   logic [19:0]  ev_integrity_index;
   logic         ev_dram_error;
@@ -255,6 +256,7 @@ module mie #(
     .snapshot_busy      (snapshot_busy),
     .format_locked      (format_locked),
     .cmd_busy           (cmd_busy | key_busy),
+    .counter_limit      (counter_limit),
     .generation         (generation),
     .monotonic          (monotonic),
     .ev_integrity       (ev_integrity),
@@ -618,6 +620,7 @@ module mie #(
   logic         iss_write;
   logic [19:0]  iss_line;
   logic         iss_stall;
+  logic         iss_refuse;
   logic         writes_queued;
   logic         miss_valid;
   logic [19:0]  miss_node;
@@ -637,6 +640,7 @@ module mie #(
   logic [127:0] res_new;
   logic         res_overflow;
   logic         res_dirtied;
+  logic         res_held;
   logic [127:0] root_block;
 
   mie_counter u_counter (
@@ -664,6 +668,7 @@ module mie #(
     .iss_write     (iss_write),
     .iss_line      (iss_line),
     .iss_stall     (iss_stall),
+    .iss_refuse    (iss_refuse),
     .writes_queued (writes_queued),
     .miss_valid    (miss_valid),
     .miss_node     (miss_node),
@@ -699,7 +704,8 @@ module mie #(
     .res_old       (res_old),
     .res_new       (res_new),
     .res_overflow  (res_overflow),
-    .res_dirtied   (res_dirtied)
+    .res_dirtied   (res_dirtied),
+    .res_held      (res_held)
   );
 
   // DISPATCH
@@ -831,6 +837,7 @@ module mie #(
     .iss_write          (iss_write),
     .iss_line           (iss_line),
     .iss_stall          (iss_stall),
+    .iss_refuse         (iss_refuse),
     .writes_queued      (writes_queued),
     .miss_valid         (miss_valid),
     .miss_node          (miss_node),
@@ -850,6 +857,7 @@ module mie #(
     .res_new            (res_new),
     .res_overflow       (res_overflow),
     .res_dirtied        (res_dirtied),
+    .res_held           (res_held),
     .hash_node          (hash_node_b),
     .hash_set           (hash_set_b),
     .w_own              (w_own),
@@ -928,6 +936,7 @@ module mie #(
     .rdone_zero         (rdone_zero),
     .acc_write_waiting  (acc_valid & acc_write),
     .generation         (generation),
+    .session            (session),
     .root_block         (root_block),
     .root_write         (root_write),
     .root_wdata         (root_wdata),
@@ -943,7 +952,8 @@ module mie #(
     .flush_error        (flush_error),
     .ev_integrity       (ev_integrity),
     .ev_integrity_index (ev_integrity_index),
-    .ev_dram_error      (ev_dram_error)
+    .ev_dram_error      (ev_dram_error),
+    .counter_limit      (counter_limit)
   );
 
   // ROOT SEALER

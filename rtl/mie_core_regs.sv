@@ -34,6 +34,7 @@ module mie_core_regs (
   input  logic         snapshot_busy,
   input  logic         format_locked,
   input  logic         cmd_busy,
+  input  logic         counter_limit, // some line writes are refused until the next session
   input  logic [31:0]  generation,
   input  logic [31:0]  monotonic,
 
@@ -214,7 +215,7 @@ module mie_core_regs (
   // READ DATA
   logic [31:0] status;
 
-  assign status = {25'd0, cmd_busy, format_locked, snapshot_busy, sealed, restore_failed, root_valid, key_ready};
+  assign status = {24'd0, counter_limit, cmd_busy, format_locked, snapshot_busy, sealed, restore_failed, root_valid, key_ready};
 
   always_comb begin
     case (word_addr)

@@ -34,6 +34,7 @@ module mie_counter (
   output logic         iss_write,
   output logic [19:0]  iss_line,
   input  logic         iss_stall,    // walker: that access must wait
+  input  logic         iss_refuse,   // walker: a block above that line is on its last majors
   output logic         writes_queued,
 
   // MISS HANDLING
@@ -75,7 +76,8 @@ module mie_counter (
   output logic [127:0] res_old,      // counter block before the update
   output logic [127:0] res_new,
   output logic         res_overflow,
-  output logic         res_dirtied   // a clean block became dirty and must be logged
+  output logic         res_dirtied,  // a clean block became dirty and must be logged
+  output logic         res_held      // the increment was not applied, since its wrap would carry
 );
 
   // OPERATION KINDS
@@ -181,6 +183,7 @@ module mie_counter (
   logic [127:0] r_new;
   logic         r_overflow;
   logic         r_dirtied;
+  logic         r_held;
 
   // Write history, for the forward mux: h1 written last cycle, h2 and h3 before.
   logic         h1_valid;
@@ -219,7 +222,7 @@ module mie_counter (
       acc_kind = iss_write ? K_BAD : K_FAIL;
     end else if (!iss_write) begin
       acc_kind = K_READ;
-    end else if (wok[issue_buf_sel]) begin
+    end else if (wok[issue_buf_sel] & !iss_refuse) begin
       acc_kind = K_WRITE;
     end else begin
       acc_kind = K_BAD;
@@ -314,6 +317,7 @@ module mie_counter (
   logic         session_bad;
   logic         wrap;
   logic         overflow;
+  logic         exhausted;
   logic [63:0]  major_next;
   logic [7:0]   minor_next;
   logic [127:0] inc_block;
@@ -321,6 +325,7 @@ module mie_counter (
   logic [31:0]  new_tag;
   logic         s4_write;
   logic         s4_inc;
+  logic         s4_apply;
 
   always_comb begin
     if (s4_root) begin
@@ -353,12 +358,14 @@ module mie_counter (
   assign session_bad = (major[63:32] != session);
   assign wrap        = (minor == 8'hff);
   assign overflow    = session_bad | wrap;
+  assign exhausted   = !session_bad & wrap & (&major[31:0]);
 
+  // A plain wrap adds to major[31:0] alone, so it can never carry into the session bits.
   always_comb begin
     if (session_bad) begin
       major_next = {session, 32'd0};
     end else if (wrap) begin
-      major_next = major + 64'd1;
+      major_next = {major[63:32], major[31:0] + 32'd1};
     end else begin
       major_next = major;
     end
@@ -379,14 +386,17 @@ module mie_counter (
     end
   end
 
+  // A wrap at major[31:0] all ones is never applied. The block is written back
+  // unchanged, so the forward still holds, and the line write is refused.
   assign s4_inc    = s4_valid & s4_hit & ((s4_kind == K_WRITE) | (s4_kind == K_INC));
+  assign s4_apply  = s4_inc & !exhausted;
   assign s4_write  = s4_valid & s4_hit & !s4_root & s4_writer;
-  assign new_block = s4_inc ? inc_block : fwd_data;
+  assign new_block = s4_apply ? inc_block : fwd_data;
 
   always_comb begin
     new_tag    = s4_tag;
     new_tag[1] = fwd_dirty;
-    if (s4_inc) begin
+    if (s4_apply) begin
       new_tag[1] = 1'b1;
     end else if (s4_kind == K_CLEAN) begin
       new_tag[1] = 1'b0;
@@ -426,6 +436,7 @@ module mie_counter (
       s4_writer  <= 1'b0;
       r_dirtied  <= 1'b0;
       r_overflow <= 1'b0;
+      r_held     <= 1'b0;
     end else begin
       s1_valid  <= s1_take;
       s2_valid  <= s1_valid & !(miss_now & (s1_kind < K_PROBE));
@@ -447,8 +458,9 @@ module mie_counter (
       h1_valid <= r_valid & r_write;
       h2_valid <= h1_valid;
 
-      r_overflow <= s4_inc & overflow;
-      r_dirtied  <= s4_inc & !s4_root & !fwd_dirty & ((s4_kind == K_WRITE) | s4_log);
+      r_overflow <= s4_apply & overflow;
+      r_dirtied  <= s4_apply & !s4_root & !fwd_dirty & ((s4_kind == K_WRITE) | s4_log);
+      r_held     <= s4_inc & exhausted;
     end
   end
 
@@ -579,7 +591,7 @@ module mie_counter (
   // RESULTS
   assign res_valid    = r_valid;
   assign res_acc      = r_acc;
-  assign res_kind     = r_kind;
+  assign res_kind     = (r_held & (r_kind == K_WRITE)) ? K_BAD : r_kind;
   assign res_buf      = r_buf;
   assign res_node     = r_node;
   assign res_slot     = r_slot;
@@ -591,5 +603,6 @@ module mie_counter (
   assign res_new      = r_new;
   assign res_overflow = r_overflow;
   assign res_dirtied  = r_dirtied;
+  assign res_held     = r_held;
 
 endmodule

@@ -48,7 +48,7 @@ module mie_sealer (
   // TRAFFIC CONTROL
   output logic         aw_stop,        // brownout: the slave takes no new AW
   output logic         writes_closed,  // sealed: new writes get SLVERR
-  input  logic         writes_idle,    // walker: no accepted write or queued re-sign is left
+  input  logic         writes_idle,    // walker: no accepted write, queued re-sign or node write is left
   output logic         cache_clear,    // one cycle: format or restore drops every cached block
   output logic         hold_nodes,     // commit in flight: node-MAC jobs that have not started wait
   output logic         epoch,          // active log bank
@@ -699,11 +699,15 @@ module mie_sealer (
           end
         end
 
-        // During a seal, evictions by reads can log new records, so the banks alternate until one is empty
+        // During a seal, evictions by reads can log new records, so the banks alternate until one is
+        // empty. The last check waits for an idle walker, an empty log FIFO and every node write
+        // answered, since an eviction in flight logs its parent and writes the DRAM after the check.
         STATE_FLUSH_END: begin
           other_busy_q <= 1'b0;
           if (!bounded_q || (mode_q == MODE_SEAL && active_count != 10'd0)) begin
             state_q <= STATE_BOUNDARY;
+          end else if (mode_q == MODE_SEAL && !(flush_ready && !log_valid && writes_idle)) begin
+            state_q <= STATE_FLUSH_END;
           end else begin
             state_q <= STATE_COMMIT;
           end

@@ -18,6 +18,7 @@ module mie_walker #(
   input  logic                   iss_write,
   input  logic [19:0]            iss_line,
   output logic                   iss_stall,
+  output logic                   iss_refuse,
   input  logic                   writes_queued,
   input  logic                   miss_valid,
   input  logic [19:0]            miss_node,
@@ -37,6 +38,7 @@ module mie_walker #(
   input  logic [127:0]           res_new,
   input  logic                   res_overflow,
   input  logic                   res_dirtied,
+  input  logic                   res_held,
 
   // NODE CACHE WALKER PORT
   output logic [19:0]            hash_node,
@@ -125,6 +127,7 @@ module mie_walker #(
 
   // SEALER
   input  logic [31:0]            generation,
+  input  logic [31:0]            session,
   input  logic [127:0]           root_block,
   output logic                   root_write,
   output logic [127:0]           root_wdata,
@@ -142,7 +145,8 @@ module mie_walker #(
   // EVENTS
   output logic                   ev_integrity,
   output logic [19:0]            ev_integrity_index,
-  output logic                   ev_dram_error
+  output logic                   ev_dram_error,
+  output logic                   counter_limit  // a line write is or will be refused for its counters
 );
 
   // CONSTANTS
@@ -491,6 +495,7 @@ module mie_walker #(
   localparam logic [5:0] S_FL_CLEAN_WAIT = 6'd45;
   localparam logic [5:0] S_FL_UP      = 6'd46;
   localparam logic [5:0] S_FL_WAIT    = 6'd47;
+  localparam logic [5:0] S_HALT       = 6'd48;
 
   logic [5:0]   state;
   logic [5:0]   evict_return;
@@ -1645,8 +1650,12 @@ module mie_walker #(
             state <= S_WB_INC_WAIT;
           end
         end
+        // A parent increment that would carry is held, and the walker stops until reset, because a
+        // write-back signed under a parent counter already used would let the older copy verify.
         S_WB_INC_WAIT: begin
-          if (walker_result) begin
+          if (walker_result && res_held) begin
+            state <= S_HALT;
+          end else if (walker_result) begin
             wb_old_parent <= res_old;
             wb_new_parent <= res_new;
             wb_overflow   <= res_overflow;
@@ -1759,6 +1768,8 @@ module mie_walker #(
             wb_flush <= 1'b0;
             state    <= S_IDLE;
           end
+        end
+        S_HALT: begin
         end
         default: begin
           state <= S_IDLE;
@@ -1912,8 +1923,101 @@ module mie_walker #(
   assign event_resign_set = (x_state == X_WAIT) & x_done_line & !x_zero & !x_err & (x_tag_old != x_dram_tag);
   assign event_resign_new = x_line;
 
+  // BLOCKS ON THEIR LAST MAJORS
+  // A line write is refused while a block above its leaf has major[31:0] at 2^32 - 4 or more in
+  // this session, so that the write-backs still to come cannot bring that block to a carry. Blocks
+  // are found as they are installed or incremented and kept until restore or format. Two are kept,
+  // and a third refuses every line write.
+  logic        last_valid [2];
+  logic [19:0] last_node  [2];
+  logic        last_all;
+  logic        leaf_refused;
+  logic        root_last;
+  logic        increment_last;
+  logic        install_last;
+  logic        found;
+  logic [19:0] found_node;
+  logic        found_known;
+  logic [16:0] issue_leaf;
+
+  assign root_last      = (root_block[63:32] == session) & (&root_block[31:2]);
+  assign increment_last = res_valid & !res_acc & (res_kind == K_INC) & !res_held
+                        & (res_node[19:17] != 3'd6) & (&res_new[31:2]);
+  assign install_last   = (state == S_INSTALL) & (fill_node[19:17] != 3'd0)
+                        & (fill_block[63:32] == session) & (&fill_block[31:2]);
+  assign found          = increment_last | install_last;
+  assign found_node     = increment_last ? res_node : fill_node;
+  assign found_known    = (last_valid[0] & (last_node[0] == found_node)) | (last_valid[1] & (last_node[1] == found_node));
+  assign issue_leaf     = iss_line[19:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid[0] <= 1'b0;
+      last_valid[1] <= 1'b0;
+      last_all      <= 1'b0;
+      leaf_refused  <= 1'b0;
+    end else if (cache_clear) begin
+      last_valid[0] <= 1'b0;
+      last_valid[1] <= 1'b0;
+      last_all      <= 1'b0;
+      leaf_refused  <= 1'b0;
+    end else begin
+      if (found && !found_known) begin
+        if (!last_valid[0]) begin
+          last_valid[0] <= 1'b1;
+        end else if (!last_valid[1]) begin
+          last_valid[1] <= 1'b1;
+        end else begin
+          last_all <= 1'b1;
+        end
+      end
+      if (res_valid && res_held) begin
+        if (res_acc) begin
+          leaf_refused <= 1'b1;
+        end else begin
+          last_all <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (found && !found_known && !last_valid[0]) begin
+      last_node[0] <= found_node;
+    end
+    if (found && !found_known && last_valid[0] && !last_valid[1]) begin
+      last_node[1] <= found_node;
+    end
+  end
+
+  always_comb begin
+    iss_refuse = last_all | root_last;
+    for (int e = 0; e < 2; e++) begin
+      if (last_valid[e] && ancestor({3'd0, issue_leaf}, last_node[e][19:17]) == last_node[e]) begin
+        iss_refuse = 1'b1;
+      end
+    end
+  end
+
+  assign counter_limit = last_valid[0] | last_all | leaf_refused | root_last;
+
+  // NODE WRITES OUT
+  logic [2:0] node_writes_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      node_writes_out <= '0;
+    end else begin
+      node_writes_out <= node_writes_out
+                       + {2'd0, wr_accept_walk}
+                       - {2'd0, wresp_valid & (wresp_kind == KIND_NODE)};
+    end
+  end
+
   // WRITES IDLE
+  // Node writes count too, so that the seal can wait for every write-back to reach the DRAM.
   assign writes_idle = !(|entry_active[3:0]) & !(|w_committed) & !(|bdone_pending)
-                     & !queue_valid[0] & (x_state == X_IDLE) & !writes_queued & !acc_write_waiting;
+                     & !queue_valid[0] & (x_state == X_IDLE) & !writes_queued & !acc_write_waiting
+                     & (node_writes_out == 3'd0);
 
 endmodule
