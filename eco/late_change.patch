@@ -1,6 +1,6 @@
 --- a/rtl/mie.sv
 +++ b/rtl/mie.sv
-@@ -317,11 +317,13 @@
+@@ -319,11 +319,13 @@
    logic [ENGINES-1:0]     nb_chain;
    logic [ENGINES-1:0]     nb_last;
    logic [ENGINES-1:0]     nb_node;
@@ -14,7 +14,7 @@
  
    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
      mie_cmac_engine u_engine (
-@@ -333,8 +335,10 @@
+@@ -335,8 +337,10 @@
        .nb_chain   (nb_chain[e]),
        .nb_last    (nb_last[e]),
        .nb_node    (nb_node[e]),
@@ -25,7 +25,7 @@
        .out_valid  (out_valid[e]),
        .out_data   (out_data[128 * e +: 128]),
        .busy       (engine_busy[e]),
-@@ -720,6 +724,7 @@
+@@ -726,6 +730,7 @@
    logic [127:0]           node_b1;
    logic [127:0]           node_b1new;
    logic                   node_resign;
@@ -33,7 +33,7 @@
    logic                   node_done;
    logic [63:0]            node_tag;
    logic [63:0]            node_tag_old;
-@@ -745,6 +750,7 @@
+@@ -751,6 +756,7 @@
      .nb_chain       (nb_chain),
      .nb_last        (nb_last),
      .nb_node        (nb_node),
@@ -41,7 +41,7 @@
      .nb_free        (nb_free),
      .out_valid      (out_valid),
      .out_data       (out_data),
-@@ -779,6 +785,7 @@
+@@ -785,6 +791,7 @@
      .node_b1        (node_b1),
      .node_b1new     (node_b1new),
      .node_resign    (node_resign),
@@ -49,7 +49,7 @@
      .node_done      (node_done),
      .node_tag       (node_tag),
      .node_tag_old   (node_tag_old),
-@@ -792,6 +799,7 @@
+@@ -798,6 +805,7 @@
      .l_data         (l_data),
      .sk1            (sk1),
      .hold_nodes     (hold_nodes),
@@ -57,7 +57,7 @@
      .line_done      (line_done),
      .line_kind      (line_kind),
      .line_idx       (line_idx),
-@@ -885,6 +893,7 @@
+@@ -893,6 +901,7 @@
      .node_b1            (node_b1),
      .node_b1new         (node_b1new),
      .node_resign        (node_resign),
@@ -65,7 +65,7 @@
      .node_done          (node_done),
      .node_tag           (node_tag),
      .node_tag_old       (node_tag_old),
-@@ -947,8 +956,6 @@
+@@ -957,8 +966,6 @@
    );
  
    // ROOT SEALER
@@ -230,7 +230,7 @@
        end
 --- a/rtl/mie_walker.sv
 +++ b/rtl/mie_walker.sv
-@@ -76,6 +76,7 @@
+@@ -78,6 +78,7 @@
    output logic [127:0]           node_b1,
    output logic [127:0]           node_b1new,
    output logic                   node_resign,
@@ -238,7 +238,7 @@
    input  logic                   node_done,
    input  logic [63:0]            node_tag,
    input  logic [63:0]            node_tag_old,
-@@ -716,6 +717,7 @@
+@@ -721,6 +722,7 @@
      node_b1     = reverse_bytes(node_beat(fill_node, parent_block, generation));
      node_b1new  = reverse_bytes(node_beat(sibling_node, wb_new_parent, generation));
      node_resign = 1'b0;
@@ -246,7 +246,7 @@
      case (state)
        S_VERIFY: begin
          node_valid = 1'b1;
-@@ -724,12 +726,14 @@
+@@ -729,12 +731,14 @@
          node_valid = (state == S_WB_SIGN);
          node_b0    = reverse_bytes(wb_block);
          node_b1    = reverse_bytes(node_beat(wb_node, wb_new_parent, generation));
