@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, by working concrete cases
 through it and recomputing its budgets. R1 to R22 are the findings of the
-first review and C1 to C6 those of the second. M1 to M7 are the
+first review and C1 to C6 those of the second. F1 and F2 are faults found
+in the RTL after the second review. M1 to M7 are the
 counterexamples of the two protocol models, each found by a broken variant
 of a model. Every row gives the failing case, its fix or the reason there is
 none, and the test or run that covers it.
@@ -241,6 +242,28 @@ are the message model ``model/walker_cache.m`` and the pipeline model
        time-out the record is read back, and the commit is complete only if
        all eight words match.
      - test=seal, late and mismatched flash responses
+   * - F1
+     - A leaf whose major[31:0] is all ones wraps its minor. The 64-bit add
+       carries into the session bits, the next increment takes the session
+       rule back to {S, 0}, and a line copy saved at that counter verifies.
+     - serious
+     - A wrap adds to major[31:0] alone. A line write that needs the wrap of
+       an exhausted leaf, or whose path holds a block within its last four
+       majors of the session, ends with SLVERR and changes nothing, until a
+       restore opens a new session.
+     - test=carry, a planted leaf and a planted interior block at the end of
+       the session's majors, and a restore (fails on the RTL of d2052c7)
+   * - F2
+     - A brownout seal ends its flush loop when the active bank is empty,
+       while a read's eviction write-back is still in flight. Its parent
+       update is logged after the check and never committed, and the node
+       write lands after ``sealed``.
+     - serious
+     - The last empty check also waits for an idle walker, an empty log
+       FIFO and a response to every node write.
+     - test=seal_evictions, a brownout during read misses that evict dirty
+       blocks, a core reset and restore, and every line written before the
+       warning read back
    * - M1
      - Forward from the own last output only. Write A, write B and read A in
        three consecutive cycles. The read takes A's counter from before the
@@ -312,7 +335,7 @@ are the message model ``model/walker_cache.m`` and the pipeline model
        the overlap rule at the DRAM port.
 
 The models also found two faults that no broken variant shows. The session
-rule fails once a block's major[31:0] carries into the session bits, and an
-unsealed reset loses every line under a block written back since the last
-record. Both are open items of the specification. Neither the carry nor the
-loss under a written-back block is covered by a bench run yet.
+rule failed once a block's major[31:0] carried into the session bits, which
+is now fixed (F1). An unsealed reset loses every line under a block written
+back since the last record, which stays an open item of the specification
+(C3).

@@ -394,6 +394,9 @@ order between the B channel and the R channel is free.
    * - write, a node on its path fails its tag check or its fetch fails
      - SLVERR
      - Nothing changes. Integrity or DRAM error event.
+   * - write, its counters used up for the session (see Counters)
+     - SLVERR
+     - Nothing changes. ``STATUS.counter_limit`` is set.
 
 A write's B does not wait for the DRAM's response to the tag beat, and its
 status does not depend on either DRAM response. A DRAM write error on the line
@@ -619,8 +622,9 @@ increment takes the overflow path when the minor is 255, or when the block's
 major[63:32] differs from the session value S. S is the monotonic value of
 the record committed when the root was last opened (restore or format). It
 is kept inside the block, and ``MONOTONIC`` equals it from the open until the
-next commit. On the overflow path the major becomes {S, 32'h0}
-when the session rule applies, and major + 1 otherwise (a plain minor wrap).
+next commit. On the overflow path the major becomes {S, 32'h0} when the
+session rule applies. Otherwise (a plain minor wrap) major[31:0] goes up by
+one and major[63:32] stays S.
 All eight minors are cleared and the written minor becomes 1 in both cases.
 The other seven lines of the leaf, or the seven sibling blocks, are then
 re-signed under the new major with minor 0. A sibling whose old counter was
@@ -628,11 +632,39 @@ re-signed under the new major with minor 0. A sibling whose old counter was
 its check under the old counter raises an integrity event and is not re-signed,
 so it keeps failing.
 
-The major + 1 of a plain wrap is a 64-bit add. A block whose major[31:0] is
-all ones carries into major[63:32] at its next wrap, and the increment after
-that takes the session rule back to {S, 32'h0}. This repeats counter values
-already used in the session. It needs 2\ :sup:`32` wraps of one block within
-one session and is an open item of the specification.
+A plain wrap never carries into major[63:32], so a block has 2\ :sup:`32`
+majors in a session. Near their end a served write (full strobes, good path)
+is refused in these cases:
+
+- its line's minor is 255 and its leaf's major is {S, 32'hFFFF_FFFF}, so the
+  write would need a wrap that carries,
+- a block of levels 1 to 5 on its path has a major of {S, X} with X at least
+  32'hFFFF_FFFC,
+- the root's major is {S, X} with X at least 32'hFFFF_FFFC,
+- a third block of levels 1 to 5 has been found in the second case in this
+  session (two are tracked), which refuses every write.
+
+A refused write takes its four beats and gets SLVERR, and it changes nothing:
+no counter, no DRAM location and no log record. The line still reads back
+its old data with OKAY. Reads are served as usual, and writes to other lines
+go on, including the other lines of a leaf whose minors are below 255. A
+block of levels 1 to 5 is found when it is installed in the node cache with
+such a major, or when a child's write-back brings it there. Every write below
+it is checked after its install, because a write's leaf is looked up only
+with the whole path cached. A write whose counter lookup had started when a
+write-back brought a block to that value completes normally.
+
+``STATUS.counter_limit`` is set by the first write refused in the first case,
+no later than its B response, and by any block or root found in the other
+cases, before the first write it refuses. The refusals and the bit
+end with ``rst_n``. The restore that follows opens a new session S, in which
+every block takes the session rule at its next increment and is written
+again normally.
+
+The design keeps a parent increment from ever needing the wrap at all ones.
+If one did, it would be held, every later write would be refused and no
+fill, eviction or flush would run until ``rst_n``. This cannot be driven from
+the ports.
 
 Generation is the monotonic value at the last format. It enters every tag, so
 the lines and nodes of an earlier tree never verify.
@@ -783,12 +815,14 @@ root. Then, with a valid root:
    beats and gets SLVERR. Reads are served throughout.
 #. Both log banks are flushed, and the banks are swapped and flushed again
    until the active bank is empty, since evictions by reads can log new
-   records.
+   records. The last check for an empty bank waits until no fill, eviction
+   or write-back is in progress, no miss waits for the walker and every node
+   write has its DRAM response.
 #. The root is committed. A failed commit is retried at once.
 #. ``STATUS.sealed`` is set and the sealed event is raised.
 
-From then until ``rst_n`` the block issues no DRAM write, apart from the
-case listed as an open item in the specification.
+From then until ``rst_n`` the block issues no DRAM write. Reads that miss
+are still served, and the blocks they evict are clean.
 
 A warning while the root is not valid closes writes at once and sets
 ``STATUS.sealed`` with the sealed event, without a flash write. From then
@@ -928,6 +962,11 @@ them while the root is valid is not supported.
      - ``cmd_busy``
      - a key load, or a restore, format or snapshot command, is waiting or
        in progress
+   * - 7
+     - ``counter_limit``
+     - from the first write refused because counters are used up for the
+       session, or the first block or root found on its last majors, until
+       ``rst_n`` (see Counters)
 
 .. list-table:: Commands
    :header-rows: 1
@@ -1157,6 +1196,14 @@ Where the table says the order is free, the testbench must accept either.
      - The burst completes with its normal response.
    * - brownout during a re-sign or flush
      - The re-sign or flush completes before the seal commits.
+   * - brownout during read misses that evict dirty blocks
+     - The evictions complete. Their DRAM writes are answered and their
+       parents' updates are flushed before the seal commits, so every write
+       that got OKAY before the warning reads back good after a reset and
+       restore.
+   * - a write below a block whose write-back brings it to its last majors
+     - A write whose counter lookup had started completes normally, and
+       later ones are refused (see Counters).
    * - brownout during a commit
      - The commit completes, and the seal then commits again.
    * - brownout during a restore or format

@@ -98,9 +98,9 @@ Counters and the session rule
 A write increments its line's minor. Writing a dirty block back to DRAM
 increments the block's minor in its parent, and writing a level-5 block back
 increments the root. An increment takes the overflow path when the minor is
-255 (a wrap). On the overflow path the major goes up by one, all eight minors
-are cleared and the written minor becomes 1. The other seven lines of the
-leaf, or the seven sibling blocks of an interior block, are queued for
+255 (a wrap). On the overflow path major[31:0] goes up by one, all eight
+minors are cleared and the written minor becomes 1. The other seven lines of
+the leaf, or the seven sibling blocks of an interior block, are queued for
 re-signing under the new major with minor 0.
 
 Counters must not repeat across an unsealed reset. After power is lost
@@ -128,11 +128,72 @@ counter value of an earlier session is taken again. The cost is one overflow
 for each block on its first increment in a session, which re-signs its seven
 siblings.
 
-The rule holds only while major[31:0] does not carry into major[63:32]. The
-major + 1 of a plain wrap is a full 64-bit add, so a block whose major[31:0]
-is all ones moves to {S + 1, 32'h0} at its next wrap, and its next increment
-then takes the session rule back to {S, 32'h0}. That repeats counters already
-used in the session. It is listed under Open items.
+End of the majors
+~~~~~~~~~~~~~~~~~
+
+The rule needs major[63:32] to stay at S for the whole session. A plain wrap
+therefore adds one to major[31:0] alone and never carries into major[63:32].
+A carry would move the block to {S + 1, 32'h0}, and its next increment would
+take the session rule back to {S, 32'h0}, a counter already used. A block
+has 2\ :sup:`32` majors in a session, and we stop it before the last one is
+used up:
+
+- Leaves. A line write whose increment needs a wrap while its leaf's major is
+  {S, 32'hFFFF_FFFF} is refused. It gets SLVERR and changes nothing, like a
+  write with a partial strobe. The other lines of the leaf are written as
+  long as their minors are below 255.
+- Blocks above the leaves. Their minors move on child write-backs, and a
+  write-back cannot be refused without stranding a dirty block. A line write
+  is therefore refused while any block on its path above the leaf (levels 1
+  to 5 and the root) has a major of at least {S, 32'hFFFF_FFFC}.
+- The increment stage never applies a wrap at major[31:0] all ones. A line
+  write is refused there. A parent increment is held, every later line write
+  is refused and the walker stops until reset, because a child signed under a
+  parent counter already used would let its older copy verify. The rule
+  above keeps this case from being reached, so it cannot be driven from the
+  ports.
+
+The leaf check sits at the increment stage, on the forwarded counter, and
+turns the write into a refused one as it leaves the pipeline. The block
+written back is the one read, so the forward still holds. The counter unit
+looks up only the leaf, so the path check sits in the walker, which sees
+every block above the leaves that could reach its last majors: a block is
+installed by a fill and moved only by a parent increment, and both pass
+through the walker. The walker keeps two such blocks (level and index), set
+when one is installed with such a major or incremented to it, and compares
+the root directly. A third block refuses every line write. A line write is
+checked against them as it issues to the lookup pipeline, where a write with
+a partial strobe is turned into a refusal, so the check costs no cycle. The
+list is cleared by a core reset, restore and format.
+
+The margin is derived as follows:
+
+- From the increment that brings a block to major[31:0] = 2\ :sup:`32` - 4,
+  the block takes 3 x 255 + 254 = 1,019 more increments before one would
+  need a wrap at all ones. Each of the three later wraps needs 255
+  increments of one minor, and at the last major 254 bring a minor to 255.
+- Once writes below a block B are refused, every write-back into B comes
+  from a child that is dirty. A write-back cleans the block it writes, and a
+  block below B becomes dirty again only through a write-back of one of its
+  own children. Counting down the levels, the write-backs into B are at most
+  the blocks below B that were dirty when the refusals began.
+- Dirty blocks are held only in the node cache, 512 blocks, B among them
+  unless B is the root. One line write can be past its check when the
+  refusals begin, because only one accepted write is in the pipeline, and
+  one more for the root, whose register follows its increment by two cycles.
+  The walker runs one write-back at a time, and the one that reached the
+  limit is already counted.
+- So at most 512 + 2 = 514 increments can still reach B, against 1,019.
+- A block installed with such a major has no cached descendants, and the
+  write whose miss installed it is checked again after the fill, so nothing
+  can increment it in the session.
+
+The condition ends with the session. S changes only at restore or format,
+which follow a core reset. In the new session every block's major[63:32]
+differs from S, so its next increment takes the session rule to
+{S, 32'h0}. ``STATUS.counter_limit`` tells software that some writes are
+refused. It is set by a refused leaf write, a block or root found on its
+last majors, or a held parent increment, and cleared with the list.
 
 Re-signing
 ~~~~~~~~~~
@@ -362,6 +423,18 @@ instead of stalling the crossbar. It then flushes and swaps the banks until
 the active bank is empty, because evictions by reads can still log records,
 and commits. A failed seal commit is retried at once. Reads go on throughout.
 
+The last check for an empty bank waits until the walker is idle with no miss
+pending, the walker's log FIFO is empty and every node write has its DRAM
+response. An eviction started by a read logs its parent only when the
+parent's increment returns, and its DRAM write lands after that, so a check
+that did not wait could commit a root without the parent's record and let
+the write land after ``sealed``. Once the check passes, no cached block is
+dirty, because every block dirtied since the last flush has a record and
+every record has been flushed. Evictions after the check therefore write
+nothing, and read misses need no hold during the seal. The drain before
+writes close also waits for node writes to be answered. It cannot stall on
+them, because the DRAM answers every write.
+
 No commit is made before the root is valid. A warning during power-up closes
 writes and sets ``sealed`` at once without touching the flash, and key load,
 restore and format are refused afterwards.
@@ -533,72 +606,168 @@ Microarchitecture
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 40 12
+   :widths: 13 20 27 8 8 8 8 8
 
    * - Unit
      - Modules
      - Job
-     - Cells (estimate)
-   * - CMAC engines
+     - Plan (cells)
+     - Cells at synthesis
+     - Registers
+     - Cells placed
+     - Area placed (mm2)
+   * - CMAC engine (one)
      - ``mie_cmac_engine``, ``mie_aes_round``, ``mie_sbox``
      - One AES-128 round a cycle, 11 cycles a block
-     - 13,000
+     - 6,500 each
+     - 7,900
+     - 401
+     - 8,697
+     - 0.057
    * - key store
      - ``mie_key_store``
      - RK0 to RK10 and SK1 in flops, key expansion with 4 S-boxes, L on
        engine 0
      - 4,300
+     - 4,359
+     - 1,671
+     - 5,064
+     - 0.065
    * - crossbar slave
      - ``mie_axi_slave``
      - AXI slave, 4 write and 4 read line buffers, in-order responses
      - 6,500
+     - 9,888
+     - 4,858
+     - 12,839
+     - 0.185
    * - DRAM master
      - ``mie_axi_master``
      - Reads and writes of lines, tags and nodes, 4 outstanding each way
      - 2,500
+     - 6,975
+     - 1,813
+     - 9,723
+     - 0.100
    * - counter unit
      - ``mie_counter``
      - Leaf lookup, increment and forward, overflow, re-sign queue with its
        own buffer
      - 3,200
+     - 2,405
+     - 833
+     - 3,140
+     - 0.037
    * - node cache
      - ``mie_node_cache``
      - Two-way set-associative cache in SRAM, LRU, dirty bits, child counts
      - 2,000
+     - 2,115
+     - 448
+     - 3,512
+     - 0.031
    * - tree walker
-     - ``mie_walker``, ``mie_dispatch``
-     - Climb, fill, evict, re-sign siblings, flush, engine dispatch
-     - 3,000
+     - ``mie_walker``
+     - Climb, fill, evict, re-sign siblings, flush
+     - 3,000 with dispatch
+     - 15,969
+     - 3,949
+     - 18,942
+     - 0.211
+   * - dispatch
+     - ``mie_dispatch``
+     - Engine arbitration, block staging and feed
+     - in the walker's
+     - 8,123
+     - 2,483
+     - 9,877
+     - 0.114
    * - root sealer
      - ``mie_sealer``
      - Root block, generation, monotonic value, log, snapshot, seal, restore,
        format, flash port
      - 2,500
+     - 3,800
+     - 809
+     - 5,042
+     - 0.051
    * - control
      - ``mie_ahb_regs``, ``mie_reg_cdc``, ``mie_core_regs``,
        ``mie_reset_sync``
      - AHB registers, register crossing, core registers, reset release
      - 1,500
+     - 1,573
+     - 585
+     - 2,035
+     - 0.028
+   * - top level
+     - ``mie``
+     - Glue between the units, brownout synchronizer
+     -
+     - 191
+     - 3
+     - 631
+     - 0.004
    * - wrappers
      - ``mie_sram_512x32``, ``mie_sram_256x32``, ``mie_clock_gate``,
        ``mie_sync``
-     - Macros, clock gates, synchronizers
+     - Macros, clock gates, synchronizers, counted in the unit that holds
+       them
      -
+     -
+     -
+     -
+     -
+   * - total
+     -
+     -
+     - 32,000
+     - 63,298
+     - 17,853
+     - 79,502
+     - 0.883
 
-The estimate totals 38,500 cells (about 10,000 flops as scan flops at 26 to
-31 um2, and 28,000 gates at about 7 um2). Only the engines scale with
-``ENGINES``, at about 6,500 cells each. We count cells after placement repair
-and before the clock tree (no taps, fill or spares), and set ``ENGINES`` to
-the value whose count comes nearest 38,000. With another count the rate goal
-scales to 28 x 2 / ``ENGINES`` and the limits are revised.
+The plan's estimate totals 38,500 cells at two engines and 32,000 at one
+(about 10,000 flops as scan flops at 26 to 31 um2, and 28,000 gates at about
+7 um2). Only the engines scale with ``ENGINES``, at about 6,500 cells each.
+We count cells after placement repair and before the clock tree (no taps,
+fill or spares), and set ``ENGINES`` to the value whose count comes nearest
+38,000. With another count the rate goal scales to 28 x 2 / ``ENGINES`` and
+the limits are revised.
 
-The design as built is far larger than the estimate. The trial placements
-(runs/r02_engine_count.rst) gave 78,414 cells at one engine, 96,738 at two
-and 115,977 at three, so we set ``ENGINES`` = 1. Most of the excess is
-registers: about 19,600 at two engines, in the eight line buffers, the
-walker's and dispatch's state for each access and the master's write data.
-At one engine the rate goal is 56 cycles a line, and the bench gives 54.65.
-The locked goal of 28 cycles a line stays open until the limits are revised.
+The measured columns are from the layout of the current main at 7aae68b
+(the RTL and flow of r06), counted by ``make unit-sizes``. Placed area counts
+the scan flops, and a cell that placement inserts is charged to the unit of
+the cell that drives it. The eight SRAM macros (2.088 mm2) are not
+counted. The trial placements of run r02 (engine count from the placed
+cells) gave 78,414 cells at one engine, 96,738 at two and 115,977 at three,
+so we set ``ENGINES`` = 1. At one engine the rate goal is 56 cycles a line, which the limits now hold,
+and the bench gives 54.65.
+
+The design is twice the plan at synthesis, and placement inserts 16,982
+cells (buffers of timing-driven global placement and of repair, and tie
+cells), 27% of the synthesized count, against the 15% the plan allowed.
+By function:
+
+- Data held in flops. The slave's eight line buffers are 4,096 registers,
+  dispatch stages three jobs of four beats (1,536) with their counter blocks
+  (384), the key store holds eleven round keys (1,408), and the master keeps
+  256 bits of write data in each of its four write slots (1,024).
+- Per-access state in the walker. It keeps the counter (major and minor),
+  tags and MAC of each of the four write and four read slots, the line of
+  each dependency entry, the old and new blocks of the re-sign queue, and a
+  128-bit block for each of fill, eviction, write-back, sibling and parent.
+  Selecting among these and comparing lines across the nine-entry dependency
+  matrix takes 12,000 gates, so the walker and dispatch together
+  are 28,819 placed cells against 3,000 planned.
+- Read selects. The slave and the master read 128-bit beats out of their
+  buffers through AND-OR selects (3,604 and 2,199 select cells at
+  synthesis), and repair then buffers the wide fanouts behind them (3,052
+  and 2,853 cells inserted).
+- The engine is 7,900 cells against 6,500. It has 401 registers, and the
+  rest is the round (16 S-boxes, MixColumns and the key add) and the load
+  select. The key store, node cache and control are within 6% of the plan
+  at synthesis, and the counter unit is 25% under it.
 
 Main interfaces
 ~~~~~~~~~~~~~~~
@@ -673,11 +842,11 @@ The models settled these rules, which are written into the sections above:
 - a re-sign whose check under the old counter fails leaves the DRAM copy
   alone (Re-signing).
 
-Their findings on an unsealed reset and on the major carry are under Open
-items. The message model leaves out line re-signs, the MAC itself, the
-engines, log capacity, flash errors other than a rejected commit, partial
-writes and the late change, and the pipeline model leaves out misses, fills,
-minor wraps and the re-sign stall.
+Their finding on an unsealed reset is under Open items, and the major carry
+is settled in End of the majors. The message model leaves out line re-signs,
+the MAC itself, the engines, log capacity, flash errors other than a rejected
+commit, partial writes and the late change, and the pipeline model leaves out
+misses, fills, minor wraps and the re-sign stall.
 
 Floorplan
 ---------
@@ -718,6 +887,12 @@ At 45% utilization the core needs 2.619 / 0.45 = 5.819 mm2. At 3:2 that is
 utilization is 45.0%. The macros take 36% of the core. The outline joins the
 limits at RTL freeze.
 
+The floorplan script sizes the core from the synthesized cells, counted as
+scan flops. The cells came out at about twice the estimate (see
+Microarchitecture), so the layout of the current main at 7aae68b has a core
+of 3,140.42 x 2,094.40 um (die 3,160.88 x 2,117.12 um, the outline fixed at
+freeze) at 46.3% after placement. The macros take 32% of that core.
+
 Placement
 ~~~~~~~~~
 
@@ -733,13 +908,14 @@ Placement
 
 - The north row (L0, D0, D1, 512x32, R0) is flush with the north edge and the
   east edge, with 60 um between macros. It spans 3 x 683.1 + 2 x 60 =
-  2,169.3 um, so it starts 785.7 um from the west edge. The south row (L1,
+  2,169.3 um, so in the core as built it starts 971.1 um from the west edge.
+  The south row (L1,
   D2, D3) mirrors it, flush with the south edge.
-- The middle band is 1,969.28 - 2 x 416.54 = 1,136.2 um high. T0 and T1
+- The middle band is 2,094.40 - 2 x 416.54 = 1,261.3 um high. T0 and T1
   (256x32) stand at its east end, flush with the east edge, with their pin
   edges facing each other across a 150 um channel that holds the tag compare.
-  They take 2 x 397.5 + 150 = 945 um, leaving 95.6 um above and below.
-- The west band, 780 um wide (1.54 mm2), holds the crossbar slave under the
+  They take 2 x 397.5 + 150 = 945 um, leaving about 158 um above and below.
+- The west band, 971 um wide (2.03 mm2), holds the crossbar slave under the
   north pins, the DRAM master over the south pins, the AHB registers and
   flash port on the west edge, and the key store beside the engines. The
   engines sit at the west end of the middle band. The counter unit, cache
@@ -749,6 +925,17 @@ Placement
   soft blockage. The tag channel does not, because it holds the compare.
 - Only port 0 of each macro is used, so every pin in use lies on the macro's
   bottom edge and lower left side, which face the core.
+
+The placement follows this plan only in the west band. Global placement
+spreads the cells just until no bin is over its target density of 0.60, so
+they fill 22% of the area outside the macros on average but pack at 47% (at
+most 53% in a 100 um bin) into a region from the west band to the west end
+of D0 and D2. The engine sits beside the key store, and the slave and master
+under their pins. The counter unit, the walker and the cache's output
+registers sit in the middle band about 400 to 600 um from the data macros
+and 1,000 to 1,200 um from the tags. The tag channel holds only 241 cells, and the
+sealer sits mid-band, about 500 um from L0 and L1. Figures are from the
+layout of the current main at 7aae68b.
 
 Pins
 ~~~~
@@ -926,17 +1113,6 @@ Open items
 These are known faults or limits of the design as built. Each stays listed
 until the design changes or the specification accepts it.
 
-#. Major carry into the session bits. The increment stage adds 1 to the full
-   64-bit major on a plain wrap, so after 2\ :sup:`32` wraps of one block in
-   one session the carry reaches major[63:32], and the block's next increment
-   takes the session rule back to {S, 32'h0}. The counters of that block's
-   first increment in the session are then taken again, and a copy of a line
-   saved at that time verifies. A wrap needs at least 255 writes of one line,
-   so this takes 2\ :sup:`32` x 255 = 1.1 x 10\ :sup:`12` writes to one leaf
-   in one session, about 4.5 days of writes at one line per 28 cycles. Software
-   can cause it, so it is not safe by rate alone. A fix would treat
-   major[31:0] all ones as exhausted, for example by refusing the write until
-   a restore opens a new session. None is built.
 #. Unsealed reset. Nodes and lines are written in place, so the tree in DRAM
    moves ahead of the last record between snapshots. After a core reset or a
    loss of power without a completed seal, restore loads an older root, and
@@ -949,13 +1125,6 @@ until the design changes or the specification accepts it.
    lines written since the last commit that fail are reported, never
    returned with old data. An undo journal in DRAM would close this and is
    not built.
-#. Seal against read evictions. The seal ends its flush loop when it finds the
-   active bank empty, but it does not wait for the walker's log FIFO or for an
-   eviction write-back started by a read. A parent update logged just after
-   that check is never committed, and the write-back's DRAM write can land
-   after ``sealed`` is set. After a restore that block fails its check as in
-   the item above. This is reasoned from the sealer and walker RTL and has
-   not been simulated.
 #. Monotonic value space. The record's monotonic value has 32 bits and every
    commit uses at least one value. At one snapshot every 1,000,000 cycles
    (12.8 ms) under steady writes, the values last 2\ :sup:`32` x 12.8 ms =

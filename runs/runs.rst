@@ -87,3 +87,14 @@ the flow reaches the stage that measures them.
      - 79,502
      - 3140.4 x 2094.4
      - 46.3%
+   * - :doc:`r07_base_fixes`
+     - d2052c7 and cfb591c, ENGINES = 1
+     - bench runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
