@@ -1,12 +1,15 @@
 # SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command and then the project's own checks on the
 # final layout; every step runs, and the target fails if any failed.
-SIGNOFF_STEPS := signoff-run scan-sim-final clock-report xcheck-final check-floorplan-final
+SIGNOFF_STEPS := signoff-run scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes
 
 .PHONY: signoff signoff-run scan-sim-final xcheck-final check-floorplan-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run: final
-	signoff run signoff/mie.toml -j 8
+	signoff run signoff/mie.toml -j 8 $(SIGNOFF_FLAGS)
 
 scan-sim-final: final
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def
