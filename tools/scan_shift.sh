@@ -7,6 +7,7 @@ netlist=
 chains=build/mie/reports/scan_chains.txt
 cut_chain=
 name=
+out=build/checks/scan
 while [ $# -gt 0 ]; do
   case "$1" in
     --def) layout=$2; shift 2 ;;
@@ -14,13 +15,13 @@ while [ $# -gt 0 ]; do
     --chains) chains=$2; shift 2 ;;
     --cut-chain) cut_chain=$2; shift 2 ;;
     --name) name=$2; shift 2 ;;
-    *) echo "usage: tools/scan_shift.sh [--def FILE | --netlist FILE] [--chains FILE] [--cut-chain N] [--name NAME]"
+    --out) out=$2; shift 2 ;;
+    *) echo "usage: tools/scan_shift.sh [--def FILE | --netlist FILE] [--chains FILE] [--cut-chain N] [--name NAME] [--out DIR]"
        exit 1 ;;
   esac
 done
 name=${name:-${cut_chain:+cut$cut_chain}}
 name=${name:-shift}
-out=build/checks/scan
 mkdir -p "$out"
 [ -f "$chains" ] || { echo "scan shift: no chain report $chains"; exit 1; }
 

@@ -4,18 +4,19 @@ cd "$(dirname "$0")/.."
 
 netlist=
 name=
+out=build/checks/xcheck
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
     --name) name=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
     +*) break ;;
-    *) echo "usage: tools/xcheck.sh [--netlist FILE] [--name NAME] [+PLUSARG ...]"; exit 1 ;;
+    *) echo "usage: tools/xcheck.sh [--netlist FILE] [--name NAME] [--out DIR] [+PLUSARG ...]"; exit 1 ;;
   esac
 done
 
 # SOURCES
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
-out=build/checks/xcheck
 mkdir -p "$out"
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || { echo "xcheck: no netlist $netlist"; exit 1; }
