@@ -1,20 +1,25 @@
 # LATE CHANGE
-# The frozen RTL stays as it is. The change is a patch that is applied to a copy of rtl/ and
-# design.json, and that copy is synthesized, simulated and timed in a folder beside the base build.
+# The frozen RTL and testbench stay as they are. The change is a patch to a copy of rtl/ and one to
+# a copy of tb/, and that copy is synthesized, simulated and timed in a folder beside the base build.
 ECO ?= $(dir $(BUILD))eco
 ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/late_change.patch
+ECO_BENCH_PATCH := eco/late_change_bench.patch
 ECO_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(ECO_FILES))
 ECO_BASE_NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: eco-rtl eco-synth eco-timing eco-bench eco-place
+.PHONY: eco-rtl eco-synth eco-timing eco-place
 
-$(ECO_SRC)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv) design.json
+# Sign-off takes the paths inside a design.json from the project's root, so the copy's design.json
+# names the copy's RTL and testbench by their paths from the root.
+$(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(wildcard rtl/*.sv tb/*) design.json scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl design.json $(ECO_SRC)/
+	cp -r rtl tb $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_BENCH_PATCH)
+	$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
 	touch $@
 
 eco-rtl: $(ECO_SRC)/patched
@@ -39,13 +44,6 @@ eco-timing: eco-synth synth
 	@printf '%-22s %10s %10s %10s\n' figure base eco change
 	@cat $(ECO)/timing/compare.txt
 
-# The testbench reads rtl/ and design.json from its root, so it runs in the copy with its own tb/,
-# tests/ and scripts/.
-eco-bench: eco-rtl
-	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/scripts
-	cp -r tb tests scripts $(ECO_SRC)/
-	MIE_BENCH_BUILD=$(CURDIR)/$(ECO)/bench $(ECO_SRC)/tests/run_bench.sh
-
 # The patched copy through the flow to detailed placement, for the load control at placement. The
 # routed ECO itself is a script on the base database, not this rebuild.
 ECO_PLACED ?= $(dir $(BUILD))eco-pl
@@ -65,7 +63,8 @@ ECO_STAGE = MIE_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patc
             ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(ECO_BUILD)/logs/$(2).log)
 
 .PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
-        eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops eco-signoff eco-signoff-run
+        eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops \
+        eco-signoff eco-signoff-run
 
 # The synthesis of the copy runs in a make of its own, whose input sums decide whether it is redone.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
@@ -145,16 +144,25 @@ eco-netlist-check-fails: $(ECO_NETLIST)
 	    --revised $(ECO_NETLIST) > $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
 	grep -q 'small_epoch D: missing' $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
 
+# A copy of a clock gate whose enable is tied high must fail against the gate it was cloned from.
+eco-netlist-check-copy-fails: $(ECO_BUILD)/final.v $(ECO_NETLIST)
+	$(PYTHON) tests/cases/eco_clone_gate_tied.py $(ECO_BUILD)/final.v $(ECO_BUILD)/reports/eco_clone_gate_tied.v
+	! $(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check \
+	    --netlist $(ECO_BUILD)/reports/eco_clone_gate_tied.v --revised $(ECO_NETLIST) \
+	    > $(ECO_BUILD)/reports/eco_netlist_check_copy_fails.txt
+	grep -q 'u_cell_[0-9]* GATE: differs from register .*u_cell GATE' $(ECO_BUILD)/reports/eco_netlist_check_copy_fails.txt
+
+# The own checks of the ECO layout write under the ECO build, beside the base's under CHECKS.
 eco-scan-sim: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_BUILD)/final.def \
-	    SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt
+	    SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt CHECKS=$(ECO_BUILD)/checks
 
 eco-clock-report: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(ECO_BUILD)/final.def \
-	    FINAL_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/{corner}.spef'
+	    FINAL_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/{corner}.spef' CHECKS=$(ECO_BUILD)/checks
 
 eco-xcheck: $(ECO_BUILD)/final.v
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_BUILD)/final.v CHECKS=$(ECO_BUILD)/checks
 
 eco-check-floorplan: $(ECO_BUILD)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/config.tcl \
@@ -171,7 +179,8 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 # ECO SIGN-OFF
 # The sign-off configuration names the ECO build under build/; ECO_SIGNOFF_OUT is where its run writes.
 ECO_SIGNOFF_OUT ?= build/signoff/mie_eco
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check eco-scan-sim eco-clock-report \
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
+                     eco-netlist-check-copy-fails eco-scan-sim eco-clock-report \
                      eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff-run: eco-final

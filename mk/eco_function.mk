@@ -4,7 +4,6 @@
 # of the RTL and testbench under ECO_CHECK.
 ECO_CHECK ?= $(dir $(BUILD))eco-check
 ECO_RTL_PATCH := eco/late_change.patch
-ECO_BENCH_PATCH := eco/late_change_bench.patch
 
 .PHONY: eco-bench-patched eco-bench-fails-on-base eco-bench-base-fails-on-eco eco-trace eco-trace-compare
 

@@ -920,13 +920,17 @@ def report(patcher, out):
 
 # CHECK
 # A routed netlist against the revised synthesis: every register, macro and output port must see
-# the same values. Scan and test inputs are held in functional mode.
+# the same values. Scan and test inputs are held in functional mode in both netlists, since
+# test_mode is a port of the RTL too and its reset bypass is in the synthesized netlist.
+def held_inputs(netlist):
+    held = {"scan_en": 0, "test_mode": 0}
+    return {net: (MASK if level else 0) for net, level in held.items() if net in netlist.ports}
+
+
 def check(arguments):
     layout, eco = load([arguments.netlist, arguments.revised], arguments.liberty, arguments.lef)
-    held = {"scan_en": 0, "test_mode": 0}
-    values = {net: (MASK if level else 0) for net, level in held.items() if net in layout.ports}
-    layout_values = simulate(layout, arguments.seed, values)
-    eco_values = simulate(eco, arguments.seed)
+    layout_values = simulate(layout, arguments.seed, held_inputs(layout))
+    eco_values = simulate(eco, arguments.seed, held_inputs(eco))
     layout_points = layout.endpoints()
     eco_points = eco.endpoints()
     problems = []
@@ -940,13 +944,30 @@ def check(arguments):
         got = layout_values.get(layout_points[key], boundary_net_value(layout, layout_points[key], arguments.seed))
         if got != expected:
             problems.append(f"{key}: differs")
+
+    # The clock tree clones clock gates as NAME_1, NAME_2 and so on, and every copy must see the
+    # inputs of the revised netlist's NAME.
+    copies = 0
     extra = sorted(key for key in layout_points if key not in eco_points and " spare_" not in key
                    and not key.endswith((" SCD", " SCE")))
     for key in extra:
-        problems.append(f"{key}: not in the revised netlist")
+        match = re.match(r"(register \S+)_\d+( \S+)$", key)
+        original = match.group(1) + match.group(2) if match else None
+        if original not in eco_points:
+            problems.append(f"{key}: not in the revised netlist")
+            continue
+        copies += 1
+        expected = eco_values.get(eco_points[original], boundary_net_value(eco, eco_points[original], arguments.seed))
+        got = layout_values.get(layout_points[key], boundary_net_value(layout, layout_points[key], arguments.seed))
+        if got != expected:
+            problems.append(f"{key}: differs from {original}")
     print(f"compared {len(eco_points)} endpoints of {arguments.netlist} with {arguments.revised}, "
-          f"{WIDTH} random cycles")
-    for problem in problems[:40]:
+          f"and {copies} copies of them, {WIDTH} random cycles")
+
+    # Every missing endpoint is listed, and then the first of the rest.
+    missing = [problem for problem in problems if problem.endswith(": missing")]
+    others = [problem for problem in problems if not problem.endswith(": missing")]
+    for problem in missing + others[:40]:
         print(f"DIFFERS {problem}")
     if problems:
         print(f"netlist check: FAIL ({len(problems)} endpoints)")
