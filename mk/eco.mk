@@ -184,7 +184,7 @@ ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check
                      eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff-run: eco-final
-	signoff run signoff/mie_eco.toml -j 8
+	signoff run signoff/mie_eco.toml -j 8 $(SIGNOFF_FLAGS)
 
 eco-signoff:
 	@failed=0; for step in $(ECO_SIGNOFF_STEPS); do \

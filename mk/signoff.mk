@@ -1,9 +1,11 @@
 # SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command and then the project's own checks on the
-# final layout; every step runs, and the target fails if any failed.
-SIGNOFF_STEPS := signoff-run scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes
+# Rebuilds the base layout to GDS, runs the sign-off command and the project's own checks on it,
+# then builds the late change on the base's routed database and does the same for it, and writes
+# and checks the hand-off views of both; every step runs, and the target fails if any failed.
+SIGNOFF_STEPS := signoff-run scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes \
+                 $(ECO_SIGNOFF_STEPS) handoff-base handoff-eco
 
-.PHONY: signoff signoff-run scan-sim-final xcheck-final check-floorplan-final
+.PHONY: signoff signoff-run scan-sim-final xcheck-final check-floorplan-final handoff-base handoff-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -29,3 +31,10 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; \
 	echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS OF BOTH REVISIONS
+handoff-base: final
+	$(MAKE) --no-print-directory views check-views
+
+handoff-eco: eco-final
+	$(MAKE) --no-print-directory views check-views VIEWS_REV=eco VIEWS_DB=$(ECO_BUILD)/eco_4_detail_route.odb
