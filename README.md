@@ -52,7 +52,7 @@ all 28 checks that apply and ended SIGNOFF OPEN: the one open item, in
 The RTL is frozen at d2052c7: later RTL changes need a reason from a report,
 a review or a failing test. The late change is written as a patch
 (`eco/late_change.patch`, built in a copy by `make eco-rtl eco-synth
-eco-timing eco-bench`) and was timed against the base before the freeze.
+eco-timing eco-bench-patched`) and was timed against the base before the freeze.
 
 Closed:
 
@@ -104,7 +104,7 @@ Other targets: `make place` (synthesis to detailed placement), `make model`
 `make check-floorplan-fails` (each check seen failing on a bad input),
 `make xcheck`, `make scan-sim` and `make clock-report` (own checks),
 `make signoff` (the layout to GDS, the whole sign-off run and the own checks
-on the final layout), and `make eco-rtl eco-synth eco-timing eco-bench` (the
+on the final layout), and `make eco-rtl eco-synth eco-timing eco-bench-patched` (the
 late change in a copy).
 
 The project needs the sign-off command `signoff`, which judges every result
