@@ -179,12 +179,13 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 # ECO SIGN-OFF
 # The sign-off configuration names the ECO build under build/; ECO_SIGNOFF_OUT is where its run writes.
 ECO_SIGNOFF_OUT ?= build/signoff/mie_eco
+SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
                      eco-netlist-check-copy-fails eco-scan-sim eco-clock-report \
                      eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff-run: eco-final
-	signoff run signoff/mie_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/mie_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco-signoff:
 	@failed=0; for step in $(ECO_SIGNOFF_STEPS); do \

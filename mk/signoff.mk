@@ -2,16 +2,28 @@
 # Rebuilds the base layout to GDS, runs the sign-off command and the project's own checks on it,
 # then builds the late change on the base's routed database and does the same for it, and writes
 # and checks the hand-off views of both; every step runs, and the target fails if any failed.
-SIGNOFF_STEPS := signoff-run scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes \
-                 $(ECO_SIGNOFF_STEPS) handoff-base handoff-eco
+SIGNOFF_STEPS := signoff-runs scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes \
+                 $(filter-out eco-signoff-run,$(ECO_SIGNOFF_STEPS)) handoff-base handoff-eco
 
-.PHONY: signoff signoff-run scan-sim-final xcheck-final check-floorplan-final handoff-base handoff-eco
+.PHONY: signoff signoff-run signoff-runs scan-sim-final xcheck-final check-floorplan-final handoff-base handoff-eco \
+        release
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff-run: final
-	signoff run signoff/mie.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/mie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The two revisions' runs go side by side on half the cores each, since most of a run is the
+# single-threaded DRC deck.
+signoff-runs: final eco-final
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run eco-signoff-run SIGNOFF_JOBS=4
+
+# The release bars on both revisions, after a recorded run of each.
+release: final eco-final
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run eco-signoff-run SIGNOFF_JOBS=4 \
+	    SIGNOFF_FLAGS=--release
 
 scan-sim-final: final
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def
