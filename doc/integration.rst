@@ -44,63 +44,56 @@ must match the block's insertion delay at every corner. The block needs no
 phase relation between ``clk`` and ``hclk``, and the chip must not time paths
 between them.
 
-The insertion delays below are read from the preliminary layout (the working
-tree on 7aae68b, with RTL changes not yet committed, views built by ``make
-views``), with the view SPEF of each corner and
-the functional SDC, by ``make clock-report``. The reference arrival is the
-clock arrival at the register that the port budgets count from, as written
-into the standalone SDC of each corner. Every figure must be refreshed on the
-final run of each revision.
+The insertion delays below are measured on the base revision's closure layout
+(runs r08 and r09) by ``make clock-report``, with the sign-off parasitics of
+each corner and the SDC of each mode. They are taken over every register and
+macro clock pin of the clock (17,749 sinks of ``clk`` and 164 of ``hclk``),
+and the skew is the latest arrival less the earliest.
 
-.. list-table:: Clock insertion, preliminary layout, functional mode (refresh on the final runs)
+.. list-table:: Clock insertion, base revision, closure layout (runs r08 and r09)
    :header-rows: 1
-   :widths: 16 10 14 14 14 32
+   :widths: 28 12 20 20 20
 
    * - Corner
      - Clock
      - Mean (ns)
      - Latest (ns)
      - Skew (ns)
-     - Reference arrival, late / early (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 3.273
-     - 3.449
-     - 0.531
-     - 3.273 / 2.961
+     - 2.874
+     - 3.004
+     - 0.374
    * - tt_025C_1v80
      - ``clk``
-     - 1.798
-     - 1.890
-     - 0.271
-     - 1.799 / 1.627
+     - 1.602
+     - 1.681
+     - 0.200
    * - ff_n40C_1v95
      - ``clk``
-     - 1.206
-     - 1.264
-     - 0.173
-     - 1.206 / 1.091
+     - 1.076
+     - 1.130
+     - 0.135
    * - ss_100C_1v60
      - ``hclk``
-     - 0.794
-     - 0.797
-     - 0.008
-     - 0.794 / 0.719
-   * - tt_025C_1v80
-     - ``hclk``
-     - 0.460
-     - 0.462
+     - 0.755
+     - 0.758
      - 0.006
-     - 0.460 / 0.416
+   * - tt_025C_1v80
+     - ``hclk``
+     - 0.436
+     - 0.438
+     - 0.004
    * - ff_n40C_1v95
      - ``hclk``
-     - 0.325
-     - 0.326
-     - 0.005
-     - 0.324 / 0.294
+     - 0.306
+     - 0.308
+     - 0.004
 
-The latest ``clk`` arrival at ss_100C_1v60 is 51 ps inside the 3.5 ns
-limit in this layout. Shift mode gives the same figures.
+The latest ``clk`` arrival at ss_100C_1v60 is 0.496 ns inside the 3.5 ns
+limit. Shift mode gives the same figures. The late change keeps the base's
+clock tree and adds its two flops to existing leaves, but its insertion
+delays have not been measured on its own layout (see open items).
 
 Resets
 ------
@@ -281,7 +274,9 @@ Boot sequence
 After each core reset, software brings the block up in this order:
 
 #. Write ``KEY0`` to ``KEY3`` and issue key load.
-#. Write ``DATA_BASE``, ``TAG_BASE`` and ``NODE_BASE``.
+#. Write ``DATA_BASE``, ``TAG_BASE``, ``NODE_BASE`` and ``FLASH_TIMEOUT``.
+   The time-out is set before restore because restore and format read and
+   write the flash.
 #. Issue restore. On a part whose flash holds no record, or when restore
    fails and the contents may be given up, issue format. A restore that
    failed with a flash error (a time-out) should be issued again before the
@@ -290,12 +285,27 @@ After each core reset, software brings the block up in this order:
    rejected once by a flash that holds a record.
 #. Issue lock format, so that nothing later in the boot can start a new
    generation.
-#. Set ``IRQ_ENABLE``, ``FLASH_TIMEOUT`` and ``SNAP_INTERVAL``.
+#. Set ``IRQ_ENABLE`` and ``SNAP_INTERVAL``.
 
 A ``SNAP_INTERVAL`` of at least 1,000,000 cycles (12.8 ms) keeps the
 sustained rate within 5% of one line per 28 cycles. A shorter interval loses
 less on an unsealed power loss and costs rate, and the interval must also
 meet the seal interval bounds above.
+
+End of the counters
+-------------------
+
+A counter block has 2\ :sup:`32` majors in a session. Near their end the
+block refuses the line writes that would use them up. A refused write takes
+its four beats, gets SLVERR and changes nothing, and ``STATUS.counter_limit``
+(bit 7) is set. Reads and the writes to other lines go on. No interrupt is
+raised for it, so software should read ``STATUS`` when a write gets SLVERR.
+The cases are given in the interface note (section Counters).
+
+The refusals and the bit last until ``rst_n``. The restore after it starts a
+new session, in which the same lines are written again. A reset planned for
+this should follow a snapshot, as described under resets, so that no
+unsealed change is lost.
 
 Interrupt
 ---------
@@ -311,11 +321,11 @@ Power
 The block's grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps. The met5 straps are the block's supply pins (``vccd1`` and ``vssd1``
 in the LEF), 1.6 um wide at a pitch of 54.4 um for each net, and run the full
-width of the core. In the preliminary layout the ``vssd1`` straps start at
-y = 23.68 um and the ``vccd1`` straps at y = 50.88 um (lower edges), 39 and 38
-of them, from x = 10.12 um to 3,153.76 um. The LEF of each revision gives the
-exact shapes. The SRAM rings inside each macro are tied to the met5 straps
-that pass over it.
+width of the core. In the closure layout (runs r08 and r09) the ``vssd1``
+straps start at y = 23.68 um and the ``vccd1`` straps at y = 50.88 um (lower
+edges), 39 and 38 of them, from x = 10.12 um to 3,153.76 um. The LEF of each
+revision gives the exact shapes. The SRAM rings inside each macro are tied
+to the met5 straps that pass over it.
 
 The chip's met5 grid over the block must use the same pitch and offset, so
 that each of its straps lies on a strap of the block, VPWR on VPWR and VGND on
@@ -326,11 +336,14 @@ so the chip may route over the block only on met5, in the 25.6 um gaps
 between the straps.
 
 The static IR drop inside the block is held to 3% a rail (48 mV at 1.60 V),
-with 4 mW assumed for each SRAM macro and the standard cells at the power of
-the sign-off workload (115 mW in the third whole sign-off run, an estimate
-because the SRAM view is typical-only). That is the block's share. The
-chip's grid down to the block's met5 straps must stay within its own share,
-because the drops add.
+with 4 mW assumed for each SRAM macro. That is the block's share. The
+sign-off of the closure layout (run r08) found 0.80 mV on ``vccd1`` and
+0.89 mV on ``vssd1`` at the power of the sign-off workload, 120.1 mW at
+tt_025C_1v80. That power takes
+the macros from their typical-only view (48.0 mW for the eight, about 6 mW
+each, above the 4 mW assumed), so both figures are estimates. The chip's grid
+down to the block's met5 straps must stay within its own share, because the
+drops add.
 
 The sign-off runs no DRC density deck, and the block's GDS holds no metal
 fill. Density is checked by the chip after its own fill, over the block too.
@@ -356,8 +369,8 @@ Pins and outline
      - ``clk`` at the middle, ``hclk`` beside the AHB pins
 
 The crossbar should sit north of the block's west end and the DRAM controller
-south of it. The block is 3,164.1 x 2,117.12 um in the preliminary layout, and
-the exact outline comes with the LEF.
+south of it. The block is 3,164.1 x 2,117.12 um in the closure layout (runs
+r08 and r09), and the exact outline comes with the LEF.
 
 Port timing
 -----------
@@ -391,9 +404,8 @@ output loaded with 20 fF.
 
 Every input goes to a flop next to its pin and every output comes from one.
 The standalone SDC of each mode and corner writes each budget as a number,
-with the block's clock arrival at its reference register added (see the
-reference arrivals under clocks), so that the chip can read it without the
-sign-off helper.
+with the block's clock arrival at its reference register added, so that the
+chip can read it without the sign-off helper.
 
 Scan
 ----
@@ -423,17 +435,20 @@ Hand-off views
 Each revision is handed off as GDS, LEF, Liberty, the netlist, SPEF and the
 constraints (SDC), all built by make from the revision's final database. None
 of them is committed. The base is built from this repository's routed
-database, and the late change from its own database and GDS:
+database, and the late change from the database and GDS of its placement
+change, which ``make eco-final`` builds on the base's routed database:
 
 ::
 
    make views check-views
-   make views check-views VIEWS_REV=eco VIEWS_DB=<late change database> VIEWS_GDS=<its merged GDS>
+   make eco-final
+   make views check-views VIEWS_REV=eco VIEWS_DB=build/mie_eco/eco_4_detail_route.odb
 
-The views land in ``build/mie/handoff/base`` or ``build/mie/handoff/eco``.
-``VIEWS_GDS`` defaults to ``final.gds`` beside the database. The netlists and
-the SPEF are written from the database itself, so the late change needs no
-other variable.
+``make handoff-base`` and ``make handoff-eco`` run the same steps, and ``make
+signoff`` runs both. The views land in ``build/mie/handoff/base`` or
+``build/mie/handoff/eco``. The GDS is the ``final.gds`` beside the database
+(``VIEWS_GDS``), and the netlists and the SPEF are written from the database
+itself, so the late change needs no other variable.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +513,8 @@ timer does. A timer that also derates check arcs by default would count the
 block's OCV twice on every input.
 
 We also tried a model written without derates, as is usual for a block
-model, on the preliminary layout at ss_100C_1v60 only. With the chip's 5% on
+model, on the preliminary layout (the working tree on 7aae68b, with RTL
+changes not yet committed) at ss_100C_1v60 only. With the chip's 5% on
 it, the output arcs agreed with the routed block within 7 ps, but the setup
 and hold slacks of the sampled inputs came out 0.05 to 0.19 ns optimistic,
 the most on the ``clk`` ports with their longer clock latency, and up to
@@ -516,8 +532,8 @@ number: the budget plus the register's late clock arrival for setup and its
 early arrival for hold (less, for an output delay). The arrivals stand in the
 file's header. The layout tool evaluates the helper with another reference
 register and another capture arrival than the timer, which put the setup
-slack of ``s_axi_rdata[0]`` 0.13 ns apart at ss_100C_1v60, so the timer
-writes this view.
+slack of ``s_axi_rdata[0]`` 0.13 ns apart at ss_100C_1v60 on the
+preliminary layout, so the timer writes this view.
 
 ``make check-views`` reads every view back once with the open tools and
 compares:
@@ -575,8 +591,8 @@ same items must pass on the views as built.
        (``tests/cases/views_unmatched_port.sdc``)
      - sdc read, one warning
 
-Results on the preliminary layout (views of the layout described under
-clocks, ``make check-views``):
+Results on the same preliminary layout (views built by ``make views``,
+``make check-views``):
 
 .. list-table:: View check, base revision, preliminary layout (refresh on the final runs)
    :header-rows: 1
@@ -625,12 +641,18 @@ views of the final runs are released.
 #. Pin positions. The view check compares the LEF's pins with the netlist's
    ports by name and checks their layers, but not their positions, so a pin
    moved in the LEF alone would pass it.
-#. Late change. Its views are built and checked by the same rules, with
-   ``VIEWS_REV=eco`` and the late change's database and GDS, but no rule names
-   that database yet, and its views have not been built or checked. The
-   figures above are for the base only.
-#. Final figures. Every figure in this note that names the preliminary layout
-   must be refreshed on the final run of each revision.
+#. Late change. Its views are built and checked by ``make handoff-eco``, but
+   they have not been built or checked on the closure layout, and its clock
+   insertion has not been measured. The layout figures in this note are for
+   the base only.
+#. View check figures. The view check and the comparison of the un-derated
+   model are from the preliminary layout and have not been repeated on the
+   closure layout of either revision.
+#. Unsealed reset. A core reset or a loss of power without a completed seal
+   loses more than the changes since the last record, as described under
+   resets. This is a limit of the design.
+#. Monotonic value space. The 32-bit monotonic value limits the number of
+   commits over the product's life, as derived under seal interval.
 #. Snapshots beyond the timer. The rate of full-bank, commanded and retried
    commits under the chip's workload is not measured, so it is not in the
    seal interval.
