@@ -98,3 +98,14 @@ the flow reaches the stage that measures them.
      - not run
      - not run
      - not run
+   * - :doc:`r08_closure_base`
+     - 14ccd91, ENGINES = 1
+     - whole sign-off, base
+     - +1.076
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 83,785
+     - 3143.6 x 2094.4
+     - 47.2%
