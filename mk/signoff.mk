@@ -6,7 +6,7 @@ SIGNOFF_STEPS := signoff-runs scan-sim-final clock-report xcheck-final check-flo
                  $(filter-out eco-signoff-run,$(ECO_SIGNOFF_STEPS)) handoff-base handoff-eco
 
 .PHONY: signoff signoff-run signoff-runs scan-sim-final xcheck-final check-floorplan-final handoff-base handoff-eco \
-        release
+        release release-base release-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
@@ -20,10 +20,16 @@ signoff-run: final
 signoff-runs: final eco-final
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run eco-signoff-run SIGNOFF_JOBS=4
 
-# The release bars on both revisions, after a recorded run of each.
+# The release bars on both revisions, after a recorded run of each. They write beside the recorded
+# runs, whose parasitics the own checks read.
 release: final eco-final
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-run eco-signoff-run SIGNOFF_JOBS=4 \
-	    SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory -j 2 --output-sync=target release-base release-eco
+
+release-base:
+	signoff run signoff/mie.toml --release -j 4 --out build/signoff-release/mie
+
+release-eco:
+	signoff run signoff/mie_eco.toml --release -j 4 --out build/signoff-release/mie_eco
 
 scan-sim-final: final
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def
