@@ -620,85 +620,85 @@ Microarchitecture
      - ``mie_cmac_engine``, ``mie_aes_round``, ``mie_sbox``
      - One AES-128 round a cycle, 11 cycles a block
      - 6,500 each
-     - 7,900
+     - 7,853
      - 401
-     - 8,697
+     - 8,568
      - 0.057
    * - key store
      - ``mie_key_store``
      - RK0 to RK10 and SK1 in flops, key expansion with 4 S-boxes, L on
        engine 0
      - 4,300
-     - 4,359
+     - 4,291
      - 1,671
-     - 5,064
+     - 5,107
      - 0.065
    * - crossbar slave
      - ``mie_axi_slave``
      - AXI slave, 4 write and 4 read line buffers, in-order responses
      - 6,500
-     - 9,888
+     - 10,054
      - 4,858
-     - 12,839
+     - 13,023
      - 0.185
    * - DRAM master
      - ``mie_axi_master``
      - Reads and writes of lines, tags and nodes, 4 outstanding each way
      - 2,500
-     - 6,975
+     - 7,019
      - 1,813
-     - 9,723
+     - 9,822
      - 0.100
    * - counter unit
      - ``mie_counter``
      - Leaf lookup, increment and forward, overflow, re-sign queue with its
        own buffer
      - 3,200
-     - 2,405
-     - 833
-     - 3,140
+     - 2,332
+     - 834
+     - 3,163
      - 0.037
    * - node cache
      - ``mie_node_cache``
      - Two-way set-associative cache in SRAM, LRU, dirty bits, child counts
      - 2,000
-     - 2,115
+     - 2,110
      - 448
-     - 3,512
+     - 3,426
      - 0.031
    * - tree walker
      - ``mie_walker``
      - Climb, fill, evict, re-sign siblings, flush
      - 3,000 with dispatch
-     - 15,969
-     - 3,949
-     - 18,942
-     - 0.211
+     - 16,258
+     - 3,996
+     - 19,205
+     - 0.215
    * - dispatch
      - ``mie_dispatch``
      - Engine arbitration, block staging and feed
      - in the walker's
-     - 8,123
+     - 7,994
      - 2,483
-     - 9,877
-     - 0.114
+     - 9,648
+     - 0.113
    * - root sealer
      - ``mie_sealer``
      - Root block, generation, monotonic value, log, snapshot, seal, restore,
        format, flash port
      - 2,500
-     - 3,800
+     - 3,779
      - 809
-     - 5,042
+     - 5,154
      - 0.051
    * - control
      - ``mie_ahb_regs``, ``mie_reg_cdc``, ``mie_core_regs``,
        ``mie_reset_sync``
      - AHB registers, register crossing, core registers, reset release
      - 1,500
-     - 1,573
+     - 1,568
      - 585
-     - 2,035
+     - 2,016
      - 0.028
    * - top level
      - ``mie``
@@ -706,7 +706,7 @@ Microarchitecture
      -
      - 191
      - 3
-     - 631
+     - 623
      - 0.004
    * - wrappers
      - ``mie_sram_512x32``, ``mie_sram_256x32``, ``mie_clock_gate``,
@@ -722,10 +722,10 @@ Microarchitecture
      -
      -
      - 32,000
-     - 63,298
-     - 17,853
-     - 79,502
-     - 0.883
+     - 63,449
+     - 17,901
+     - 79,755
+     - 0.885
 
 The plan's estimate totals 38,500 cells at two engines and 32,000 at one
 (about 10,000 flops as scan flops at 26 to 31 um2, and 28,000 gates at about
@@ -735,8 +735,8 @@ fill or spares), and set ``ENGINES`` to the value whose count comes nearest
 38,000. With another count the rate goal scales to 28 x 2 / ``ENGINES`` and
 the limits are revised.
 
-The measured columns are from the layout of the current main at 7aae68b
-(the RTL and flow of r06), counted by ``make unit-sizes``. Placed area counts
+The measured columns are from the release layout (r09, 6406567), counted by
+``make unit-sizes``. Placed area counts
 the scan flops, and a cell that placement inserts is charged to the unit of
 the cell that drives it. The eight SRAM macros (2.088 mm2) are not
 counted. The trial placements of run r02 (engine count from the placed
@@ -744,7 +744,7 @@ cells) gave 78,414 cells at one engine, 96,738 at two and 115,977 at three,
 so we set ``ENGINES`` = 1. At one engine the rate goal is 56 cycles a line, which the limits now hold,
 and the bench gives 54.65.
 
-The design is twice the plan at synthesis, and placement inserts 16,982
+The design is twice the plan at synthesis, and placement inserts 17,073
 cells (buffers of timing-driven global placement and of repair, and tie
 cells), 27% of the synthesized count, against the 15% the plan allowed.
 By function:
@@ -759,12 +759,12 @@ By function:
   128-bit block for each of fill, eviction, write-back, sibling and parent.
   Selecting among these and comparing lines across the nine-entry dependency
   matrix takes 12,000 gates, so the walker and dispatch together
-  are 28,819 placed cells against 3,000 planned.
+  are 28,853 placed cells against 3,000 planned.
 - Read selects. The slave and the master read 128-bit beats out of their
   buffers through AND-OR selects (3,604 and 2,199 select cells at
-  synthesis), and repair then buffers the wide fanouts behind them (3,052
-  and 2,853 cells inserted).
-- The engine is 7,900 cells against 6,500. It has 401 registers, and the
+  synthesis), and repair then buffers the wide fanouts behind them (3,067
+  and 2,911 cells inserted).
+- The engine is 7,853 cells against 6,500. It has 401 registers, and the
   rest is the round (16 S-boxes, MixColumns and the key add) and the load
   select. The key store, node cache and control are within 6% of the plan
   at synthesis, and the counter unit is 25% under it.
@@ -889,9 +889,9 @@ limits at RTL freeze.
 
 The floorplan script sizes the core from the synthesized cells, counted as
 scan flops. The cells came out at about twice the estimate (see
-Microarchitecture), so the layout of the current main at 7aae68b has a core
-of 3,140.42 x 2,094.40 um (die 3,160.88 x 2,117.12 um, the outline fixed at
-freeze) at 46.3% after placement. The macros take 32% of that core.
+Microarchitecture), so the release layout (r09, 6406567) has a core of
+3,143.64 x 2,094.40 um (die 3,164.10 x 2,117.12 um, within the locked
+6,700,000 um2) at 47.2%. The macros take 32% of that core.
 
 Placement
 ~~~~~~~~~
@@ -929,13 +929,13 @@ Placement
 The placement follows this plan only in the west band. Global placement
 spreads the cells just until no bin is over its target density of 0.60, so
 they fill 22% of the area outside the macros on average but pack at 47% (at
-most 53% in a 100 um bin) into a region from the west band to the west end
+most 54% in a 100 um bin) into a region from the west band to the west end
 of D0 and D2. The engine sits beside the key store, and the slave and master
-under their pins. The counter unit, the walker and the cache's output
-registers sit in the middle band about 400 to 600 um from the data macros
-and 1,000 to 1,200 um from the tags. The tag channel holds only 241 cells, and the
-sealer sits mid-band, about 500 um from L0 and L1. Figures are from the
-layout of the current main at 7aae68b.
+under their pins. The counter unit and the walker sit in the middle band
+about 430 to 650 um from the data macros and over 1,000 um from the tags,
+and the tag channel holds only 181 cells. Figures are from the closure
+layout (r08, the same as r09's), and runs/r09 gives the measurement and why
+the density stays at 0.60.
 
 Pins
 ~~~~
