@@ -92,8 +92,10 @@ and the skew is the latest arrival less the earliest.
 
 The latest ``clk`` arrival at ss_100C_1v60 is 0.496 ns inside the 3.5 ns
 limit. Shift mode gives the same figures. The late change keeps the base's
-clock tree and adds its two flops to existing leaves, but its insertion
-delays have not been measured on its own layout (see open items).
+clock tree and its two flops take over spare flops on existing leaves. On
+its own layout (run r09) ``clk`` arrives within 1 ps of the base at every
+corner (ss 2.875 / 3.005 / 0.375 ns, tt 1.603 / 1.682 / 0.201 ns, ff
+1.076 / 1.131 / 0.135 ns), and ``hclk`` is unchanged.
 
 Resets
 ------
@@ -591,10 +593,10 @@ same items must pass on the views as built.
        (``tests/cases/views_unmatched_port.sdc``)
      - sdc read, one warning
 
-Results on the same preliminary layout (views built by ``make views``,
-``make check-views``):
+Results on the views of both revisions built by ``make signoff`` in run r09
+(``make handoff-base`` and ``make handoff-eco``), the same for each revision:
 
-.. list-table:: View check, base revision, preliminary layout (refresh on the final runs)
+.. list-table:: View check, base and late change, run r09
    :header-rows: 1
    :widths: 22 12 66
 
@@ -620,10 +622,11 @@ Results on the same preliminary layout (views built by ``make views``,
        difference under 0.01 ps
    * - liberty
      - 54 pass
-     - pins and SDC of each model, and the 48 sampled arcs within 7.0 ps (ss),
-       3.9 ps (tt) and 2.5 ps (ff), inputs and outputs alike
+     - pins and SDC of each model, and the 48 sampled arcs within the 20 ps
+       tolerance, inputs and outputs alike
 
-``make check-views-fails`` passed on the same views. Each case failed on its
+``make check-views-fails`` passed on the views of the preliminary layout
+(the working tree on 7aae68b); it was not repeated in r09. Each case failed on its
 item, which passed on the views as built: the late arc read 296.8 ps short of
 the routed block, the changed budget 200 ps off at ``s_axi_rdata[0]``, the LEF
 987 signal pins with ``s_axi_rdata[0]`` missing, the missing SPEF failed both
@@ -641,13 +644,9 @@ views of the final runs are released.
 #. Pin positions. The view check compares the LEF's pins with the netlist's
    ports by name and checks their layers, but not their positions, so a pin
    moved in the LEF alone would pass it.
-#. Late change. Its views are built and checked by ``make handoff-eco``, but
-   they have not been built or checked on the closure layout, and its clock
-   insertion has not been measured. The layout figures in this note are for
-   the base only.
-#. View check figures. The view check and the comparison of the un-derated
-   model are from the preliminary layout and have not been repeated on the
-   closure layout of either revision.
+#. View check figures. The view check ran on both revisions' views in r09.
+   The bad-view cases and the comparison of the un-derated model are from
+   the preliminary layout and were not repeated there.
 #. Unsealed reset. A core reset or a loss of power without a completed seal
    loses more than the changes since the last record, as described under
    resets. This is a limit of the design.
