@@ -120,3 +120,14 @@ the flow reaches the stage that measures them.
      - 83,785 / 83,820
      - 3143.6 x 2094.4
      - 47.2%
+   * - :doc:`r10_release`
+     - 6406567, base and ECO
+     - release runs of both, SIGNOFF PASS
+     - +1.076 / +1.077
+     - 0
+     - +0.080 / +0.080
+     - none
+     - 0
+     - 83,785 / 83,820
+     - 3143.6 x 2094.4
+     - 47.2%

@@ -34,7 +34,7 @@ typical-only view, so those slacks, power and IR drop are estimates.
 
 | Target | Limit | Base | ECO |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | 29 checks pass; routing rules stopped (out of memory), see Status |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (r09); release PASS, 30 (r10) | release PASS, 31 checks (r10) |
 | Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.076 ns | +1.077 ns |
 | Hold at ff | slack >= 0 | +0.080 ns | +0.080 ns |
 | Insertion delay at ss (own clock report) | <= 3.5 ns | 3.004 ns most, 2.874 ns mean | 3.005 ns most, 2.875 ns mean |
@@ -56,13 +56,14 @@ typical-only view, so those slacks, power and IR drop are estimates.
 
 ## Status
 
-The base revision is **signed off**: one `make signoff` from a clean
-checkout of 6406567 (r09) gave SIGNOFF PASS for `mie`, 29 checks, and every
-own check passed on both layouts. The ECO revision passed 29 checks in the
-same run, but its routing rules check was killed for memory while both runs
-shared the machine, so that run is not its sign-off; its whole run with the
-release bars (r10) stands for it. The release runs of both revisions (r10)
-are under way at this commit, so release 1.0 is not declared yet.
+Release 1.0 is declared at the commit that records r10. Both revisions are
+**signed off**. One `make signoff` from a clean checkout of 6406567 (r09)
+built both, gave SIGNOFF PASS for the base (29 checks) and passed every own
+check on both layouts; the ECO's run there passed 29 checks, but its routing
+rules check was killed for memory while both runs shared the machine. The
+release runs (r10) on the same build then gave SIGNOFF PASS with the release
+bars for both: `mie` 30 checks, `mie_eco` 31 checks, each with its figures
+matching the record.
 
 Closed:
 
