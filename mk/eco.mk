@@ -11,15 +11,25 @@ ECO_BASE_NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: eco-rtl eco-synth eco-timing eco-place
 
-# Sign-off takes the paths inside a design.json from the project's root, so the copy's design.json
-# names the copy's RTL and testbench by their paths from the root.
-$(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(wildcard rtl/*.sv tb/*) design.json scripts/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_BENCH_PATCH)
-	$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --out $(ECO_SRC)/design.json
+# PATCHED COPIES
+# A copy holds the RTL, the testbench and what the bench script needs, with the RTL patch, the bench
+# patch or both applied; $(1) is the copy, $(2) the RTL patch and $(3) the bench patch, either of
+# which can be empty. Its design.json names its own files, so that its bench script runs in it.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl tb scripts design.json $(1)/
+	cp -r tests/run_bench.sh tests/fixtures $(1)/tests/
+	$(if $(2),patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(2))
+	$(if $(3),patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(3))
+endef
+
+# The late change's copy serves synthesis, sign-off and its bench. Sign-off takes the paths inside
+# a design.json from the project's root, so the copy gets a second one for it.
+$(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(wildcard rtl/*.sv tb/* scripts/* tests/fixtures/*) design.json \
+        tests/run_bench.sh
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCH),$(ECO_BENCH_PATCH))
+	$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --design $(ECO_SRC)/design.json --out $(ECO_SRC)/signoff_design.json
 	touch $@
 
 eco-rtl: $(ECO_SRC)/patched
@@ -64,7 +74,7 @@ ECO_STAGE = MIE_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patc
 
 .PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
         eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops \
-        eco-signoff eco-signoff-run
+        eco-signoff
 
 # The synthesis of the copy runs in a make of its own, whose input sums decide whether it is redone.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
@@ -177,19 +187,11 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 	    $(BUILD)/reports/11_detail_route_loops.txt $(ECO_BUILD)/reports/eco_4_detail_route_loops.txt
 
 # ECO SIGN-OFF
-# The sign-off configuration names the ECO build under build/; ECO_SIGNOFF_OUT is where its run writes.
-ECO_SIGNOFF_OUT ?= build/signoff/mie_eco
-SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
-                     eco-netlist-check-copy-fails eco-scan-sim eco-clock-report \
-                     eco-xcheck eco-check-floorplan eco-loops
-
-eco-signoff-run: eco-final
-	signoff run signoff/mie_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# ECO_SIGNOFF_OUT is where the ECO's sign-off run writes (mk/signoff.mk runs it). eco-signoff runs it
+# and the ECO's own checks alone, on a base that is already signed off.
+ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mie_eco
+ECO_CHECK_STEPS := eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails eco-netlist-check-copy-fails \
+                   eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff:
-	@failed=0; for step in $(ECO_SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
-	done; \
-	echo "ECO sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+	$(call run_steps,signoff-run-mie_eco $(ECO_CHECK_STEPS),$(SIGNOFF_OUT))

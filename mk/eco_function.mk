@@ -1,25 +1,14 @@
 # LATE CHANGE IN THE TESTBENCH
 # The late change's testbench is the base testbench with eco/late_change_bench.patch, which turns the
-# commit hold check of the seal run to the late change's expectation. Every run works on its own copy
-# of the RTL and testbench under ECO_CHECK.
+# commit hold check of the seal run to the late change's expectation. Its runs use the late change's
+# patched copy (mk/eco.mk); the checks that mix one revision's RTL with the other's testbench make
+# copies of their own under ECO_CHECK by the same rule.
 ECO_CHECK ?= $(dir $(BUILD))eco-check
-ECO_RTL_PATCH := eco/late_change.patch
 
 .PHONY: eco-bench-patched eco-bench-fails-on-base eco-bench-base-fails-on-eco eco-trace eco-trace-compare
 
-# $(1) is the copy, $(2) the RTL patch and $(3) the testbench patch, either of which can be empty.
-define eco_bench_copy
-	rm -rf $(1)
-	mkdir -p $(1)/tests
-	cp -r rtl design.json tb scripts $(1)/
-	cp -r tests/run_bench.sh tests/fixtures $(1)/tests/
-	$(if $(2),patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(2))
-	$(if $(3),patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $(3))
-endef
-
-eco-bench-patched:
-	$(call eco_bench_copy,$(ECO_CHECK)/eco,$(ECO_RTL_PATCH),$(ECO_BENCH_PATCH))
-	MIE_BENCH_BUILD=$(abspath $(ECO_CHECK)/eco/bench) $(ECO_CHECK)/eco/tests/run_bench.sh
+eco-bench-patched: $(ECO_SRC)/patched
+	MIE_BENCH_BUILD=$(abspath $(ECO_SRC)/bench) $(ECO_SRC)/tests/run_bench.sh
 
 # Each revision's commit hold check must reject the other revision's RTL. The seal run is started
 # without the bench script, whose run filter would also take the runs named after it.
@@ -32,11 +21,11 @@ define eco_seal_fails
 endef
 
 eco-bench-fails-on-base:
-	$(call eco_bench_copy,$(ECO_CHECK)/eco-on-base,,$(ECO_BENCH_PATCH))
+	$(call patched_copy,$(ECO_CHECK)/eco-on-base,,$(ECO_BENCH_PATCH))
 	$(call eco_seal_fails,$(ECO_CHECK)/eco-on-base,the check of leaf [0-9]+ waited for the commit)
 
 eco-bench-base-fails-on-eco:
-	$(call eco_bench_copy,$(ECO_CHECK)/base-on-eco,$(ECO_RTL_PATCH),)
+	$(call patched_copy,$(ECO_CHECK)/base-on-eco,$(ECO_PATCH),)
 	$(call eco_seal_fails,$(ECO_CHECK)/base-on-eco,the check of leaf [0-9]+ ran inside the commit)
 
 # LATE CHANGE IN THE PORT TRACE

@@ -1,5 +1,5 @@
 include = "signoff/mie.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/eco/src/signoff_design.json"
 
 # The revised RTL is the patched copy that make writes, and equivalence is against its own synthesis.
 [files]
