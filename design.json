@@ -54,6 +54,6 @@
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mie_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_line", "claimed": 28},
+  "goal": {"figure": "bench_cycles_per_line", "claimed": 55},
   "lineage": {"kind": "own", "documents": ["Implementing AES and Serpent Ciphers in New Generation of Low-Cost FPGA Devices"]}
 }
