@@ -91,9 +91,9 @@ what = "unread_input"
 names = ["m_axi_rresp[0]"]
 reason = "no exclusive access is issued, so RRESP[1] alone tells OKAY from SLVERR and DECERR"
 
-# The register comparison finds these next states different in some start states, while the
-# equivalence proof of the stitched netlist against the RTL (make equiv, with the synthesis hints)
-# passes. Why the comparison differs was not found.
+# The register comparison pairs the two entries of the walker's unpacked arrays last_valid and
+# last_node crosswise with the netlist's registers. Paired entry by entry, a one-step comparison of
+# the synthesized netlist with the RTL proves these next states equal (runs/r11).
 [[retimed]]
 registers = ["u_walker.last_valid*", "u_walker.last_node*", "u_counter.s1_kind*", "u_reg_cdc.c_ack_rdata*"]
-reason = "the register comparison finds the next states of the walker's last-major entries, and of the write refusal and status bit that they drive, different in some start states, while the equivalence proof of the stitched netlist against the RTL passes; the cause of the difference was not found"
+reason = "the register comparison pairs the two entries of the walker's unpacked arrays last_valid and last_node crosswise with the netlist's registers, so these registers, and the write refusal and STATUS bit 7 that read them, compare different in start states where the two entries differ; paired entry by entry, a one-step comparison of the synthesized netlist with the RTL proves all 45 next states equal, and pairing last_valid crosswise makes exactly these 45 differ (runs/r11)"
