@@ -45,6 +45,37 @@ for proof in "${proofs[@]}"; do
       cuts=""
       extra=""
       ;;
+    master_bursts)
+      annotate mie_axi_master master_bursts.svh
+      if [ -n "${MIE_EQUIV_MUTANT:-}" ]; then
+        python3 - "$work/mie_axi_master.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+clear = "          read_beat[i]    <= '0;\n        end else if (ar_load"
+assert text.count(clear) == 1, "beat counter clear not found"
+open(path, "w").write(text.replace(clear, "        end else if (ar_load"))
+PY
+      fi
+      top=mie_axi_master
+      files="mie_axi_master.sv"
+      cuts="mie_axi_master/w:r_data_in mie_axi_master/w:m_axi_wdata"
+      extra=""
+      ;;
+    master_bursts_mutant)
+      # The master with its beat counter left uncleared when a slot is taken must fail master_bursts
+      mutant_work="$work/mutant"
+      if MIE_EQUIV_MUTANT=1 MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" master_bursts > /dev/null; then
+        echo "FAIL  $proof: master_bursts passed on the mutant"
+        status=1
+      elif grep -q 'failed assertion mie_axi_master.resign_beats_in_order ' "$mutant_work/master_bursts.log"; then
+        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/master_bursts.log" | sed 's/.*summary: *//')"
+      else
+        echo "FAIL  $proof: no failure of resign_beats_in_order, see $mutant_work/master_bursts.log"
+        status=1
+      fi
+      continue
+      ;;
     *)
       echo "unknown proof $proof"
       exit 2
