@@ -47,8 +47,8 @@ always_comb begin
 end
 
 // ENVIRONMENT
-// The DRAM master returns one burst for each re-sign line read it accepts, with the beats numbered in order. Dispatch
-// gives a re-sign tag as its own proof shows. The walker starts in reset.
+// The DRAM master returns one burst for each re-sign line read it accepts, with the beats numbered in order, and
+// dispatch gives a re-sign tag, as their own proofs show. The walker starts in reset.
 logic       first_cycle = 1'b1;
 logic [2:0] resign_beats_due;
 logic [1:0] resign_next_beat;
@@ -94,5 +94,16 @@ always_comb begin
   end
   if (resign_tag_in) begin
     assume (resign_tag_allowed);
+  end
+end
+
+// GUARANTEE TO THE DRAM MASTER
+// The master proof knows a re-sign line read only as a line read with tag 2, and the resign_order proof only as a
+// setting of staging buffer 2 that is not zero. Both must be the walker's own rd_accept_resign_line.
+always_comb begin
+  resign_read_is_tag_2: assert ((rd_valid && rd_kind == KIND_LINE && rd_tag == 3'd2) == (rd_valid && !rd_walk && rd_resign_line));
+  resign_stage_is_read: assert ((stage_set && stage_idx == 2'd2 && !stage_zero) == rd_accept_resign_line);
+  if (rd_accept_resign_line) begin
+    resign_read_after_last_beat: assert (resign_beats_due == 3'd0);
   end
 end
