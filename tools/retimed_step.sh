@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
 # One clock of u_walker.last_valid from a forced start state, on the RTL and on a netlist.
-# Usage: MIE_SIMULATOR="..." tests/equiv/retimed_step.sh NETLIST [OUT]
+# Usage: tools/retimed_step.sh NETLIST [OUT]
 set -euo pipefail
 
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=$(cd "$(dirname "$0")/.." && pwd)
+here=$root/tests/equiv
 netlist=${1:?give the final netlist, such as build/mie/final.v}
 out=${2:-${MIE_RETIMED_OUT:-$root/build/checks/retimed}}
-simulator=${MIE_SIMULATOR:?set MIE_SIMULATOR to the four-state simulator command of tools/README.rst}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 [ -f "$netlist" ] || { echo "retimed_step: no netlist $netlist"; exit 1; }
 mkdir -p "$out"
@@ -36,7 +35,8 @@ models() {
 simulate() {
   local name=$1 list=$2 state=$3
   shift 3
-  $simulator -f "$list" --top retimed_step_tb +last_valid="$state" "$@" > "$out/$name.log" 2>&1 \
+  poppy sim -f "$list" --top retimed_step_tb --seed 1 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=#1 \
+    +last_valid="$state" "$@" > "$out/$name.log" 2>&1 \
     || { tail -5 "$out/$name.log" >&2; echo "retimed_step: $name failed, see $out/$name.log" >&2; exit 1; }
   sed -n 's/^STEP [a-z]* next  last_valid\[1:0\]=\([01x]*\) c_ack_rdata\[7\]=\([01x]\)$/\1 \2/p' "$out/$name.log"
 }
