@@ -76,7 +76,7 @@ list exactly.
 One differing register is ``u_reg_cdc.c_ack_rdata[7]``. In the check's start
 state the netlist holds ``last_valid[1:0] = 01`` and the RTL, paired
 crosswise, holds ``10``. A STATUS read in that cycle captures the refusal
-flag, which is 1 in the netlist and 0 in the RTL. ``tests/equiv/retimed_step.sh``
+flag, which is 1 in the netlist and 0 in the RTL. ``tools/retimed_step.sh``
 on ``final.v`` runs one clock from each state after a reset:
 
 .. list-table::
