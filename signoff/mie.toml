@@ -91,9 +91,8 @@ what = "unread_input"
 names = ["m_axi_rresp[0]"]
 reason = "no exclusive access is issued, so RRESP[1] alone tells OKAY from SLVERR and DECERR"
 
-# The register comparison pairs the two entries of the walker's unpacked arrays last_valid and
-# last_node crosswise with the netlist's registers. Paired entry by entry, a one-step comparison of
-# the synthesized netlist with the RTL proves these next states equal (runs/r11).
+# The register comparison pairs the two flops of the walker's unpacked array last_valid crosswise
+# with the RTL, so they and the registers that read them compare different (runs/r11).
 [[retimed]]
-registers = ["u_walker.last_valid*", "u_walker.last_node*", "u_counter.s1_kind*", "u_reg_cdc.c_ack_rdata*"]
-reason = "the register comparison pairs the two entries of the walker's unpacked arrays last_valid and last_node crosswise with the netlist's registers, so these registers, and the write refusal and STATUS bit 7 that read them, compare different in start states where the two entries differ; paired entry by entry, a one-step comparison of the synthesized netlist with the RTL proves all 45 next states equal, and pairing last_valid crosswise makes exactly these 45 differ (runs/r11)"
+registers = ["u_walker.last_valid*"]
+reason = "the register comparison reads the unpacked array last_valid with element 0 in bit 1 and pairs it with the netlist's last_valid[1], and element 1 with last_valid[0]; with the two flops' names swapped in a copy of the layout the check passes with no list, and an SBY proof shows that the RTL never holds last_valid[1] without last_valid[0], the only state in which the crosswise pairing differs (runs/r11)"
