@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Proves that the two surviving mutants change nothing at the ports.
-# Usage: tests/equiv/run.sh [dispatch] [resign_order] [walker]
+# Proves that the two surviving mutants change nothing at the ports, and that the seal record waits for the log.
+# Usage: tests/equiv/run.sh [dispatch] [resign_order] [walker] [seal] [seal_d2052c7] [counter_results]
+# MIE_EQUIV_RTL names a revision whose rtl/ files are proven instead of the checkout's.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -8,9 +9,19 @@ root=$(cd "$here/../.." && pwd)
 work=${MIE_EQUIV_BUILD:-/var/cache/mie-build/equiv}
 mkdir -p "$work"
 
+# RTL file of the checkout, or of a revision
+rtl_source() {
+  if [ -n "$revision" ]; then
+    git -C "$root" show "$revision:rtl/$1.sv"
+  else
+    cat "$root/rtl/$1.sv"
+  fi
+}
+
 # Copy of a module with a check file included before its last endmodule
 annotate() {
-  python3 - "$root/rtl/$1.sv" "$work/$1.sv" "$2" <<'PY'
+  rtl_source "$1" > "$work/$1.source"
+  python3 - "$work/$1.source" "$work/$1.sv" "$2" <<'PY'
 import sys
 source, target, check = sys.argv[1:4]
 text = open(source).read()
@@ -21,39 +32,74 @@ PY
 
 status=0
 proofs=("$@")
-[ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker)
+[ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker seal seal_d2052c7 counter_results)
 for proof in "${proofs[@]}"; do
+  revision=${MIE_EQUIV_RTL:-}
+  options=""
+  expect=pass
+  cp "$here"/*.sv "$here"/*.svh "$work/"
   case "$proof" in
     dispatch)
       annotate mie_dispatch dispatch_desc_count.svh
+      rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
       files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_cut.sv"
       cuts="mie_cmac_engine/w:state mie_dispatch/w:*beat_data"
-      extra="$root/rtl/mie_cmac_engine.sv"
       ;;
     resign_order)
       annotate mie_dispatch dispatch_resign_order.svh
+      rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
       files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_cut.sv"
       cuts="mie_cmac_engine/w:state mie_dispatch/w:*beat_data"
-      extra="$root/rtl/mie_cmac_engine.sv"
       ;;
     walker)
       annotate mie_walker walker_beats_done.svh
       top=mie_walker
       files="mie_walker.sv"
       cuts=""
-      extra=""
+      ;;
+    seal | seal_d2052c7)
+      # The fault of the seal's last check must show on the RTL before its fix.
+      if [ "$proof" = seal_d2052c7 ]; then
+        revision=d2052c7
+        expect=fail
+      fi
+      for unit in mie_sealer mie_walker; do
+        rtl_source "$unit" > "$work/$unit.sv"
+      done
+      top=sealer_walker
+      files="sealer_walker.sv mie_sealer.sv mie_walker.sv counter_cut.sv sram_cut.sv clock_gate_cut.sv"
+      cuts=""
+      for wire in clear_set fill_block parent_block evict_block wb_block sibling_block wb_old_parent wb_new_parent \
+                  fill_tag sibling_tag wb_tag x_tag x_tag_old x_dram_tag \
+                  entry_active w_committed bdone_pending x_state line_writes_out zero_line stage_busy; do
+        cuts+=" $top/w:u_walker.$wire"
+      done
+      for wire in root_q record_root_q record_generation_q record_value_q record_tag_q generation_q session_q \
+                  monotonic_q next_value_q learnt_value_q timer_q wait_count_q \
+                  flash_state_q flash_done_q flash_ok_q learnt_valid_q log_count0_q log_count1_q flush_index_q; do
+        cuts+=" $top/w:u_sealer.$wire"
+      done
+      options="aigsmt z3"
+      ;;
+    counter_results)
+      annotate mie_counter counter_results.svh
+      top=mie_counter
+      files="mie_counter.sv"
+      cuts="$top/w:r_old $top/w:r_new $top/w:h1_data"
+      options="aigsmt z3"
       ;;
     *)
       echo "unknown proof $proof"
       exit 2
       ;;
   esac
-  cp "$here"/*.sv "$here"/*.svh $extra "$work/"
+  rm -f "$work"/*.source
   cat > "$work/$proof.sby" <<SBY
 [options]
 mode prove
+$options
 
 [engines]
 abc pdr
@@ -68,8 +114,14 @@ prep -top $top
 $(for f in $files; do echo "$work/$f"; done)
 $(for f in "$here"/*.svh; do echo "$work/$(basename "$f")"; done)
 SBY
-  if (cd "$work" && timeout 1800 sby -f "$proof.sby" > "$proof.log" 2>&1); then
+  verdict=0
+  (cd "$work" && timeout 1800 sby -f "$proof.sby" > "$proof.log" 2>&1) || verdict=$?
+  if [ "$expect" = pass ] && [ $verdict -eq 0 ]; then
     echo "PASS  $proof: $(grep -m1 'DONE' "$work/$proof.log")"
+  elif [ "$expect" = fail ] && grep -q 'DONE (FAIL' "$work/$proof.log" \
+       && grep -q 'Assert failed in .*seal_log_closed' "$work/$proof.log" \
+       && ls "$work/$proof"/engine_0/trace*.vcd > /dev/null 2>&1; then
+    echo "PASS  $proof: fails as expected, $(grep -m1 'Assert failed' "$work/$proof.log" | sed 's/.*Assert/Assert/')"
   else
     echo "FAIL  $proof: $(grep -m1 -E 'DONE|ERROR' "$work/$proof.log" || echo 'no verdict'), see $work/$proof.log"
     status=1
