@@ -425,15 +425,19 @@ and commits. A failed seal commit is retried at once. Reads go on throughout.
 
 The last check for an empty bank waits until the walker is idle with no miss
 pending, the walker's log FIFO is empty and every node write has its DRAM
-response. An eviction started by a read logs its parent only when the
-parent's increment returns, and its DRAM write lands after that, so a check
-that did not wait could commit a root without the parent's record and let
-the write land after ``sealed``. Once the check passes, no cached block is
-dirty, because every block dirtied since the last flush has a record and
-every record has been flushed. Evictions after the check therefore write
-nothing, and read misses need no hold during the seal. The drain before
-writes close also waits for node writes to be answered. It cannot stall on
-them, because the DRAM answers every write.
+response. An eviction started by a read logs its parent only when the parent's
+increment returns, and its DRAM write lands after that, so a check that did
+not wait could commit a root without the parent's record and let the write
+land after ``sealed``. On the RTL without the wait, the formal check of the
+seal record finds the counter unit taking a read eviction's logged parent
+increment in the cycle in which the flush loop finds the active bank empty.
+The commit then copies the root in the next cycle, before that increment's
+result, its log record and the evicted block's node write. Once the check
+passes, no cached block is dirty, because every block dirtied since the last
+flush has a record and every record has been flushed. Evictions after the
+check therefore write nothing, and read misses need no hold during the seal.
+The drain before writes close also waits for node writes to be answered. It
+cannot stall on them, because the DRAM answers every write.
 
 No commit is made before the root is valid. A warning during power-up closes
 writes and sets ``sealed`` at once without touching the flash, and key load,
