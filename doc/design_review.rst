@@ -10,7 +10,8 @@ of a model. Every row gives the failing case, its fix or the reason there is
 none, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument, and the two Murphi models
 are the message model ``model/walker_cache.m`` and the pipeline model
-``model/counter_pipe.m``.
+``model/counter_pipe.m``. Formal proofs are named as in
+``tests/equiv/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,10 @@ are the message model ``model/walker_cache.m`` and the pipeline model
        FIFO and a response to every node write.
      - test=seal_evictions, a brownout during read misses that evict dirty
        blocks, a core reset and restore, and every line written before the
-       warning read back
+       warning read back (passes on the RTL of d2052c7 as well), and the
+       formal proof ``seal``: no logged update open, no record outside the
+       log and no node write unanswered when the seal record is taken
+       (fails on the RTL of d2052c7)
    * - M1
      - Forward from the own last output only. Write A, write B and read A in
        three consecutive cycles. The read takes A's counter from before the
