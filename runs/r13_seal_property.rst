@@ -64,8 +64,10 @@ Times are wall times, one solver each.
      - RTL of d2052c7
      - released RTL (5c79db5)
    * - ``seal``
-     - fails, ``seal_log_closed`` at step 27 (18 s)
-     - passes (48 s, 165 s in an earlier run of the same files)
+     - fails, ``seal_log_closed`` at step 27 (18 s, 24 s from a clean
+       clone)
+     - passes (48 s, and 165 s and 253 s in two more runs of the same
+       files, the last from a clean clone)
    * - ``counter_results``
      - passes (79 s)
      - passes (55 s)
