@@ -131,3 +131,36 @@ the flow reaches the stage that measures them.
      - 83,785 / 83,820
      - 3143.6 x 2094.4
      - 47.2%
+   * - :doc:`r11_retimed_registers`
+     - 5c79db5 (r09 build)
+     - rtl check without and with the listed registers, proofs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`r13_seal_property`
+     - 5c79db5 and d2052c7
+     - formal proofs of the seal record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`r14_master_bursts`
+     - 5c79db5
+     - formal proof of the master's re-sign bursts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
