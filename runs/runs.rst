@@ -142,6 +142,17 @@ the flow reaches the stage that measures them.
      - not run
      - not run
      - not run
+   * - :doc:`r12_release_101`
+     - 43f3818, base and ECO
+     - make signoff and make release of both, SIGNOFF PASS
+     - +1.076 / +1.077
+     - 0
+     - +0.080 / +0.080
+     - none
+     - 0
+     - 83,785 / 83,820
+     - 3143.6 x 2094.4
+     - 47.2%
    * - :doc:`r13_seal_property`
      - 5c79db5 and d2052c7
      - formal proofs of the seal record
