@@ -1089,6 +1089,383 @@ output, so every port has more than 4.5 ns to spare. Inputs are driven by a
 sky130_fd_sc_hd__buf_4 and outputs drive 20 fF. Hold at the ports is taken
 against a 0 ns minimum delay from the mean clock arrival.
 
+Clock gating of held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 must bring ``power_mw`` to at most 108 mW in both revisions at the
+sustained workload. Release 1.0 gives 120.11 mW (base) and 120.12 mW (late
+change), of which 32 mW is the 4 mW allowance for each SRAM. Most of the rest
+is clock. Synthesis may not use the enable flops (``*__edf*``, ``*__sedf*``),
+so a register that holds its value takes every clock edge behind a
+multiplexer, and such a flop draws about 3.3 uW at typical whether it loads or
+not. The registers that the walker, master, dispatch, sealer, counter unit,
+engine, node cache and core registers hold load in less than 1% of the
+cycles on the workload. We gate them in the RTL.
+
+The split of release 1.0 is the power report by unit
+(``scripts/power_by_unit.py``) on the sign-off power table of run r09. The clock
+network is traced from the clock ports, so the tree's buf and inv cells count
+as clock. Split by cell family instead, the clock would be 12.3 mW and the
+other logic 24.2 mW.
+
+.. list-table:: Power of release 1.0 at the sustained workload (r09, typical corner)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - mW
+   * - flops (17,905)
+     - 35.57
+   * - clock network (2,745 buffers, 1,081 gate copies)
+     - 27.29
+   * - other logic
+     - 9.20
+   * - SRAM macros, own
+     - 16.05
+   * - SRAM allowance, 8 x 4 mW
+     - 32.00
+   * - ``power_mw``
+     - 120.11
+
+Gates in the RTL
+^^^^^^^^^^^^^^^^
+
+Every new gate is an instance of ``mie_clock_gate`` with ``test_en`` on
+``scan_en``, like the gates of the key store, the line buffers, the engine
+state and the log interface. We do not let synthesis infer gates from the
+enables, for these reasons:
+
+- Clock gates stand behind a wrapper in this design, and the wrapper fixes
+  the cell and its test enable. The synthesis manual does not say how an
+  inferred sdlclkp's SCE is tied, and a gate that shift mode cannot open
+  breaks the chains.
+- The synthesis script keeps every register under its RTL name so that the
+  equivalence and RTL checks can pair them. Under that setting inferred
+  gating is not held to the register list, and the equivalence run would need
+  the hints of the synthesis run.
+- One gate per register, with its enable written once, gives the grouping and
+  the copies planned below, and the reviewer reads the enable in the RTL.
+
+Each gated register moves to its own ``always_ff`` on the gate's clock and
+loses its hold arm, so its multiplexer goes away. The gate's enable is the
+register's load condition as the RTL computes it now (the condition of the
+``if`` that writes it, or the OR of those conditions). A gate may serve several
+registers only where it opens in exactly the cycles in which each of them
+loads. Where one enable covers bits that load at different times (``lru``,
+``entry_dep``, ``record_root_q``), the gate opens on any of the loads and
+those bits keep their select.
+
+Gated registers
+^^^^^^^^^^^^^^^
+
+We gate a slot, entry or block register of 8 bits or more that loads on one
+condition. The table gives each group with its enable. Copies are counted with
+the clock tree script's rule (at most 32 registers over at most 200 um, width
+plus height) on the flop locations of the release layout (r09).
+
+.. list-table:: Gate groups of release 1.1
+   :header-rows: 1
+   :widths: 12 30 34 8 8 8
+
+   * - Unit
+     - Registers, one gate each
+     - Enable
+     - Gates
+     - Flops a gate
+     - Copies a gate
+   * - walker
+     - ``w_count[b]``
+     - ``take_write & res_buf == b``
+     - 4
+     - 72
+     - 10
+   * - walker
+     - ``w_tag[b]``
+     - ``write_tag_in[b]``
+     - 4
+     - 64
+     - 7 to 9
+   * - walker
+     - ``r_count[r]``
+     - ``take_read & res_buf == r``
+     - 4
+     - 72
+     - 11 to 12
+   * - walker
+     - ``r_dram_tag[r]``
+     - ``read_tag_beat & rdata_tag[1:0] == r``
+     - 4
+     - 64
+     - 5 to 6
+   * - walker
+     - ``r_mac[r]``
+     - ``read_mac_in[r]``
+     - 4
+     - 64
+     - 6
+   * - walker
+     - re-sign queue entry q (``queue_leaf``, ``queue_slot``,
+       ``queue_old``, ``queue_new``)
+     - ``queue_pop`` or ``queue_push`` into entry q
+     - 2
+     - 276
+     - 27 to 28
+   * - walker
+     - ``log_fifo[k]``
+     - ``log_push & log_write_ptr == k``
+     - 4
+     - 20
+     - 1
+   * - walker
+     - ``entry_line[i]``
+     - ``entry_take[i]``
+     - 9
+     - 20
+     - 2 to 3
+   * - walker
+     - ``entry_dep`` (all rows)
+     - ``|entry_take``
+     - 1
+     - 81
+     - 4
+   * - walker
+     - ``x_tag`` with ``x_tag_old``, ``x_dram_tag``, ``x_line``
+     - ``resign_tag_in``, tag beat of tag 4, ``x_state == X_NEXT``
+     - 3
+     - 128, 64, 20
+     - 12, 6, 2
+   * - walker
+     - ``fill_block``, ``fill_tag``, ``sibling_block``, ``sibling_tag``
+     - fill or sibling beat 0 or 1 (``node_beat_fill``,
+       ``node_beat_sibling``), and the zero and tag loads of their states
+     - 4
+     - 128, 64, 128, 64
+     - 6, 4, 8, 5
+   * - walker
+     - ``parent_block``, ``evict_block``, ``wb_block`` with ``wb_node``,
+       ``wb_old_parent`` with ``wb_new_parent``, ``wb_tag``
+     - ``walker_result`` in S_CLIMB_WAIT and S_NEXT, S_EV_PROBE_WAIT,
+       S_EV_PARENT_WAIT and the flush, S_WB_INC_WAIT, ``node_done`` in
+       S_WB_SIGN_WAIT
+     - 5
+     - 128, 128, 148, 256, 64
+     - 9, 6, 11, 13, 4
+   * - walker
+     - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
+       ``cascade_node``, ``sibling_node``, ``flush_cursor``,
+       ``event_walk_index``, ``event_resign_index``, ``last_node[e]``
+     - the state branches that write them, ``miss_valid``,
+       ``event_walk_set``, ``event_resign_set``, ``found``
+     - 11
+     - 20
+     - 1 to 5
+   * - walker
+     - ``parent_set``, ``place_set``, ``evict_set``, ``evict_parent_set``
+     - the state branches that write them
+     - 4
+     - 8
+     - 1
+   * - master
+     - ``write_data[i]``
+     - ``write_alloc[i] & wr_kind != KIND_LINE``
+     - 4
+     - 256
+     - 18 to 23
+   * - master
+     - read slot i (``read_address``, ``read_kind``, ``read_tag``)
+     - ``read_alloc[i]``
+     - 4
+     - 33
+     - 5 to 7
+   * - master
+     - write slot i (``write_address``, ``write_kind``, ``write_tag``,
+       ``write_buffer``)
+     - ``write_alloc[i]``
+     - 4
+     - 35
+     - 5 to 6
+   * - master
+     - ``new_write_address`` with ``new_write_kind``
+     - ``write_accept``
+     - 1
+     - 30
+     - 4
+   * - master
+     - AR, AW and W port registers (``m_axi_arid``, ``m_axi_araddr``,
+       ``m_axi_arlen``; the same for AW; ``m_axi_wdata``, ``m_axi_wstrb``,
+       ``m_axi_wlast``)
+     - ``ar_load``, ``aw_load``, ``w_load``
+     - 3
+     - 44, 44, 145
+     - 7, 7, 16
+   * - dispatch
+     - ``stage_ctr_q[s]`` with ``stage_id_q[s]``, ``stage_new_q``
+     - ``stage_set & stage_idx == s``, ``stage_set & stage_idx == 2``
+     - 4
+     - 130, 128
+     - 26 to 28
+   * - dispatch
+     - ``zero_chain``, ``chain_value[0]``, ``first_tag[0]``
+     - ``out_valid`` with ``desc[0][0][11]``, with ``desc[0][0][0]``, alone
+     - 3
+     - 128, 128, 64
+     - 24, 18, 7
+   * - sealer
+     - ``root_q``
+     - ``root_write & root_valid_q``, the format accept, the restore load
+       in STATE_TAG_WAIT
+     - 1
+     - 128
+     - 5
+   * - sealer
+     - ``record_root_q`` by word, ``record_tag_q`` by word
+     - ``store_record_word`` at the word's index, and the commit, format and
+       tag loads
+     - 6
+     - 32
+     - 1 to 3
+   * - sealer
+     - ``record_generation_q``, ``record_value_q``, ``generation_q``,
+       ``session_q``, ``monotonic_q``, ``next_value_q``, ``learnt_value_q``,
+       ``flash_req_data_q``, ``flush_node_q``, ``flush_index_q``
+     - the state branches that write them
+     - 10
+     - 10 to 32
+     - 1 to 5
+   * - counter unit
+     - queue entry k (``queue_line``, ``queue_buf``), stage 1 (``s1_kind``,
+       ``s1_node``, ``s1_slot``, ``s1_buf``, ``s1_qidx``, ``s1_log``,
+       ``s1_set``)
+     - ``queue_push & tail_ptr[1:0] == k``, ``s1_take``
+     - 5
+     - 22, 40
+     - 1, 4
+   * - engine
+     - ``nb_data_q``
+     - ``nb_write``
+     - 1
+     - 128
+     - 9
+   * - node cache
+     - ``lru``, by 32 sets
+     - ``lru_clear``, or a touch of a set in the group
+     - 8
+     - 32
+     - 2 to 4
+   * - core registers
+     - ``key`` by word, ``data_base_high``, ``tag_base_high``,
+       ``node_base_high``, ``snap_interval``, ``flash_timeout``,
+       ``error_count`` with ``error_index``
+     - ``write_key[k]``, the register write strobes, ``ev_integrity``
+     - 10
+     - 26 to 52
+     - 2 to 9
+   * - total
+     -
+     -
+     - 127
+     - 7,649 flops
+     - 792
+
+The 128-bit registers spread over 500 to 750 um in the release layout, because
+placement puts each bit near its readers, so a few gates get many copies. The
+enable then drives up to 28 copies. Every copy drives at most 32 flops within
+200 um. Behind the copies of release 1.0 the tree builder added one or two
+buffer levels, and the gated flops reach the same depth as the free-running
+ones.
+
+Free-running registers
+^^^^^^^^^^^^^^^^^^^^^^
+
+About 2,800 flops keep the free-running clock (2,617 on ``clk`` and 164 on
+``hclk``):
+
+- State machines and flags (``state``, ``x_state``, ``state_q``, the valid,
+  issued and pending bits, the entry flags). A gate with its tree sink costs
+  about as much as two flops, and these registers change in most busy
+  cycles, so gating them gains little.
+- Counters that move every cycle while their unit works (``wait_count_q``,
+  ``timer_q``, ``clear_set``, ``r_beats``, the write and response counts).
+- Pipeline registers that load every cycle (stages 2 to 4 and the result
+  registers of the counter unit, 664 flops, the engine's ``round_key``, the
+  node cache's registers behind the macros, the master's ``r_data_in``). They
+  have no enable in the RTL, and giving them one would not be cycle-exact.
+- The engine's load-select control (``load_q``, ``nb_valid``,
+  ``nb_chain_q``, ``nb_last_q``, ``nb_node_q``), so that the control path
+  keeps its clock and its 1.0 ns reserve for the late change.
+- The register crossing and the AHB registers, whose held data are crossing
+  endpoints, and dispatch's ``desc``, which shifts.
+
+The key store, the line buffers and the dispatch staging beats are gated
+already.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The gate's latch is open while its clock is low and closes at the rising edge,
+so the enable must settle, with the latch's setup, before the gate's clock
+rises. That clock is earlier than the clock of the gated flops by the gate's
+own delay and its output net, about 0.3 to 0.4 ns at the slow corner, and the
+enable must also reach every copy. An enable therefore has about 0.5 ns less
+than it has now at the multiplexer select, a little less again where it
+drives 20 copies or more. Before the RTL is changed we read each enable's
+setup slack at its multiplexer select in the release layout, and a group
+whose enable has less than 0.8 ns at ss stays free-running. The gating checks
+of the sign-off timing run cover the result. The enables are decodes of the
+units' own state and of the results that reach them (``res_valid``,
+``rdata_valid``, ``out_valid``), none of them on the engine loop.
+
+Reset, brownout and test
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Gated flops with an asynchronous reset (the walker's block and node
+  registers, the sealer's registers) clear through their reset pin with the
+  gate closed, and release is timed by the recovery and removal checks on the
+  gated clock. Gated flops without a reset hold through reset exactly as they
+  do now, because the gate opens only on the load condition. The gate's latch
+  has no reset and settles in the first low phase of the clock, well inside
+  the minimum reset length.
+- Brownout is not a reset. The seal uses the same load conditions as any
+  snapshot, so the gated sealer registers load in the same cycles.
+- In shift mode ``scan_en`` opens every gate through ``test_en``, and the
+  chains and their balance do not change. In capture the gates follow their
+  functional enables, as the gates of release 1.0 do. The scan shift
+  simulation runs through every chain.
+
+Checks
+^^^^^^
+
+- The synthesized and routed netlists hold the same gate instances as the
+  RTL, so the equivalence check and the sign-off's equiv and rtl checks pair
+  them as they pair the release 1.0 gates, and prove the gated registers as
+  enables.
+- Cycle-exactness against release 1.0 is shown by the port trace of the
+  sustained run, which must equal that of the unrestructured RTL cycle for
+  cycle, and by the locked testbench, unchanged. A proof of the 1.1 netlist
+  against the 1.0 RTL register by register is not planned.
+- No gated register is a crossing endpoint. The core registers load from
+  ``c_wdata``, which is a ``clk`` register of the crossing.
+- The mutant draw changes with the new enables, and a survivor gets a better
+  test.
+
+Late change
+^^^^^^^^^^^
+
+The late change adds ``small_epoch`` in dispatch and ``nb_epoch_q`` in
+engine 0. A new flop may join a gated leaf only where that gate's enable
+covers every load of the flop.
+
+- ``small_epoch`` loads with ``small_node`` and ``small_resign`` when a node
+  job is taken. Those flags stay free-running, and no dispatch gate opens on
+  a node job, so ``small_epoch`` joins a free-running leaf.
+- ``nb_epoch_q`` loads only on ``nb_write``, so it could join the
+  ``nb_data_q`` leaf. We keep it on a free-running leaf beside the other
+  load-select control flops. The spare flops are on free-running leaves in the
+  base layout, and moving one to a gated net would change the frozen tree.
+
+The late change's select logic is untouched by the gating, since the control
+flops that it reads keep their clock.
+
 Late change in the layout
 -------------------------
 
