@@ -1466,6 +1466,52 @@ covers every load of the flop.
 The late change's select logic is untouched by the gating, since the control
 flops that it reads keep their clock.
 
+Expected saving
+^^^^^^^^^^^^^^^
+
+All figures are at typical with the activity of the r09 sustained run, and
+rest on the typical-only SRAM model for the macros, so they are estimates.
+
+.. list-table:: Saving against release 1.0 (r09)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - mW
+   * - clock power of the 7,649 flops behind the new gates
+     - -25.39
+   * - their remaining power at 0.2 uW a flop (the gated line buffers of r09)
+     - +1.53
+   * - 792 gate copies at 2.12 uW (the gates of r09)
+     - +1.68
+   * - 5,229 hold multiplexers removed
+     - -0.02
+   * - leaf buffers of the main tree (18.79 mW over 11,357 sinks), scaled to
+       the sink pin load left (51%)
+     - -9.20
+   * - total
+     - -31.4
+
+The flops' saving is taken per register from the power table. Their enables
+are high in less than 3% of the cycles, most below 0.5%, but for the W port
+registers (5%), ``nb_data_q`` and ``first_tag`` (8%). Behind the new gates the main tree keeps about 4,500 of
+its 11,357 sinks. We scale only the leaf buffers, by pin load, because gate
+clock pins (3.6 fF) load the tree twice as much as flop clock pins, and we
+leave the trunk (5.83 mW) as it is. Scaling the whole tree by the sink count
+would give 14.9 mW.
+
+``power_mw`` is then about 120.11 - 31.4 = 88.7 mW in each revision, 19 mW
+under the limit. Without any saving in the clock tree it is 97.9 mW, still
+10 mW under. The standard-cell area falls by about 0.03 mm2 (0.045 mm2 of
+multiplexers less 0.015 mm2 of gate copies).
+
+The clock tree of release 1.1 reaches about 4,500 sinks instead of 11,357,
+and every gated branch is built like the gated branches of release 1.0. We
+expect the insertion delay
+to stay at or below 3.004 ns at ss against the 3.5 ns limit. That is to be
+confirmed in the first layout of release 1.1, together with the enable slack
+and the number of copies, which follow that layout's placement.
+
 Late change in the layout
 -------------------------
 
