@@ -1,5 +1,5 @@
 # LAYOUT REPORTS
-.PHONY: unit-sizes hold-report
+.PHONY: unit-sizes hold-report power-by-unit power-by-unit-fails
 
 # Cells, registers and area by unit, at synthesis and after placement repair.
 unit-sizes:
@@ -28,3 +28,22 @@ hold-report:
 	        >> $(HOLD_OUT)/hold_paths.txt; \
 	done; done
 	@cat $(HOLD_OUT)/hold_paths.txt
+
+# Power of flops, clock network, other logic and macros by unit, from a sign-off run's power table.
+POWER_RUN ?= build/signoff/mie
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_LEFS ?= $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
+POWER_OUT ?= $(CHECKS)/power_by_unit
+
+power-by-unit:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_by_unit.py --power $(POWER_RUN)/power/instances.tsv --netlist $(POWER_NETLIST) \
+	    --lef $(POWER_LEFS) > $(POWER_OUT)/power_by_unit.txt
+	@cat $(POWER_OUT)/power_by_unit.txt
+
+# A power table with a non-numeric field on its fifth line must be refused.
+power-by-unit-fails:
+	@mkdir -p $(POWER_OUT)
+	! $(PYTHON) scripts/power_by_unit.py --power tests/cases/power_instances_bad_field.tsv --netlist $(POWER_NETLIST) \
+	    --lef $(POWER_LEFS) > $(POWER_OUT)/power_by_unit_fails.txt 2>&1
+	grep -q 'power_instances_bad_field.tsv:5: a power field is not a number' $(POWER_OUT)/power_by_unit_fails.txt
