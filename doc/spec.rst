@@ -1099,14 +1099,14 @@ is clock. Synthesis may not use the enable flops (``*__edf*``, ``*__sedf*``),
 so a register that holds its value takes every clock edge behind a
 multiplexer, and such a flop draws about 3.3 uW at typical whether it loads or
 not. The registers that the walker, master, dispatch, sealer, counter unit,
-engine, node cache and core registers hold load in less than 1% of the
-cycles on the workload. We gate them in the RTL.
+node cache and core registers hold load in less than 1% of the cycles on the
+workload. We gate them in the RTL.
 
 The split of release 1.0 is the power report by unit
-(``scripts/power_by_unit.py``) on the sign-off power table of run r09. The clock
-network is traced from the clock ports, so the tree's buf and inv cells count
-as clock. Split by cell family instead, the clock would be 12.3 mW and the
-other logic 24.2 mW.
+(``scripts/power_by_unit.py``, ``make power-by-unit``) on the sign-off power
+table of run r09. The clock network is traced from the clock ports, so the
+tree's buf and inv cells count as clock. Split by cell family instead, the
+clock would be 12.3 mW and the other logic 24.2 mW.
 
 .. list-table:: Power of release 1.0 at the sustained workload (r09, typical corner)
    :header-rows: 1
@@ -1132,28 +1132,22 @@ Gates in the RTL
 
 Every new gate is an instance of ``mie_clock_gate`` with ``test_en`` on
 ``scan_en``, like the gates of the key store, the line buffers, the engine
-state and the log interface. We do not let synthesis infer gates from the
-enables, for these reasons:
-
-- Clock gates stand behind a wrapper in this design, and the wrapper fixes
-  the cell and its test enable. The synthesis manual does not say how an
-  inferred sdlclkp's SCE is tied, and a gate that shift mode cannot open
-  breaks the chains.
-- The synthesis script keeps every register under its RTL name so that the
-  equivalence and RTL checks can pair them. Under that setting inferred
-  gating is not held to the register list, and the equivalence run would need
-  the hints of the synthesis run.
-- One gate per register, with its enable written once, gives the grouping and
-  the copies planned below, and the reviewer reads the enable in the RTL.
+state and the log interface. Synthesis does not infer gates. The wrapper
+fixes the cell and the tie of its test enable, and the synthesis script keeps
+every register under its RTL name so that the equivalence and RTL checks can
+pair them, which inferred gating would not follow.
 
 Each gated register moves to its own ``always_ff`` on the gate's clock and
-loses its hold arm, so its multiplexer goes away. The gate's enable is the
-register's load condition as the RTL computes it now (the condition of the
-``if`` that writes it, or the OR of those conditions). A gate may serve several
-registers only where it opens in exactly the cycles in which each of them
-loads. Where one enable covers bits that load at different times (``lru``,
-``entry_dep``, ``record_root_q``), the gate opens on any of the loads and
-those bits keep their select.
+loses its hold arm, so its multiplexer goes away. The gate's enable is exactly
+the register's load condition in the release 1.0 RTL: the OR of the branches
+that write it, each with its state, the result or handshake that it waits for
+and its own test. A state alone is not enough, because a wait state also sees
+results that do not load (a climb miss below level 5, a probe miss, a held
+increment). A gate may serve several registers only where it opens in exactly
+the cycles in which each of them loads. Where bits on one gate load at
+different times (``lru``, ``entry_dep``, ``record_root_q``) or not on every
+opening (``error_count``, which stays at 32'hFFFF_FFFF), the gate opens on any
+of the loads and those bits keep their select.
 
 Gated registers
 ^^^^^^^^^^^^^^^
@@ -1161,7 +1155,8 @@ Gated registers
 We gate a slot, entry or block register of 8 bits or more that loads on one
 condition. The table gives each group with its enable. Copies are counted with
 the clock tree script's rule (at most 32 registers over at most 200 um, width
-plus height) on the flop locations of the release layout (r09).
+plus height) on the flop locations of the release layout (r09), the original
+gate included.
 
 .. list-table:: Gate groups of release 1.1
    :header-rows: 1
@@ -1242,26 +1237,50 @@ plus height) on the flop locations of the release layout (r09).
      - 128, 64, 128, 64
      - 6, 4, 8, 5
    * - walker
-     - ``parent_block``, ``evict_block``, ``wb_block`` with ``wb_node``,
-       ``wb_old_parent`` with ``wb_new_parent``, ``wb_tag``
-     - ``walker_result`` in S_CLIMB_WAIT and S_NEXT, S_EV_PROBE_WAIT,
-       S_EV_PARENT_WAIT and the flush, S_WB_INC_WAIT, ``node_done`` in
-       S_WB_SIGN_WAIT
-     - 5
-     - 128, 128, 148, 256, 64
-     - 9, 6, 11, 13, 4
+     - ``parent_block``
+     - ``walker_result & (res_hit | level == 5)`` in S_CLIMB_WAIT, or S_NEXT
+     - 1
+     - 128
+     - 9
+   * - walker
+     - ``evict_block``
+     - ``walker_result & res_hit`` in S_EV_PROBE_WAIT
+     - 1
+     - 128
+     - 6
+   * - walker
+     - ``wb_block`` with ``wb_node``
+     - ``walker_result & evict_dirty`` in S_EV_PARENT_WAIT, or
+       ``walker_result & res_hit & res_tag[1]`` in S_FL_CLEAN_WAIT
+     - 1
+     - 148
+     - 11
+   * - walker
+     - ``wb_old_parent`` with ``wb_new_parent``
+     - ``walker_result & !res_held`` in S_WB_INC_WAIT
+     - 1
+     - 256
+     - 13
+   * - walker
+     - ``wb_tag``
+     - ``node_done`` in S_WB_SIGN_WAIT
+     - 1
+     - 64
+     - 4
    * - walker
      - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
        ``cascade_node``, ``sibling_node``, ``flush_cursor``,
        ``event_walk_index``, ``event_resign_index``, ``last_node[e]``
-     - the state branches that write them, ``miss_valid``,
-       ``event_walk_set``, ``event_resign_set``, ``found``
+     - the full conditions of the branches that write them, ``miss_valid``,
+       ``event_walk_set``, ``event_resign_set``, and ``found & !found_known``
+       with ``!last_valid[0]`` for ``last_node[0]`` or with
+       ``last_valid[0] & !last_valid[1]`` for ``last_node[1]``
      - 11
      - 20
      - 1 to 5
    * - walker
      - ``parent_set``, ``place_set``, ``evict_set``, ``evict_parent_set``
-     - the state branches that write them
+     - the full conditions of the branches that write them
      - 4
      - 8
      - 1
@@ -1292,7 +1311,7 @@ plus height) on the flop locations of the release layout (r09).
      - 4
    * - master
      - AR, AW and W port registers (``m_axi_arid``, ``m_axi_araddr``,
-       ``m_axi_arlen``; the same for AW; ``m_axi_wdata``, ``m_axi_wstrb``,
+       ``m_axi_arlen``, the same for AW, ``m_axi_wdata``, ``m_axi_wstrb``,
        ``m_axi_wlast``)
      - ``ar_load``, ``aw_load``, ``w_load``
      - 3
@@ -1328,7 +1347,7 @@ plus height) on the flop locations of the release layout (r09).
      - ``record_generation_q``, ``record_value_q``, ``generation_q``,
        ``session_q``, ``monotonic_q``, ``next_value_q``, ``learnt_value_q``,
        ``flash_req_data_q``, ``flush_node_q``, ``flush_index_q``
-     - the state branches that write them
+     - the full conditions of the branches that write them
      - 10
      - 10 to 32
      - 1 to 5
@@ -1340,12 +1359,6 @@ plus height) on the flop locations of the release layout (r09).
      - 5
      - 22, 40
      - 1, 4
-   * - engine
-     - ``nb_data_q``
-     - ``nb_write``
-     - 1
-     - 128
-     - 9
    * - node cache
      - ``lru``, by 32 sets
      - ``lru_clear``, or a touch of a set in the group
@@ -1363,9 +1376,9 @@ plus height) on the flop locations of the release layout (r09).
    * - total
      -
      -
-     - 127
-     - 7,649 flops
-     - 792
+     - 126
+     - 7,521 flops
+     - 783
 
 The 128-bit registers spread over 500 to 750 um in the release layout, because
 placement puts each bit near its readers, so a few gates get many copies. The
@@ -1377,7 +1390,7 @@ ones.
 Free-running registers
 ^^^^^^^^^^^^^^^^^^^^^^
 
-About 2,800 flops keep the free-running clock (2,617 on ``clk`` and 164 on
+About 2,900 flops keep the free-running clock (2,745 on ``clk`` and 164 on
 ``hclk``):
 
 - State machines and flags (``state``, ``x_state``, ``state_q``, the valid,
@@ -1390,9 +1403,12 @@ About 2,800 flops keep the free-running clock (2,617 on ``clk`` and 164 on
   registers of the counter unit, 664 flops, the engine's ``round_key``, the
   node cache's registers behind the macros, the master's ``r_data_in``). They
   have no enable in the RTL, and giving them one would not be cycle-exact.
-- The engine's load-select control (``load_q``, ``nb_valid``,
-  ``nb_chain_q``, ``nb_last_q``, ``nb_node_q``), so that the control path
-  keeps its clock and its 1.0 ns reserve for the late change.
+- The engine's load select and its block register (``load_q``, ``nb_valid``,
+  ``nb_chain_q``, ``nb_last_q``, ``nb_node_q``, ``nb_data_q``). The late
+  change puts its hold logic on ``nb_write``, the load of ``nb_data_q``, and
+  its timing figures keep the 1.0 ns reserve at D pins only. A gate there
+  would add a GATE endpoint that the frozen tree could not repair in the ECO,
+  for a saving of about 0.4 mW.
 - The register crossing and the AHB registers, whose held data are crossing
   endpoints, and dispatch's ``desc``, which shifts.
 
@@ -1402,17 +1418,23 @@ already.
 Enable timing
 ^^^^^^^^^^^^^
 
-The gate's latch is open while its clock is low and closes at the rising edge,
-so the enable must settle, with the latch's setup, before the gate's clock
-rises. That clock is earlier than the clock of the gated flops by the gate's
-own delay and its output net, about 0.3 to 0.4 ns at the slow corner, and the
-enable must also reach every copy. An enable therefore has about 0.5 ns less
-than it has now at the multiplexer select, a little less again where it
-drives 20 copies or more. Before the RTL is changed we read each enable's
-setup slack at its multiplexer select in the release layout, and a group
-whose enable has less than 0.8 ns at ss stays free-running. The gating checks
-of the sign-off timing run cover the result. The enables are decodes of the
-units' own state and of the results that reach them (``res_valid``,
+The gate's latch closes at the rising edge of its clock, so the enable must
+settle, with the latch's setup, before the gate's clock rises. That clock is
+ahead of the gated flops' clock by the gate's delay and the one or two buffer
+levels below each copy, 0.8 to 1.5 ns at ss from the Liberty figures, and the
+enable must reach every copy. A group therefore keeps its gate only if its
+enable has enough setup slack at its multiplexer select today.
+
+Before the RTL is changed we apply a screen to the release layout (r09). We
+measure the longest gate-to-flop clock delay of the release 1.0 gated branches
+at ss (gate clock pin to flop clock pin), and a group stays free-running unless
+its enable has that delay plus 0.3 ns of slack at its select, and 0.2 ns more
+where the enable drives more than 24 copies, because the fanout limit of 24
+then adds a repair buffer. The screen can move groups of the table to the
+free-running list, and the saving falls by their share. The gating checks of
+the sign-off timing run on the first 1.1 layout cover the result, and that
+run's record lists the GATE slack of every new gate. The enables are decodes of
+the units' own state and of the results that reach them (``res_valid``,
 ``rdata_valid``, ``out_valid``), none of them on the engine loop.
 
 Reset, brownout and test
@@ -1421,10 +1443,10 @@ Reset, brownout and test
 - Gated flops with an asynchronous reset (the walker's block and node
   registers, the sealer's registers) clear through their reset pin with the
   gate closed, and release is timed by the recovery and removal checks on the
-  gated clock. Gated flops without a reset hold through reset exactly as they
-  do now, because the gate opens only on the load condition. The gate's latch
-  has no reset and settles in the first low phase of the clock, well inside
-  the minimum reset length.
+  gated clock. Gated flops without a reset hold through reset as they do now,
+  because the gate opens only on the load condition. The gate's latch has no
+  reset and settles in the first low phase of the clock, well inside the
+  minimum reset length.
 - Brownout is not a reset. The seal uses the same load conditions as any
   snapshot, so the gated sealer registers load in the same cycles.
 - In shift mode ``scan_en`` opens every gate through ``test_en``, and the
@@ -1435,14 +1457,34 @@ Reset, brownout and test
 Checks
 ^^^^^^
 
-- The synthesized and routed netlists hold the same gate instances as the
-  RTL, so the equivalence check and the sign-off's equiv and rtl checks pair
-  them as they pair the release 1.0 gates, and prove the gated registers as
-  enables.
-- Cycle-exactness against release 1.0 is shown by the port trace of the
-  sustained run, which must equal that of the unrestructured RTL cycle for
-  cycle, and by the locked testbench, unchanged. A proof of the 1.1 netlist
-  against the 1.0 RTL register by register is not planned.
+The equivalence check and the sign-off's equiv and rtl checks pair the gate
+instances of the netlists with those of the RTL, as they do for release 1.0.
+They compare 1.1 with 1.1, so they cannot find a wrong enable, and the
+sustained run reaches only the arms that the workload uses. The gating is
+checked as follows:
+
+- Before 1.1 RTL freeze, the 1.1 RTL is proved equal to the 1.0 RTL register
+  by register. Gating adds and renames no register, so each register is one
+  combinational problem once every flop behind a ``mie_clock_gate`` is written
+  as a flop on ``clk`` that loads on ``en | test_en`` of its gate. The proof
+  runs with ``scan_en`` tied low, and again with ``scan_en`` free and the
+  ``test_en`` term left out, which shows that ``scan_en`` reaches no register
+  except through a gate. With the term in and ``scan_en`` free, every new gate
+  would load where release 1.0 holds, although in shift the flops take their
+  scan input, and the run could not pass. It is repeated on the ECO copies
+  (1.1 against 1.0, both with the late change) and must pass with no
+  exception.
+- The proof is first seen to fail on the 1.1 walker with ``last_node[e]``
+  gated on ``found`` alone. The same case, reduced to the two registers of
+  both releases, is kept as ``tests/cases/last_node_found_enable.sby``. It
+  fails at step 3 (smtbmc z3) when a second block is found and overwrites
+  ``last_node[0]``.
+- The port trace of the sustained run must equal that of the unrestructured
+  RTL cycle for cycle, and the locked testbench runs unchanged.
+- Directed tests reach the rare arms: two blocks within four of the major
+  limit and then a line write under the first, an error count forced to
+  32'hFFFF_FFFE and then two integrity events, and on the ECO netlist a node
+  job written to an idle engine in the cycle that ``hold_nodes`` rises.
 - No gated register is a crossing endpoint. The core registers load from
   ``c_wdata``, which is a ``clk`` register of the crossing.
 - The mutant draw changes with the new enables, and a survivor gets a better
@@ -1452,19 +1494,27 @@ Late change
 ^^^^^^^^^^^
 
 The late change adds ``small_epoch`` in dispatch and ``nb_epoch_q`` in
-engine 0. A new flop may join a gated leaf only where that gate's enable
-covers every load of the flop.
+engine 0, and both must stay on free-running leaves. ``small_epoch`` loads
+on every node job taken, whether or not its write-back logged the parent, and
+``nb_epoch_q`` loads on every ``nb_write``. No gate opens on all of those
+loads. On a gated leaf a missed load leaves the old epoch, and a node job that
+the late change must hold starts during a commit. For example, ``nb_epoch_q``
+on the engine's ``state`` gate misses a job written to an idle engine in the
+cycle that ``hold_nodes`` rises.
 
-- ``small_epoch`` loads with ``small_node`` and ``small_resign`` when a node
-  job is taken. Those flags stay free-running, and no dispatch gate opens on
-  a node job, so ``small_epoch`` joins a free-running leaf.
-- ``nb_epoch_q`` loads only on ``nb_write``, so it could join the
-  ``nb_data_q`` leaf. We keep it on a free-running leaf beside the other
-  load-select control flops. The spare flops are on free-running leaves in the
-  base layout, and moving one to a gated net would change the frozen tree.
+Each new flop takes a spare scan flop, which sits on a free-running leaf of
+the base layout. The ECO flow keeps the spare's leaf when it also clocks
+registers of the flop's unit, and otherwise moves the spare to the leaf of the
+nearest register of the unit. In 1.1 about 2,370 of dispatch's 2,500 flops
+are gated, so that fallback must accept only a register whose clock net is
+reached from ``clk`` through buffers alone, and the flow stops when no such
+register is within the island's spread. ``eco_registers.txt`` lists the
+driver chain of each new flop's leaf. A check of that list fails where a new
+flop's clock path holds a clock gate, and it is seen to fail once on a
+database whose spare is forced onto a gated net.
 
-The late change's select logic is untouched by the gating, since the control
-flops that it reads keep their clock.
+With ``nb_data_q`` free-running, ``nb_write`` drives no gate, and the
+load-select control keeps its clock and its 1.0 ns reserve as in release 1.0.
 
 Expected saving
 ^^^^^^^^^^^^^^^
@@ -1478,39 +1528,45 @@ rest on the typical-only SRAM model for the macros, so they are estimates.
 
    * - Item
      - mW
-   * - clock power of the 7,649 flops behind the new gates
-     - -25.39
+   * - power of the 7,521 flops behind the new gates
+     - -24.98
    * - their remaining power at 0.2 uW a flop (the gated line buffers of r09)
-     - +1.53
-   * - 792 gate copies at 2.12 uW (the gates of r09)
-     - +1.68
-   * - 5,229 hold multiplexers removed
+     - +1.50
+   * - 783 gate copies at 2.12 uW (the gates of r09)
+     - +1.66
+   * - hold multiplexers removed (5,229 less the 160 of ``nb_data_q`` and
+       ``error_count``)
      - -0.02
+   * - flops and gates
+     - -21.84
    * - leaf buffers of the main tree (18.79 mW over 11,357 sinks), scaled to
-       the sink pin load left (51%)
-     - -9.20
+       the sink pin load left (52%)
+     - -9.06
    * - total
-     - -31.4
+     - -30.90
 
 The flops' saving is taken per register from the power table. Their enables
 are high in less than 3% of the cycles, most below 0.5%, but for the W port
-registers (5%), ``nb_data_q`` and ``first_tag`` (8%). Behind the new gates the main tree keeps about 4,500 of
-its 11,357 sinks. We scale only the leaf buffers, by pin load, because gate
-clock pins (3.6 fF) load the tree twice as much as flop clock pins, and we
-leave the trunk (5.83 mW) as it is. Scaling the whole tree by the sink count
-would give 14.9 mW.
+registers (5%) and ``first_tag`` (8%). Behind the new gates the main tree
+keeps about 4,600 of its 11,357 sinks. The leaf term scales only the leaf
+buffers, by the typical clock pin loads, because a gate's clock pin (3.65 fF)
+loads the tree about twice as much as a flop's, and it leaves the trunk
+(5.83 mW) as it is. It is an upper figure, because the leaf wire does not
+shrink in proportion while 4,600 sinks still cover the same area, so we count
+on 7 to 9 mW from the tree.
 
-``power_mw`` is then about 120.11 - 31.4 = 88.7 mW in each revision, 19 mW
-under the limit. Without any saving in the clock tree it is 97.9 mW, still
-10 mW under. The standard-cell area falls by about 0.03 mm2 (0.045 mm2 of
-multiplexers less 0.015 mm2 of gate copies).
+``power_mw`` is then 120.11 - 21.84 = 98.3 mW with no saving in the tree, and
+89 to 91 mW with the 7 to 9 mW that we expect from it, in each revision. The
+first is 9.7 mW under the limit. Each group that the enable screen moves to
+the free-running list gives back about 3.1 uW a flop. The standard-cell area
+falls by about 0.03 mm2 (0.045 mm2 of multiplexers less 0.015 mm2 of gate
+copies).
 
-The clock tree of release 1.1 reaches about 4,500 sinks instead of 11,357,
+The clock tree of release 1.1 reaches about 4,600 sinks instead of 11,357,
 and every gated branch is built like the gated branches of release 1.0. We
-expect the insertion delay
-to stay at or below 3.004 ns at ss against the 3.5 ns limit. That is to be
-confirmed in the first layout of release 1.1, together with the enable slack
-and the number of copies, which follow that layout's placement.
+expect the insertion delay to stay at or below 3.004 ns at ss against the
+3.5 ns limit. The first layout of release 1.1 confirms it, with the enable
+slack and the number of copies, which follow that layout's placement.
 
 Late change in the layout
 -------------------------
