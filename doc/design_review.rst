@@ -339,3 +339,109 @@ rule failed once a block's major[31:0] carried into the session bits, which
 is now fixed (F1). An unsealed reset loses every line under a block written
 back since the last record, which stays an open item of the specification
 (C3).
+
+Clock gating of release 1.1
+---------------------------
+
+The clock gating plan of release 1.1 was reviewed in the same way, by a
+reviewer who had no part in it and was given the requirements and the plan.
+The cases were worked against the RTL, the late-change patch, the clock tree
+and ECO scripts and the Liberty figures, and the power figures were
+recomputed. G1 to G6 are its findings. The tests and runs that cover them are
+planned for release 1.1 and have not run yet. The one exception is the
+bounded check of G2's bad input, which fails as it should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - No planned check compared the 1.1 enables with the 1.0 load
+       conditions. The equivalence checks compare 1.1 with 1.1 and the
+       sustained run never reaches the counter limit, so the enable of G2
+       passes every one of them.
+     - serious
+     - The 1.1 RTL is proved equal to the 1.0 RTL register by register, each
+       gated flop written as a flop on ``clk`` that loads on
+       ``en | test_en``. It runs with ``scan_en`` low, with ``scan_en`` free
+       and the ``test_en`` term left out, and on the ECO copies, and passes
+       with no exception.
+     - planned: the proof, first seen to fail on ``last_node[e]`` gated on
+       ``found``
+   * - G2
+     - With ``last_node[e]`` gated on ``found`` and no hold arm, finding
+       block A and then block C loads C into both registers. A line write
+       under A is then accepted where the specification refuses it.
+     - serious
+     - Every enable is the exact 1.0 load condition, with the result and
+       test of each writing branch. The table gives them for ``last_node``,
+       ``parent_block``, ``evict_block``, ``wb_block`` and
+       ``wb_old_parent``, whose state-only enables also opened on a climb
+       miss, a probe miss and a held increment.
+     - run: ``tests/cases/last_node_found_enable.sby`` fails at step 3
+       (smtbmc z3). Planned: the proof of G1, and a test with two blocks
+       within four of the major limit and a line write under the first
+   * - G3
+     - ``error_count`` shares the ``ev_integrity`` gate with
+       ``error_index`` but holds at 32'hFFFF_FFFF. Without its select the
+       next event wraps it to 0, and ERROR_COUNT reads differ from 1.0.
+     - minor
+     - ``error_count`` keeps its saturation select.
+     - planned: the proof of G1, and a test that forces the count to
+       32'hFFFF_FFFE and sends two integrity events
+   * - G4
+     - The ECO's register placement falls back to the leaf of the nearest
+       register of the unit, which in 1.1 is most likely gated. On the
+       engine's ``state`` gate, ``nb_epoch_q`` misses the epoch of a job
+       written to an idle engine as ``hold_nodes`` rises, and that job runs
+       during the commit.
+     - serious
+     - The fallback accepts only a register whose clock net is reached from
+       ``clk`` through buffers alone, and the flow stops otherwise.
+       ``eco_registers.txt`` lists the driver chain of each new flop's leaf.
+     - planned: a check of that list, seen to fail on a database whose
+       spare is forced onto a gated net, and an ECO netlist test of a node
+       job written to an idle engine as ``hold_nodes`` rises
+   * - G5
+     - ``nb_write``, the enable of the planned ``nb_data_q`` gate, carries
+       the late change's new hold logic, and the 1.0 ns reserve is measured
+       at D pins only. The gate path needs about 1 ns more than the path to
+       ``load_q`` and could be the tightest endpoint of ``nb_write``.
+     - minor
+     - ``nb_data_q`` stays free-running, for about 0.4 mW, so ``nb_write``
+       drives no gate. A gate measured with the reserve could still fail in
+       the ECO, where the frozen tree cannot move it back.
+     - planned: the proof of G1 on the ECO copies, and the ECO sign-off's
+       setup at ss
+   * - G6
+     - The plan put the gate's clock 0.3 to 0.4 ns ahead of its flops,
+       without the one or two buffer levels below each copy. From the ss
+       Liberty figures it is 0.8 to 1.5 ns ahead, so an enable with 0.8 ns
+       at its select that drives 28 copies could end at -0.2 to -0.4 ns.
+     - minor
+     - Before the RTL changes, a screen on the r09 layout keeps a gate only
+       where its enable has the measured gate-to-flop delay of the 1.0
+       gated branches plus 0.3 ns, and 0.2 ns more above 24 copies. It may
+       move groups to free-running.
+     - planned: the screen on r09, and the gating checks at ss on the first
+       1.1 layout, whose record lists every new gate's GATE slack
+
+The review found no fault in the enables of the other groups, in reset
+(every enable is held low through a reset flop), brownout, scan, the
+crossings or the enables from port inputs. The power figures add up. Their
+tree term scales pin load only and is an upper figure, so the plan now counts
+7 to 9 mW from the tree instead of 9.2 mW.
+
+The review did not read the r09 timing, power and clock tree reports, so G5
+and G6 are bounds from Liberty figures and not slacks. It did not read the
+locked testbench or the mutant draw. It did not check shift-mode hold between
+chain neighbours on gated and free-running branches, the ``scan_en``
+transition into capture, how the tree builder balances the gated branches
+(insertion delay, port-register skew, the area and IR drop of the buffers
+below the copies), or whether the late-change patch still applies to the 1.1
+RTL.
