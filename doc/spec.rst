@@ -1153,7 +1153,8 @@ Gated registers
 ^^^^^^^^^^^^^^^
 
 We gate a slot, entry or block register of 8 bits or more that loads on one
-condition. The table gives each group with its enable. Copies are counted with
+condition. The table gives each group with its enable, and every group keeps
+its gate after the enable screen (see Enable timing). Copies are counted with
 the clock tree script's rule (at most 32 registers over at most 200 um, width
 plus height) on the flop locations of the release layout (r09), the original
 gate included.
@@ -1420,10 +1421,10 @@ Enable timing
 
 The gate's latch closes at the rising edge of its clock, so the enable must
 settle, with the latch's setup, before the gate's clock rises. That clock is
-ahead of the gated flops' clock by the gate's delay and the one or two buffer
-levels below each copy, 0.8 to 1.5 ns at ss from the Liberty figures, and the
-enable must reach every copy. A group therefore keeps its gate only if its
-enable has enough setup slack at its multiplexer select today.
+ahead of the gated flops' clock by the gate's delay and the buffer levels
+below each copy, and the enable must reach every copy. A group therefore
+keeps its gate only if its enable has enough setup slack at its multiplexer
+select today.
 
 Before the RTL is changed we apply a screen to the release layout (r09). We
 measure the longest gate-to-flop clock delay of the release 1.0 gated branches
@@ -1431,11 +1432,20 @@ at ss (gate clock pin to flop clock pin), and a group stays free-running unless
 its enable has that delay plus 0.3 ns of slack at its select, and 0.2 ns more
 where the enable drives more than 24 copies, because the fanout limit of 24
 then adds a repair buffer. The screen can move groups of the table to the
-free-running list, and the saving falls by their share. The gating checks of
-the sign-off timing run on the first 1.1 layout cover the result, and that
-run's record lists the GATE slack of every new gate. The enables are decodes of
-the units' own state and of the results that reach them (``res_valid``,
-``rdata_valid``, ``out_valid``), none of them on the engine loop.
+free-running list, and the saving falls by their share. The enables are
+decodes of the units' own state and of the results that reach them
+(``res_valid``, ``rdata_valid``, ``out_valid``), none of them on the engine
+loop.
+
+The screen on r09 (run r15, ``make gating-screen``) found a gate-to-flop
+delay of 0.25 to 0.72 ns behind the 1,081 gate copies of release 1.0, against
+the 0.8 to 1.5 ns that the Liberty figures had suggested. An enable thus
+needs 1.016 ns, or 1.216 ns for the re-sign queue and the dispatch stage
+counters. Every group passes, and no group moves to the free-running list.
+The closest enables are those of ``entry_line`` and ``entry_dep`` (1.356 ns)
+and ``fill_block`` (1.551 ns). The screen times the 1.0 select logic, so the
+gating checks of the sign-off timing run on the first 1.1 layout still
+decide, and that run's record lists the GATE slack of every new gate.
 
 Reset, brownout and test
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1557,8 +1567,8 @@ on 7 to 9 mW from the tree.
 
 ``power_mw`` is then 120.11 - 21.84 = 98.3 mW with no saving in the tree, and
 89 to 91 mW with the 7 to 9 mW that we expect from it, in each revision. The
-first is 9.7 mW under the limit. Each group that the enable screen moves to
-the free-running list gives back about 3.1 uW a flop. The standard-cell area
+first is 9.7 mW under the limit. The enable screen moved no group to the
+free-running list, so these figures stand. The standard-cell area
 falls by about 0.03 mm2 (0.045 mm2 of multiplexers less 0.015 mm2 of gate
 copies).
 
