@@ -348,8 +348,9 @@ reviewer who had no part in it and was given the requirements and the plan.
 The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
 recomputed. G1 to G6 are its findings. The tests and runs that cover them are
-planned for release 1.1 and have not run yet. The one exception is the
-bounded check of G2's bad input, which fails as it should.
+planned for release 1.1 and have not run yet, except for the bounded check of
+G2's bad input, which fails as it should, and the enable screen of G6 (run
+r15).
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +429,10 @@ bounded check of G2's bad input, which fails as it should.
        where its enable has the measured gate-to-flop delay of the 1.0
        gated branches plus 0.3 ns, and 0.2 ns more above 24 copies. It may
        move groups to free-running.
-     - planned: the screen on r09, and the gating checks at ss on the first
-       1.1 layout, whose record lists every new gate's GATE slack
+     - run: the screen on r09 (r15) measured 0.716 ns from gate to flop and
+       kept every group, the closest enable at 1.356 ns against 1.016 ns.
+       Planned: the gating checks at ss on the first 1.1 layout, whose
+       record lists every new gate's GATE slack
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the
