@@ -1093,6 +1093,495 @@ output, so every port has more than 4.5 ns to spare. Inputs are driven by a
 sky130_fd_sc_hd__buf_4 and outputs drive 20 fF. Hold at the ports is taken
 against a 0 ns minimum delay from the mean clock arrival.
 
+Clock gating of held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 must bring ``power_mw`` to at most 108 mW in both revisions at the
+sustained workload. Release 1.0 gives 120.11 mW (base) and 120.12 mW (late
+change), of which 32 mW is the 4 mW allowance for each SRAM. Most of the rest
+is clock. Synthesis may not use the enable flops (``*__edf*``, ``*__sedf*``),
+so a register that holds its value takes every clock edge behind a
+multiplexer, and such a flop draws about 3.3 uW at typical whether it loads or
+not. The registers that the walker, master, dispatch, sealer, counter unit,
+node cache and core registers hold load in less than 1% of the cycles on the
+workload. We gate them in the RTL.
+
+The split of release 1.0 is the power report by unit
+(``scripts/power_by_unit.py``, ``make power-by-unit``) on the sign-off power
+table of run r09. The clock network is traced from the clock ports, so the
+tree's buf and inv cells count as clock. Split by cell family instead, the
+clock would be 12.3 mW and the other logic 24.2 mW.
+
+.. list-table:: Power of release 1.0 at the sustained workload (r09, typical corner)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - mW
+   * - flops (17,905)
+     - 35.57
+   * - clock network (2,745 buffers, 1,081 gate copies)
+     - 27.29
+   * - other logic
+     - 9.20
+   * - SRAM macros, own
+     - 16.05
+   * - SRAM allowance, 8 x 4 mW
+     - 32.00
+   * - ``power_mw``
+     - 120.11
+
+Gates in the RTL
+^^^^^^^^^^^^^^^^
+
+Every new gate is an instance of ``mie_clock_gate`` with ``test_en`` on
+``scan_en``, like the gates of the key store, the line buffers, the engine
+state and the log interface. Synthesis does not infer gates. The wrapper
+fixes the cell and the tie of its test enable, and the synthesis script keeps
+every register under its RTL name so that the equivalence and RTL checks can
+pair them, which inferred gating would not follow.
+
+Each gated register moves to its own ``always_ff`` on the gate's clock and
+loses its hold arm, so its multiplexer goes away. The gate's enable is exactly
+the register's load condition in the release 1.0 RTL: the OR of the branches
+that write it, each with its state, the result or handshake that it waits for
+and its own test. A state alone is not enough, because a wait state also sees
+results that do not load (a climb miss below level 5, a probe miss, a held
+increment). A gate may serve several registers only where it opens in exactly
+the cycles in which each of them loads. Where bits on one gate load at
+different times (``lru``, ``entry_dep``, ``record_root_q``) or not on every
+opening (``error_count``, which stays at 32'hFFFF_FFFF), the gate opens on any
+of the loads and those bits keep their select.
+
+Gated registers
+^^^^^^^^^^^^^^^
+
+We gate a slot, entry or block register of 8 bits or more that loads on one
+condition. The table gives each group with its enable, and every group keeps
+its gate after the enable screen (see Enable timing). Copies are counted with
+the clock tree script's rule (at most 32 registers over at most 200 um, width
+plus height) on the flop locations of the release layout (r09), the original
+gate included.
+
+.. list-table:: Gate groups of release 1.1
+   :header-rows: 1
+   :widths: 12 30 34 8 8 8
+
+   * - Unit
+     - Registers, one gate each
+     - Enable
+     - Gates
+     - Flops a gate
+     - Copies a gate
+   * - walker
+     - ``w_count[b]``
+     - ``take_write & res_buf == b``
+     - 4
+     - 72
+     - 10
+   * - walker
+     - ``w_tag[b]``
+     - ``write_tag_in[b]``
+     - 4
+     - 64
+     - 7 to 9
+   * - walker
+     - ``r_count[r]``
+     - ``take_read & res_buf == r``
+     - 4
+     - 72
+     - 11 to 12
+   * - walker
+     - ``r_dram_tag[r]``
+     - ``read_tag_beat & rdata_tag[1:0] == r``
+     - 4
+     - 64
+     - 5 to 6
+   * - walker
+     - ``r_mac[r]``
+     - ``read_mac_in[r]``
+     - 4
+     - 64
+     - 6
+   * - walker
+     - re-sign queue entry q (``queue_leaf``, ``queue_slot``,
+       ``queue_old``, ``queue_new``)
+     - ``queue_pop`` or ``queue_push`` into entry q
+     - 2
+     - 276
+     - 27 to 28
+   * - walker
+     - ``log_fifo[k]``
+     - ``log_push & log_write_ptr == k``
+     - 4
+     - 20
+     - 1
+   * - walker
+     - ``entry_line[i]``
+     - ``entry_take[i]``
+     - 9
+     - 20
+     - 2 to 3
+   * - walker
+     - ``entry_dep`` (all rows)
+     - ``|entry_take``
+     - 1
+     - 81
+     - 4
+   * - walker
+     - ``x_tag`` with ``x_tag_old``, ``x_dram_tag``, ``x_line``
+     - ``resign_tag_in``, tag beat of tag 4, ``x_state == X_NEXT``
+     - 3
+     - 128, 64, 20
+     - 12, 6, 2
+   * - walker
+     - ``fill_block``, ``fill_tag``, ``sibling_block``, ``sibling_tag``
+     - fill or sibling beat 0 or 1 (``node_beat_fill``,
+       ``node_beat_sibling``), and the zero and tag loads of their states
+     - 4
+     - 128, 64, 128, 64
+     - 6, 4, 8, 5
+   * - walker
+     - ``parent_block``
+     - ``walker_result & (res_hit | level == 5)`` in S_CLIMB_WAIT, or S_NEXT
+     - 1
+     - 128
+     - 9
+   * - walker
+     - ``evict_block``
+     - ``walker_result & res_hit`` in S_EV_PROBE_WAIT
+     - 1
+     - 128
+     - 6
+   * - walker
+     - ``wb_block`` with ``wb_node``
+     - ``walker_result & evict_dirty`` in S_EV_PARENT_WAIT, or
+       ``walker_result & res_hit & res_tag[1]`` in S_FL_CLEAN_WAIT
+     - 1
+     - 148
+     - 11
+   * - walker
+     - ``wb_old_parent`` with ``wb_new_parent``
+     - ``walker_result & !res_held`` in S_WB_INC_WAIT
+     - 1
+     - 256
+     - 13
+   * - walker
+     - ``wb_tag``
+     - ``node_done`` in S_WB_SIGN_WAIT
+     - 1
+     - 64
+     - 4
+   * - walker
+     - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
+       ``cascade_node``, ``sibling_node``, ``flush_cursor``,
+       ``event_walk_index``, ``event_resign_index``, ``last_node[e]``
+     - the full conditions of the branches that write them, ``miss_valid``,
+       ``event_walk_set``, ``event_resign_set``, and ``found & !found_known``
+       with ``!last_valid[0]`` for ``last_node[0]`` or with
+       ``last_valid[0] & !last_valid[1]`` for ``last_node[1]``
+     - 11
+     - 20
+     - 1 to 5
+   * - walker
+     - ``parent_set``, ``place_set``, ``evict_set``, ``evict_parent_set``
+     - the full conditions of the branches that write them
+     - 4
+     - 8
+     - 1
+   * - master
+     - ``write_data[i]``
+     - ``write_alloc[i] & wr_kind != KIND_LINE``
+     - 4
+     - 256
+     - 18 to 23
+   * - master
+     - read slot i (``read_address``, ``read_kind``, ``read_tag``)
+     - ``read_alloc[i]``
+     - 4
+     - 33
+     - 5 to 7
+   * - master
+     - write slot i (``write_address``, ``write_kind``, ``write_tag``,
+       ``write_buffer``)
+     - ``write_alloc[i]``
+     - 4
+     - 35
+     - 5 to 6
+   * - master
+     - ``new_write_address`` with ``new_write_kind``
+     - ``write_accept``
+     - 1
+     - 30
+     - 4
+   * - master
+     - AR, AW and W port registers (``m_axi_arid``, ``m_axi_araddr``,
+       ``m_axi_arlen``, the same for AW, ``m_axi_wdata``, ``m_axi_wstrb``,
+       ``m_axi_wlast``)
+     - ``ar_load``, ``aw_load``, ``w_load``
+     - 3
+     - 44, 44, 145
+     - 7, 7, 16
+   * - dispatch
+     - ``stage_ctr_q[s]`` with ``stage_id_q[s]``, ``stage_new_q``
+     - ``stage_set & stage_idx == s``, ``stage_set & stage_idx == 2``
+     - 4
+     - 130, 128
+     - 26 to 28
+   * - dispatch
+     - ``zero_chain``, ``chain_value[0]``, ``first_tag[0]``
+     - ``out_valid`` with ``desc[0][0][11]``, with ``desc[0][0][0]``, alone
+     - 3
+     - 128, 128, 64
+     - 24, 18, 7
+   * - sealer
+     - ``root_q``
+     - ``root_write & root_valid_q``, the format accept, the restore load
+       in STATE_TAG_WAIT
+     - 1
+     - 128
+     - 5
+   * - sealer
+     - ``record_root_q`` by word, ``record_tag_q`` by word
+     - ``store_record_word`` at the word's index, and the commit, format and
+       tag loads
+     - 6
+     - 32
+     - 1 to 3
+   * - sealer
+     - ``record_generation_q``, ``record_value_q``, ``generation_q``,
+       ``session_q``, ``monotonic_q``, ``next_value_q``, ``learnt_value_q``,
+       ``flash_req_data_q``, ``flush_node_q``, ``flush_index_q``
+     - the full conditions of the branches that write them
+     - 10
+     - 10 to 32
+     - 1 to 5
+   * - counter unit
+     - queue entry k (``queue_line``, ``queue_buf``), stage 1 (``s1_kind``,
+       ``s1_node``, ``s1_slot``, ``s1_buf``, ``s1_qidx``, ``s1_log``,
+       ``s1_set``)
+     - ``queue_push & tail_ptr[1:0] == k``, ``s1_take``
+     - 5
+     - 22, 40
+     - 1, 4
+   * - node cache
+     - ``lru``, by 32 sets
+     - ``lru_clear``, or a touch of a set in the group
+     - 8
+     - 32
+     - 2 to 4
+   * - core registers
+     - ``key`` by word, ``data_base_high``, ``tag_base_high``,
+       ``node_base_high``, ``snap_interval``, ``flash_timeout``,
+       ``error_count`` with ``error_index``
+     - ``write_key[k]``, the register write strobes, ``ev_integrity``
+     - 10
+     - 26 to 52
+     - 2 to 9
+   * - total
+     -
+     -
+     - 126
+     - 7,521 flops
+     - 783
+
+The 128-bit registers spread over 500 to 750 um in the release layout, because
+placement puts each bit near its readers, so a few gates get many copies. The
+enable then drives up to 28 copies. Every copy drives at most 32 flops within
+200 um. Behind the copies of release 1.0 the tree builder added one or two
+buffer levels, and the gated flops reach the same depth as the free-running
+ones.
+
+Free-running registers
+^^^^^^^^^^^^^^^^^^^^^^
+
+About 2,900 flops keep the free-running clock (2,745 on ``clk`` and 164 on
+``hclk``):
+
+- State machines and flags (``state``, ``x_state``, ``state_q``, the valid,
+  issued and pending bits, the entry flags). A gate with its tree sink costs
+  about as much as two flops, and these registers change in most busy
+  cycles, so gating them gains little.
+- Counters that move every cycle while their unit works (``wait_count_q``,
+  ``timer_q``, ``clear_set``, ``r_beats``, the write and response counts).
+- Pipeline registers that load every cycle (stages 2 to 4 and the result
+  registers of the counter unit, 664 flops, the engine's ``round_key``, the
+  node cache's registers behind the macros, the master's ``r_data_in``). They
+  have no enable in the RTL, and giving them one would not be cycle-exact.
+- The engine's load select and its block register (``load_q``, ``nb_valid``,
+  ``nb_chain_q``, ``nb_last_q``, ``nb_node_q``, ``nb_data_q``). The late
+  change puts its hold logic on ``nb_write``, the load of ``nb_data_q``, and
+  its timing figures keep the 1.0 ns reserve at D pins only. A gate there
+  would add a GATE endpoint that the frozen tree could not repair in the ECO,
+  for a saving of about 0.4 mW.
+- The register crossing and the AHB registers, whose held data are crossing
+  endpoints, and dispatch's ``desc``, which shifts.
+
+The key store, the line buffers and the dispatch staging beats are gated
+already.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The gate's latch closes at the rising edge of its clock, so the enable must
+settle, with the latch's setup, before the gate's clock rises. That clock is
+ahead of the gated flops' clock by the gate's delay and the buffer levels
+below each copy, and the enable must reach every copy. A group therefore
+keeps its gate only if its enable has enough setup slack at its multiplexer
+select today.
+
+Before the RTL is changed we apply a screen to the release layout (r09). We
+measure the longest gate-to-flop clock delay of the release 1.0 gated branches
+at ss (gate clock pin to flop clock pin), and a group stays free-running unless
+its enable has that delay plus 0.3 ns of slack at its select, and 0.2 ns more
+where the enable drives more than 24 copies, because the fanout limit of 24
+then adds a repair buffer. The screen can move groups of the table to the
+free-running list, and the saving falls by their share. The enables are
+decodes of the units' own state and of the results that reach them
+(``res_valid``, ``rdata_valid``, ``out_valid``), none of them on the engine
+loop.
+
+The screen on r09 (run r15, ``make gating-screen``) found a gate-to-flop
+delay of 0.25 to 0.72 ns behind the 1,081 gate copies of release 1.0, against
+the 0.8 to 1.5 ns that the Liberty figures had suggested. An enable thus
+needs 1.016 ns, or 1.216 ns for the re-sign queue and the dispatch stage
+counters. Every group passes, and no group moves to the free-running list.
+The closest enables are those of ``entry_line`` and ``entry_dep`` (1.356 ns)
+and ``fill_block`` (1.551 ns). The screen times the 1.0 select logic, so the
+gating checks of the sign-off timing run on the first 1.1 layout still
+decide, and that run's record lists the GATE slack of every new gate.
+
+Reset, brownout and test
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Gated flops with an asynchronous reset (the walker's block and node
+  registers, the sealer's registers) clear through their reset pin with the
+  gate closed, and release is timed by the recovery and removal checks on the
+  gated clock. Gated flops without a reset hold through reset as they do now,
+  because the gate opens only on the load condition. The gate's latch has no
+  reset and settles in the first low phase of the clock, well inside the
+  minimum reset length.
+- Brownout is not a reset. The seal uses the same load conditions as any
+  snapshot, so the gated sealer registers load in the same cycles.
+- In shift mode ``scan_en`` opens every gate through ``test_en``, and the
+  chains and their balance do not change. In capture the gates follow their
+  functional enables, as the gates of release 1.0 do. The scan shift
+  simulation runs through every chain.
+
+Checks
+^^^^^^
+
+The equivalence check and the sign-off's equiv and rtl checks pair the gate
+instances of the netlists with those of the RTL, as they do for release 1.0.
+They compare 1.1 with 1.1, so they cannot find a wrong enable, and the
+sustained run reaches only the arms that the workload uses. The gating is
+checked as follows:
+
+- Before 1.1 RTL freeze, the 1.1 RTL is proved equal to the 1.0 RTL register
+  by register. Gating adds and renames no register, so each register is one
+  combinational problem once every flop behind a ``mie_clock_gate`` is written
+  as a flop on ``clk`` that loads on ``en | test_en`` of its gate. The proof
+  runs with ``scan_en`` tied low, and again with ``scan_en`` free and the
+  ``test_en`` term left out, which shows that ``scan_en`` reaches no register
+  except through a gate. With the term in and ``scan_en`` free, every new gate
+  would load where release 1.0 holds, although in shift the flops take their
+  scan input, and the run could not pass. It is repeated on the ECO copies
+  (1.1 against 1.0, both with the late change) and must pass with no
+  exception.
+- The proof is first seen to fail on the 1.1 walker with ``last_node[e]``
+  gated on ``found`` alone. The same case, reduced to the two registers of
+  both releases, is kept as ``tests/cases/last_node_found_enable.sby``. It
+  fails at step 3 (smtbmc z3) when a second block is found and overwrites
+  ``last_node[0]``.
+- The port trace of the sustained run must equal that of the unrestructured
+  RTL cycle for cycle, and the locked testbench runs unchanged.
+- Directed tests reach the rare arms: two blocks within four of the major
+  limit and then a line write under the first, an error count forced to
+  32'hFFFF_FFFE and then two integrity events, and on the ECO netlist a node
+  job written to an idle engine in the cycle that ``hold_nodes`` rises.
+- No gated register is a crossing endpoint. The core registers load from
+  ``c_wdata``, which is a ``clk`` register of the crossing.
+- The mutant draw changes with the new enables, and a survivor gets a better
+  test.
+
+Late change
+^^^^^^^^^^^
+
+The late change adds ``small_epoch`` in dispatch and ``nb_epoch_q`` in
+engine 0, and both must stay on free-running leaves. ``small_epoch`` loads
+on every node job taken, whether or not its write-back logged the parent, and
+``nb_epoch_q`` loads on every ``nb_write``. No gate opens on all of those
+loads. On a gated leaf a missed load leaves the old epoch, and a node job that
+the late change must hold starts during a commit. For example, ``nb_epoch_q``
+on the engine's ``state`` gate misses a job written to an idle engine in the
+cycle that ``hold_nodes`` rises.
+
+Each new flop takes a spare scan flop, which sits on a free-running leaf of
+the base layout. The ECO flow keeps the spare's leaf when it also clocks
+registers of the flop's unit, and otherwise moves the spare to the leaf of the
+nearest register of the unit. In 1.1 about 2,370 of dispatch's 2,500 flops
+are gated, so that fallback must accept only a register whose clock net is
+reached from ``clk`` through buffers alone, and the flow stops when no such
+register is within the island's spread. ``eco_registers.txt`` lists the
+driver chain of each new flop's leaf. A check of that list fails where a new
+flop's clock path holds a clock gate, and it is seen to fail once on a
+database whose spare is forced onto a gated net.
+
+With ``nb_data_q`` free-running, ``nb_write`` drives no gate, and the
+load-select control keeps its clock and its 1.0 ns reserve as in release 1.0.
+
+Expected saving
+^^^^^^^^^^^^^^^
+
+All figures are at typical with the activity of the r09 sustained run, and
+rest on the typical-only SRAM model for the macros, so they are estimates.
+
+.. list-table:: Saving against release 1.0 (r09)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - mW
+   * - power of the 7,521 flops behind the new gates
+     - -24.98
+   * - their remaining power at 0.2 uW a flop (the gated line buffers of r09)
+     - +1.50
+   * - 783 gate copies at 2.12 uW (the gates of r09)
+     - +1.66
+   * - hold multiplexers removed (5,229 less the 160 of ``nb_data_q`` and
+       ``error_count``)
+     - -0.02
+   * - flops and gates
+     - -21.84
+   * - leaf buffers of the main tree (18.79 mW over 11,357 sinks), scaled to
+       the sink pin load left (52%)
+     - -9.06
+   * - total
+     - -30.90
+
+The flops' saving is taken per register from the power table. Their enables
+are high in less than 3% of the cycles, most below 0.5%, but for the W port
+registers (5%) and ``first_tag`` (8%). Behind the new gates the main tree
+keeps about 4,600 of its 11,357 sinks. The leaf term scales only the leaf
+buffers, by the typical clock pin loads, because a gate's clock pin (3.65 fF)
+loads the tree about twice as much as a flop's, and it leaves the trunk
+(5.83 mW) as it is. It is an upper figure, because the leaf wire does not
+shrink in proportion while 4,600 sinks still cover the same area, so we count
+on 7 to 9 mW from the tree.
+
+``power_mw`` is then 120.11 - 21.84 = 98.3 mW with no saving in the tree, and
+89 to 91 mW with the 7 to 9 mW that we expect from it, in each revision. The
+first is 9.7 mW under the limit. The enable screen moved no group to the
+free-running list, so these figures stand. The standard-cell area
+falls by about 0.03 mm2 (0.045 mm2 of multiplexers less 0.015 mm2 of gate
+copies).
+
+The clock tree of release 1.1 reaches about 4,600 sinks instead of 11,357,
+and every gated branch is built like the gated branches of release 1.0. We
+expect the insertion delay to stay at or below 3.004 ns at ss against the
+3.5 ns limit. The first layout of release 1.1 confirms it, with the enable
+slack and the number of copies, which follow that layout's placement.
+
 Late change in the layout
 -------------------------
 
