@@ -475,6 +475,7 @@ module mie #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .m_axi_awid    (m_axi_awid),
     .m_axi_awaddr  (m_axi_awaddr),
     .m_axi_awlen   (m_axi_awlen),

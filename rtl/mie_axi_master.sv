@@ -3,6 +3,7 @@ module mie_axi_master (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,     // AWVALID, WVALID and ARVALID forced low
+  input  logic         scan_en,
 
   // DRAM AXI4 MASTER
   output logic [3:0]   m_axi_awid,
@@ -253,19 +254,30 @@ module mie_axi_master (
   logic [3:0]  new_write_wait_read;
   logic [3:0]  new_write_wait_write;
 
+  logic        new_write_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      new_read_slot     <= '0;
+      new_read_slot <= '0;
+    end else if (read_accept) begin
+      new_read_slot <= read_alloc_slot;
+    end
+  end
+
+  mie_clock_gate u_new_write_gate (
+    .clk     (clk),
+    .en      (write_accept),
+    .test_en (scan_en),
+    .gclk    (new_write_clock)
+  );
+
+  always_ff @(posedge new_write_clock or negedge rst_n) begin
+    if (!rst_n) begin
       new_write_address <= '0;
       new_write_kind    <= KIND_LINE;
     end else begin
-      if (read_accept) begin
-        new_read_slot <= read_alloc_slot;
-      end
-      if (write_accept) begin
-        new_write_address <= block_address(wr_kind, wr_index, data_base, tag_base, node_base);
-        new_write_kind    <= wr_kind;
-      end
+      new_write_address <= block_address(wr_kind, wr_index, data_base, tag_base, node_base);
+      new_write_kind    <= wr_kind;
     end
   end
 
@@ -310,11 +322,8 @@ module mie_axi_master (
       read_issued <= '0;
       read_half   <= '0;
       for (int i = 0; i < 4; i++) begin
-        read_kind[i]    <= KIND_LINE;
-        read_tag[i]     <= '0;
-        read_address[i] <= '0;
-        read_wait[i]    <= '0;
-        read_beat[i]    <= '0;
+        read_wait[i] <= '0;
+        read_beat[i] <= '0;
       end
     end else begin
       read_busy <= read_busy_next;
@@ -329,15 +338,35 @@ module mie_axi_master (
           read_beat[i] <= read_beat[i] + 2'd1;
         end
         if (read_alloc[i]) begin
-          read_issued[i]  <= 1'b0;
-          read_kind[i]    <= rd_kind;
-          read_tag[i]     <= rd_tag;
-          read_half[i]    <= rd_index[0];
-          read_address[i] <= block_address(rd_kind, rd_index, data_base, tag_base, node_base);
-          read_beat[i]    <= '0;
+          read_issued[i] <= 1'b0;
+          read_half[i]   <= rd_index[0];
+          read_beat[i]   <= '0;
         end else if (ar_load && (ar_slot == 2'(i))) begin
           read_issued[i] <= 1'b1;
         end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_read_slot
+    logic slot_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (read_alloc[i]),
+      .test_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        read_kind[i]    <= KIND_LINE;
+        read_tag[i]     <= '0;
+        read_address[i] <= '0;
+      end else begin
+        read_kind[i]    <= rd_kind;
+        read_tag[i]     <= rd_tag;
+        read_address[i] <= block_address(rd_kind, rd_index, data_base, tag_base, node_base);
       end
     end
   end
@@ -349,21 +378,34 @@ module mie_axi_master (
   assign m_axi_awburst = BURST_INCR;
 
   // READ ADDRESS CHANNEL
+  logic ar_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ar_valid_out  <= 1'b0;
-      m_axi_arid    <= '0;
-      m_axi_araddr  <= '0;
-      m_axi_arlen   <= '0;
+      ar_valid_out <= 1'b0;
+    end else if (ar_load) begin
+      ar_valid_out <= 1'b1;
+    end else if (ar_fire) begin
+      ar_valid_out <= 1'b0;
+    end
+  end
+
+  mie_clock_gate u_ar_gate (
+    .clk     (clk),
+    .en      (ar_load),
+    .test_en (scan_en),
+    .gclk    (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_arid   <= '0;
+      m_axi_araddr <= '0;
+      m_axi_arlen  <= '0;
     end else begin
-      if (ar_load) begin
-        ar_valid_out <= 1'b1;
-        m_axi_arid   <= {2'b00, ar_slot};
-        m_axi_araddr <= {read_address[ar_slot], 4'd0};
-        m_axi_arlen  <= {6'd0, last_beat(read_kind[ar_slot])};
-      end else if (ar_fire) begin
-        ar_valid_out <= 1'b0;
-      end
+      m_axi_arid   <= {2'b00, ar_slot};
+      m_axi_araddr <= {read_address[ar_slot], 4'd0};
+      m_axi_arlen  <= {6'd0, last_beat(read_kind[ar_slot])};
     end
   end
 
@@ -422,10 +464,6 @@ module mie_axi_master (
       write_issued <= '0;
       write_half   <= '0;
       for (int i = 0; i < 4; i++) begin
-        write_kind[i]       <= KIND_LINE;
-        write_tag[i]        <= '0;
-        write_buffer[i]     <= '0;
-        write_address[i]    <= '0;
         write_wait_read[i]  <= '0;
         write_wait_write[i] <= '0;
       end
@@ -441,12 +479,8 @@ module mie_axi_master (
           write_wait_write[i] <= write_wait_write[i] & ~write_complete;
         end
         if (write_alloc[i]) begin
-          write_issued[i]  <= 1'b0;
-          write_kind[i]    <= wr_kind;
-          write_tag[i]     <= wr_tag;
-          write_half[i]    <= wr_index[0];
-          write_buffer[i]  <= wr_buf;
-          write_address[i] <= block_address(wr_kind, wr_index, data_base, tag_base, node_base);
+          write_issued[i] <= 1'b0;
+          write_half[i]   <= wr_index[0];
         end else if (aw_load && (aw_slot == 2'(i))) begin
           write_issued[i] <= 1'b1;
         end
@@ -454,31 +488,73 @@ module mie_axi_master (
     end
   end
 
-  // Node and tag data are taken with the command, so the caller can reuse its copy at once
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (write_alloc[i] && (wr_kind != KIND_LINE)) begin
-        write_data[i] <= wr_data;
+  for (genvar i = 0; i < 4; i++) begin : g_write_slot
+    logic slot_clock;
+    logic data_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_alloc[i]),
+      .test_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        write_kind[i]    <= KIND_LINE;
+        write_tag[i]     <= '0;
+        write_buffer[i]  <= '0;
+        write_address[i] <= '0;
+      end else begin
+        write_kind[i]    <= wr_kind;
+        write_tag[i]     <= wr_tag;
+        write_buffer[i]  <= wr_buf;
+        write_address[i] <= block_address(wr_kind, wr_index, data_base, tag_base, node_base);
       end
+    end
+
+    // Node and tag data are taken with the command, so the caller can reuse its copy at once
+    mie_clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (write_alloc[i] & (wr_kind != KIND_LINE)),
+      .test_en (scan_en),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      write_data[i] <= wr_data;
     end
   end
 
   // WRITE ADDRESS CHANNEL
+  logic aw_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aw_valid_out  <= 1'b0;
-      m_axi_awid    <= '0;
-      m_axi_awaddr  <= '0;
-      m_axi_awlen   <= '0;
+      aw_valid_out <= 1'b0;
+    end else if (aw_load) begin
+      aw_valid_out <= 1'b1;
+    end else if (aw_fire) begin
+      aw_valid_out <= 1'b0;
+    end
+  end
+
+  mie_clock_gate u_aw_gate (
+    .clk     (clk),
+    .en      (aw_load),
+    .test_en (scan_en),
+    .gclk    (aw_clock)
+  );
+
+  always_ff @(posedge aw_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_awid   <= '0;
+      m_axi_awaddr <= '0;
+      m_axi_awlen  <= '0;
     end else begin
-      if (aw_load) begin
-        aw_valid_out <= 1'b1;
-        m_axi_awid   <= {2'b00, aw_slot};
-        m_axi_awaddr <= {write_address[aw_slot], 4'd0};
-        m_axi_awlen  <= {6'd0, last_beat(write_kind[aw_slot])};
-      end else if (aw_fire) begin
-        aw_valid_out <= 1'b0;
-      end
+      m_axi_awid   <= {2'b00, aw_slot};
+      m_axi_awaddr <= {write_address[aw_slot], 4'd0};
+      m_axi_awlen  <= {6'd0, last_beat(write_kind[aw_slot])};
     end
   end
 
@@ -575,26 +651,37 @@ module mie_axi_master (
     endcase
   end
 
+  logic w_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid_out <= 1'b0;
-      m_axi_wstrb <= '0;
-      m_axi_wlast <= 1'b0;
-    end else begin
-      if (w_load) begin
-        w_valid_out <= 1'b1;
-        m_axi_wstrb <= w_beat_strobe;
-        m_axi_wlast <= data_head_last;
-      end else if (w_fire) begin
-        w_valid_out <= 1'b0;
-      end
+    end else if (w_load) begin
+      w_valid_out <= 1'b1;
+    end else if (w_fire) begin
+      w_valid_out <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_load) begin
-      m_axi_wdata <= w_beat_data;
+  mie_clock_gate u_w_gate (
+    .clk     (clk),
+    .en      (w_load),
+    .test_en (scan_en),
+    .gclk    (w_clock)
+  );
+
+  always_ff @(posedge w_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_wstrb <= '0;
+      m_axi_wlast <= 1'b0;
+    end else begin
+      m_axi_wstrb <= w_beat_strobe;
+      m_axi_wlast <= data_head_last;
     end
+  end
+
+  always_ff @(posedge w_clock) begin
+    m_axi_wdata <= w_beat_data;
   end
 
   assign m_axi_wvalid = w_valid_out & ~test_mode;

@@ -63,7 +63,8 @@ if build tb_axi_slave "$repo/rtl/mie_axi_slave.sv" "$repo/rtl/mie_clock_gate.sv"
 fi
 
 # DRAM MASTER
-if build tb_axi_master "$repo/rtl/mie_axi_master.sv"; then
+if build tb_axi_master "$repo/rtl/mie_axi_master.sv" "$repo/rtl/mie_clock_gate.sv" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; then
   expect_pass tb_axi_master
   for fault in kinds order test_mode; do
     expect_fault tb_axi_master "$fault"

@@ -72,6 +72,7 @@ module tb_axi_master;
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
+    .scan_en       (1'b0),
     .m_axi_awid    (awid),
     .m_axi_awaddr  (awaddr),
     .m_axi_awlen   (awlen),
