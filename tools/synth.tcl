@@ -23,6 +23,11 @@ set rtl_options {}
 if {[info exists ::env(MIE_ENGINES)] && $::env(MIE_ENGINES) ne ""} {
     lappend rtl_options -parameter ENGINES=$::env(MIE_ENGINES)
 }
+# A build for the proof against release 1.0 fixes the values that the language leaves open (reads past
+# the end of an array) by the rule that the proof's reference also takes, so that neither side is free there.
+if {[info exists ::env(SYNTH_PROOF)] && $::env(SYNTH_PROOF) ne ""} {
+    lappend rtl_options -undefined fixed
+}
 read_rtl -top $::env(TOP) {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 
