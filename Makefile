@@ -49,7 +49,9 @@ SYNTH_UNITS := mie_cmac_engine mie_key_store mie_axi_slave mie_axi_master mie_co
 # cells breaks npc.2 in the kit's deck.
 SYNTH_DONT_USE := *__dly* *__clkdly* *__clkbuf* *__clkinv* *__probe* *__lpflow* *__sdf* *__sedf* \
                   *__edf* *__dfbb* *__dlx* *__dlr* *__dlclkp* *__and2_0
-SYNTH_SETTINGS := $(SYNTH_UNITS) $(SYNTH_DONT_USE) ENGINES=$(ENGINES)
+# SYNTH_PROOF is set only for the builds of the gating proof against release 1.0.
+SYNTH_PROOF ?=
+SYNTH_SETTINGS := $(SYNTH_UNITS) $(SYNTH_DONT_USE) ENGINES=$(ENGINES) PROOF=$(SYNTH_PROOF)
 
 $(BUILD)/synth/inputs.sum: FORCE
 	$(call input_sum,$(RTL) tools/synth.tcl tools/mie.mk constraints/mie_func.sdc,$(SYNTH_SETTINGS))
@@ -59,7 +61,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sum $(VIEWS)
 	SLOW_LIB=$(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	MACRO_LIBS="$(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)" \
 	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SDC=constraints/mie_func.sdc SDC_HELPER_DIR=/opt/signoff \
-	SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PROOF=$(SYNTH_PROOF) \
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	awk '$$1 ~ /^sky130_/ { name = $$2; sub(/^\\/, "", name); split(name, path, "."); \
 	     unit = (name ~ /\./) ? path[1] : "(top)"; count[unit]++ } \

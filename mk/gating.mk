@@ -1,0 +1,63 @@
+# GATING PROOF
+# Release 1.1 is proved equal to release 1.0 register by register, each flop behind a clock gate taken
+# as a flop on clk that loads on the gate's enable or test enable. The reference is a copy of the 1.0
+# RTL and the candidate a synthesis of a copy of the work tree, both with open values fixed by one rule.
+GATING ?= $(dir $(BUILD))gating
+GATING_SRC := $(GATING)/src
+GATING_RELEASE := 5c79db5
+GATING_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GATING_PROOF := MIE_GATING=$(GATING) tools/gating_proof.sh
+
+.PHONY: gating-proof gating-proof-fails
+
+# $(1) is the copy, $(2) the commit or empty for the work tree, $(3) the patches.
+define gating_copy
+	rm -rf $(GATING_SRC)/$(1)
+	mkdir -p $(GATING_SRC)/$(1)
+	$(if $(2),git archive $(2) rtl design.json eco | tar -x -C $(GATING_SRC)/$(1),cp -r rtl design.json eco $(GATING_SRC)/$(1)/)
+	$(foreach patch,$(3),patch -d $(GATING_SRC)/$(1) -p1 --no-backup-if-mismatch --quiet < $(patch)
+	)
+endef
+
+# $(1) is a copy of the work tree, synthesized into $(GATING)/$(1)/synth.
+define gating_synth
+	$(MAKE) --no-print-directory $(GATING)/$(1)/synth/$(TOP).v BUILD=$(GATING)/$(1) SYNTH_PROOF=1 \
+	    RTL="$(addprefix $(GATING_SRC)/$(1)/,$(GATING_FILES))" > $(GATING)/$(1).synth.log 2>&1 \
+	    || { tail -20 $(GATING)/$(1).synth.log; exit 1; }
+endef
+
+# The late change's patch of release 1.0 is applied from that release's own tree.
+gating-proof: $(VIEWS)
+	$(call gating_copy,release,$(GATING_RELEASE),)
+	$(call gating_copy,release_eco,$(GATING_RELEASE),$(GATING_SRC)/release_eco/eco/late_change.patch)
+	$(call gating_copy,base,,)
+	$(call gating_copy,eco,,eco/late_change.patch)
+	$(call gating_synth,base)
+	$(call gating_synth,eco)
+	$(GATING_PROOF) --name base --golden $(GATING_SRC)/release --synth $(GATING)/base/synth
+	$(GATING_PROOF) --name base_scan_free --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --scan-free
+	$(GATING_PROOF) --name eco --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth
+	$(GATING_PROOF) --name eco_scan_free --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --scan-free
+
+# The walker with last_node gated on found alone, and the master with each write slot gated on any
+# accepted write, must fail at those registers. The walker case reduced to its two registers must fail
+# its bounded check at step 3.
+gating-proof-fails: $(VIEWS)
+	$(call gating_copy,release,$(GATING_RELEASE),)
+	$(call gating_copy,walker_found,,tests/cases/last_node_found_enable.patch)
+	$(call gating_copy,master_write_slot,,tests/cases/master_write_slot_enable.patch)
+	$(call gating_synth,walker_found)
+	$(call gating_synth,master_write_slot)
+	! $(GATING_PROOF) --name walker_found --golden $(GATING_SRC)/release --synth $(GATING)/walker_found/synth \
+	    > $(GATING)/walker_found.txt
+	grep -q '^gating registers without partner: .*u_walker\.last_node\[0\].*u_walker\.last_node\[1\]' \
+	    $(GATING)/walker_found.txt
+	! $(GATING_PROOF) --name master_write_slot --golden $(GATING_SRC)/release --synth $(GATING)/master_write_slot/synth \
+	    > $(GATING)/master_write_slot.txt
+	grep -q '^gating registers that differ: .*u_axi_master\.write_\(kind\|tag\|buffer\|address\)\[' \
+	    $(GATING)/master_write_slot.txt
+	rm -rf $(GATING)/last_node_found_enable
+	mkdir -p $(GATING)/last_node_found_enable
+	cp tests/cases/last_node_found_enable.sby tests/cases/last_node_found_enable.sv $(GATING)/last_node_found_enable/
+	cd $(GATING)/last_node_found_enable && ! sby -f last_node_found_enable.sby > sby.log 2>&1
+	grep -q 'summary: *failed assertion .* step 3$$' $(GATING)/last_node_found_enable/sby.log
