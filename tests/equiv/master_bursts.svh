@@ -102,3 +102,10 @@ always_comb begin
     assume (!rst_n);
   end
 end
+
+// FUNCTIONAL MODE
+// scan_en opens every clock gate and would load the slot registers at will, so it stays low as it does
+// outside scan shift.
+always_comb begin
+  functional_mode: assume (!scan_en);
+end
