@@ -625,9 +625,13 @@ module mie_axi_master (
   // WRITE DATA CHANNEL
   logic [127:0] w_beat_data;
   logic [15:0]  w_beat_strobe;
+  logic [255:0] write_data_copy [4];
   logic [255:0] head_data;
 
-  assign head_data = write_data[data_head_slot];
+  // The rows are read through a copy of the whole array. Read by index alone, the array is taken for a
+  // memory with a write clock for each row, which the open tools' memory mapping refuses.
+  assign write_data_copy = write_data;
+  assign head_data       = write_data_copy[data_head_slot];
 
   always_comb begin
     case (data_head_kind)
