@@ -40,14 +40,17 @@ gating-proof: $(VIEWS)
 	$(GATING_PROOF) --name eco_scan_free --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --scan-free
 
 # The walker with last_node gated on found alone, and the master with each write slot gated on any
-# accepted write, must fail at those registers. The walker case reduced to its two registers must fail
-# its bounded check at step 3.
+# accepted write, must fail at those registers. A master register that also loads on scan_en must pass
+# with scan_en low and fail with it free. The walker case reduced to its two registers must fail its
+# bounded check at step 3.
 gating-proof-fails: $(VIEWS)
 	$(call gating_copy,release,$(GATING_RELEASE),)
 	$(call gating_copy,walker_found,,tests/cases/last_node_found_enable.patch)
 	$(call gating_copy,master_write_slot,,tests/cases/master_write_slot_enable.patch)
+	$(call gating_copy,master_scan_path,,tests/cases/master_scan_enable_path.patch)
 	$(call gating_synth,walker_found)
 	$(call gating_synth,master_write_slot)
+	$(call gating_synth,master_scan_path)
 	! $(GATING_PROOF) --name walker_found --golden $(GATING_SRC)/release --synth $(GATING)/walker_found/synth \
 	    > $(GATING)/walker_found.txt
 	grep -q '^gating registers without partner: .*u_walker\.last_node\[0\].*u_walker\.last_node\[1\]' \
@@ -56,6 +59,10 @@ gating-proof-fails: $(VIEWS)
 	    > $(GATING)/master_write_slot.txt
 	grep -q '^gating registers that differ: .*u_axi_master\.write_\(kind\|tag\|buffer\|address\)\[' \
 	    $(GATING)/master_write_slot.txt
+	$(GATING_PROOF) --name master_scan_path_low --golden $(GATING_SRC)/release --synth $(GATING)/master_scan_path/synth
+	! $(GATING_PROOF) --name master_scan_path --golden $(GATING_SRC)/release --synth $(GATING)/master_scan_path/synth \
+	    --scan-free > $(GATING)/master_scan_path.txt
+	grep -q '^gating registers that differ: .*u_axi_master\.new_read_slot\[' $(GATING)/master_scan_path.txt
 	rm -rf $(GATING)/last_node_found_enable
 	mkdir -p $(GATING)/last_node_found_enable
 	cp tests/cases/last_node_found_enable.sby tests/cases/last_node_found_enable.sv $(GATING)/last_node_found_enable/
