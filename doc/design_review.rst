@@ -348,8 +348,8 @@ reviewer who had no part in it and was given the requirements and the plan.
 The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
 recomputed. G1 to G6 are its findings. The tests and runs that cover them are
-planned for release 1.1 and have not run yet. The one exception is the
-bounded check of G2's bad input, which fails as it should.
+planned for release 1.1. Two have run: the bounded check of G2's bad input,
+which fails as it should, and the proof of G1 on the gated DRAM master (r16).
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +371,12 @@ bounded check of G2's bad input, which fails as it should.
        ``en | test_en``. It runs with ``scan_en`` low, with ``scan_en`` free
        and the ``test_en`` term left out, and on the ECO copies, and passes
        with no exception.
-     - planned: the proof, first seen to fail on ``last_node[e]`` gated on
-       ``found``
+     - run r16: ``make gating-proof`` passes on the gated master in both
+       revisions, with ``scan_en`` low and free, and
+       ``make gating-proof-fails`` fails on ``last_node[e]`` gated on
+       ``found``, on a master write slot gated on ``write_accept`` and, with
+       ``scan_en`` free, on a master register that also loads on ``scan_en``.
+       Planned: the same proof for each further unit
    * - G2
      - With ``last_node[e]`` gated on ``found`` and no hold arm, finding
        block A and then block C loads C into both registers. A line write

@@ -1160,7 +1160,7 @@ gate included.
 
 .. list-table:: Gate groups of release 1.1
    :header-rows: 1
-   :widths: 12 30 34 8 8 8
+   :widths: 11 28 32 7 7 7 8
 
    * - Unit
      - Registers, one gate each
@@ -1168,36 +1168,42 @@ gate included.
      - Gates
      - Flops a gate
      - Copies a gate
+     - Done
    * - walker
      - ``w_count[b]``
      - ``take_write & res_buf == b``
      - 4
      - 72
      - 10
+     -
    * - walker
      - ``w_tag[b]``
      - ``write_tag_in[b]``
      - 4
      - 64
      - 7 to 9
+     -
    * - walker
      - ``r_count[r]``
      - ``take_read & res_buf == r``
      - 4
      - 72
      - 11 to 12
+     -
    * - walker
      - ``r_dram_tag[r]``
      - ``read_tag_beat & rdata_tag[1:0] == r``
      - 4
      - 64
      - 5 to 6
+     -
    * - walker
      - ``r_mac[r]``
      - ``read_mac_in[r]``
      - 4
      - 64
      - 6
+     -
    * - walker
      - re-sign queue entry q (``queue_leaf``, ``queue_slot``,
        ``queue_old``, ``queue_new``)
@@ -1205,30 +1211,35 @@ gate included.
      - 2
      - 276
      - 27 to 28
+     -
    * - walker
      - ``log_fifo[k]``
      - ``log_push & log_write_ptr == k``
      - 4
      - 20
      - 1
+     -
    * - walker
      - ``entry_line[i]``
      - ``entry_take[i]``
      - 9
      - 20
      - 2 to 3
+     -
    * - walker
      - ``entry_dep`` (all rows)
      - ``|entry_take``
      - 1
      - 81
      - 4
+     -
    * - walker
      - ``x_tag`` with ``x_tag_old``, ``x_dram_tag``, ``x_line``
      - ``resign_tag_in``, tag beat of tag 4, ``x_state == X_NEXT``
      - 3
      - 128, 64, 20
      - 12, 6, 2
+     -
    * - walker
      - ``fill_block``, ``fill_tag``, ``sibling_block``, ``sibling_tag``
      - fill or sibling beat 0 or 1 (``node_beat_fill``,
@@ -1236,18 +1247,21 @@ gate included.
      - 4
      - 128, 64, 128, 64
      - 6, 4, 8, 5
+     -
    * - walker
      - ``parent_block``
      - ``walker_result & (res_hit | level == 5)`` in S_CLIMB_WAIT, or S_NEXT
      - 1
      - 128
      - 9
+     -
    * - walker
      - ``evict_block``
      - ``walker_result & res_hit`` in S_EV_PROBE_WAIT
      - 1
      - 128
      - 6
+     -
    * - walker
      - ``wb_block`` with ``wb_node``
      - ``walker_result & evict_dirty`` in S_EV_PARENT_WAIT, or
@@ -1255,18 +1269,21 @@ gate included.
      - 1
      - 148
      - 11
+     -
    * - walker
      - ``wb_old_parent`` with ``wb_new_parent``
      - ``walker_result & !res_held`` in S_WB_INC_WAIT
      - 1
      - 256
      - 13
+     -
    * - walker
      - ``wb_tag``
      - ``node_done`` in S_WB_SIGN_WAIT
      - 1
      - 64
      - 4
+     -
    * - walker
      - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
        ``cascade_node``, ``sibling_node``, ``flush_cursor``,
@@ -1278,24 +1295,28 @@ gate included.
      - 11
      - 20
      - 1 to 5
+     -
    * - walker
      - ``parent_set``, ``place_set``, ``evict_set``, ``evict_parent_set``
      - the full conditions of the branches that write them
      - 4
      - 8
      - 1
+     -
    * - master
      - ``write_data[i]``
      - ``write_alloc[i] & wr_kind != KIND_LINE``
      - 4
      - 256
      - 18 to 23
+     - r16
    * - master
      - read slot i (``read_address``, ``read_kind``, ``read_tag``)
      - ``read_alloc[i]``
      - 4
      - 33
      - 5 to 7
+     - r16
    * - master
      - write slot i (``write_address``, ``write_kind``, ``write_tag``,
        ``write_buffer``)
@@ -1303,12 +1324,14 @@ gate included.
      - 4
      - 35
      - 5 to 6
+     - r16
    * - master
      - ``new_write_address`` with ``new_write_kind``
      - ``write_accept``
      - 1
      - 30
      - 4
+     - r16
    * - master
      - AR, AW and W port registers (``m_axi_arid``, ``m_axi_araddr``,
        ``m_axi_arlen``, the same for AW, ``m_axi_wdata``, ``m_axi_wstrb``,
@@ -1317,18 +1340,21 @@ gate included.
      - 3
      - 44, 44, 145
      - 7, 7, 16
+     - r16
    * - dispatch
      - ``stage_ctr_q[s]`` with ``stage_id_q[s]``, ``stage_new_q``
      - ``stage_set & stage_idx == s``, ``stage_set & stage_idx == 2``
      - 4
      - 130, 128
      - 26 to 28
+     -
    * - dispatch
      - ``zero_chain``, ``chain_value[0]``, ``first_tag[0]``
      - ``out_valid`` with ``desc[0][0][11]``, with ``desc[0][0][0]``, alone
      - 3
      - 128, 128, 64
      - 24, 18, 7
+     -
    * - sealer
      - ``root_q``
      - ``root_write & root_valid_q``, the format accept, the restore load
@@ -1336,6 +1362,7 @@ gate included.
      - 1
      - 128
      - 5
+     -
    * - sealer
      - ``record_root_q`` by word, ``record_tag_q`` by word
      - ``store_record_word`` at the word's index, and the commit, format and
@@ -1343,6 +1370,7 @@ gate included.
      - 6
      - 32
      - 1 to 3
+     -
    * - sealer
      - ``record_generation_q``, ``record_value_q``, ``generation_q``,
        ``session_q``, ``monotonic_q``, ``next_value_q``, ``learnt_value_q``,
@@ -1351,6 +1379,7 @@ gate included.
      - 10
      - 10 to 32
      - 1 to 5
+     -
    * - counter unit
      - queue entry k (``queue_line``, ``queue_buf``), stage 1 (``s1_kind``,
        ``s1_node``, ``s1_slot``, ``s1_buf``, ``s1_qidx``, ``s1_log``,
@@ -1359,12 +1388,14 @@ gate included.
      - 5
      - 22, 40
      - 1, 4
+     -
    * - node cache
      - ``lru``, by 32 sets
      - ``lru_clear``, or a touch of a set in the group
      - 8
      - 32
      - 2 to 4
+     -
    * - core registers
      - ``key`` by word, ``data_base_high``, ``tag_base_high``,
        ``node_base_high``, ``snap_interval``, ``flash_timeout``,
@@ -1373,12 +1404,14 @@ gate included.
      - 10
      - 26 to 52
      - 2 to 9
+     -
    * - total
      -
      -
      - 126
      - 7,521 flops
      - 783
+     -
 
 The 128-bit registers spread over 500 to 750 um in the release layout, because
 placement puts each bit near its readers, so a few gates get many copies. The
@@ -1489,6 +1522,13 @@ checked as follows:
   ``c_wdata``, which is a ``clk`` register of the crossing.
 - The mutant draw changes with the new enables, and a survivor gets a better
   test.
+
+``make gating-proof`` runs the proof on the whole design, in both revisions
+with ``scan_en`` low and free. ``make gating-proof-fails`` shows it failing
+on the walker case above, on a master whose write slots are gated on any
+accepted write, and, with ``scan_en`` free only, on a master register that
+also loads on ``scan_en`` (r16). Each unit's rows of the table are marked
+done when its gates are in and these pass.
 
 Late change
 ^^^^^^^^^^^
