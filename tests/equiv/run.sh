@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Proves that the two surviving mutants change nothing at the ports, the rules their proofs rest on, and that the
 # seal record waits for the log.
-# Usage: tests/equiv/run.sh [dispatch] [resign_order] [walker] [master_bursts] [master_bursts_mutant] [seal]
-#        [seal_d2052c7] [counter_results]
+# Usage: tests/equiv/run.sh [dispatch] [resign_order] [walker] [master_bursts] [master_bursts_mutant]
+#        [master_bursts_gate] [seal] [seal_d2052c7] [counter_results]
 # MIE_EQUIV_RTL names a revision whose rtl/ files are proven instead of the checkout's.
 set -euo pipefail
 
@@ -34,11 +34,13 @@ PY
 
 status=0
 proofs=("$@")
-[ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker master_bursts master_bursts_mutant seal seal_d2052c7 counter_results)
+[ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker master_bursts master_bursts_mutant master_bursts_gate seal seal_d2052c7
+                                   counter_results)
 for proof in "${proofs[@]}"; do
   revision=${MIE_EQUIV_RTL:-}
   options=""
   expect=pass
+  gates=0
   cp "$here"/*.sv "$here"/*.svh "$work/"
   case "$proof" in
     dispatch)
@@ -94,24 +96,49 @@ for proof in "${proofs[@]}"; do
       ;;
     master_bursts)
       annotate mie_axi_master master_bursts.svh
-      if [ -n "${MIE_EQUIV_MUTANT:-}" ]; then
+      if [ "${MIE_EQUIV_MUTANT:-}" = gate ]; then
         python3 - "$work/mie_axi_master.sv" <<'PY'
 import sys
 path = sys.argv[1]
 text = open(path).read()
-clear = "          read_beat[i]    <= '0;\n        end else if (ar_load"
+enable = "      .en      (read_alloc[i]),"
+assert text.count(enable) == 1, "read slot gate enable not found"
+open(path, "w").write(text.replace(enable, "      .en      (read_accept),"))
+PY
+      elif [ -n "${MIE_EQUIV_MUTANT:-}" ]; then
+        python3 - "$work/mie_axi_master.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+clear = "          read_beat[i]   <= '0;\n        end else if (ar_load"
 assert text.count(clear) == 1, "beat counter clear not found"
 open(path, "w").write(text.replace(clear, "        end else if (ar_load"))
 PY
       fi
       top=mie_axi_master
-      files="mie_axi_master.sv"
+      files="mie_axi_master.sv clock_gate_box.sv"
       cuts="mie_axi_master/w:r_data_in mie_axi_master/w:m_axi_wdata"
+      gates=1
       ;;
     master_bursts_mutant)
       # The master with its beat counter left uncleared when a slot is taken must fail master_bursts
       mutant_work="$work/mutant"
       if MIE_EQUIV_MUTANT=1 MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" master_bursts > /dev/null; then
+        echo "FAIL  $proof: master_bursts passed on the mutant"
+        status=1
+      elif grep -q 'failed assertion mie_axi_master.resign_beats_in_order ' "$mutant_work/master_bursts.log"; then
+        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/master_bursts.log" | sed 's/.*summary: *//')"
+      else
+        echo "FAIL  $proof: no failure of resign_beats_in_order, see $mutant_work/master_bursts.log"
+        status=1
+      fi
+      continue
+      ;;
+    master_bursts_gate)
+      # The master with every read slot gated on any accepted read must fail master_bursts, which shows
+      # that the gates reach the proof as enables
+      mutant_work="$work/gate"
+      if MIE_EQUIV_MUTANT=gate MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" master_bursts > /dev/null; then
         echo "FAIL  $proof: master_bursts passed on the mutant"
         status=1
       elif grep -q 'failed assertion mie_axi_master.resign_beats_in_order ' "$mutant_work/master_bursts.log"; then
@@ -128,6 +155,18 @@ PY
       ;;
   esac
   rm -f "$work"/*.source
+
+  # Each clock gate becomes an enable, on clk, of the flops behind it: en | test_en
+  read_design="read_slang --allow-use-before-declare -DFORMAL --top $top $files"
+  inputs="$(for f in $files; do echo "$work/$f"; done)"
+  if [ "$gates" = 1 ]; then
+    # Arrays stay flops, so that each row keeps the clock of its own gate
+    (cd "$work" && yosys -q -l "$proof.gates.log" -p "$read_design --no-implicit-memories; prep -top $top; write_rtlil $proof.gated.il" > /dev/null \
+      && python3 "$here/gate_enables.py" "$proof.gated.il" "$proof.enabled.il" >> "$proof.gates.log") \
+      || { echo "FAIL  $proof: the gates were not replaced, see $work/$proof.gates.log"; status=1; continue; }
+    read_design="read_rtlil $proof.enabled.il"
+    inputs="$work/$proof.enabled.il"
+  fi
   cat > "$work/$proof.sby" <<SBY
 [options]
 mode prove
@@ -137,13 +176,13 @@ $options
 abc pdr
 
 [script]
-read_slang --allow-use-before-declare -DFORMAL --top $top $files
+$read_design
 cutpoint -blackbox
 ${cuts:+cutpoint $cuts}
 prep -top $top
 
 [files]
-$(for f in $files; do echo "$work/$f"; done)
+$inputs
 $(for f in "$here"/*.svh; do echo "$work/$(basename "$f")"; done)
 SBY
   verdict=0
