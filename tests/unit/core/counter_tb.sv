@@ -81,6 +81,7 @@ module counter_tb;
   logic [127:0] res_new;
   logic         res_overflow;
   logic         res_dirtied;
+  logic         res_held;
 
   localparam logic [31:0] SESSION = 32'd7;
 
@@ -92,7 +93,7 @@ module counter_tb;
     .wop_valid (wop_valid), .wop_ready (wop_ready), .wop_kind (wop_kind), .wop_node (wop_node),
     .wop_slot (wop_slot), .wop_log (wop_log),
     .hold (hold), .idle (idle), .iss_valid (iss_valid), .iss_write (iss_write), .iss_line (iss_line),
-    .iss_stall (iss_stall), .writes_queued (writes_queued),
+    .iss_stall (iss_stall), .iss_refuse (1'b0), .writes_queued (writes_queued),
     .miss_valid (miss_valid), .miss_node (miss_node), .fill_done (fill_done), .fill_fail (fill_fail),
     .hash_node (hash_node_a), .hash_set (hash_set_a),
     .p_tag_rd (p_tag_rd), .p_tag_wr (p_tag_wr), .p_tag_way (p_tag_way), .p_tag_set (p_tag_set),
@@ -101,7 +102,8 @@ module counter_tb;
     .touch_valid (touch_valid), .touch_set (touch_set), .touch_way (touch_way),
     .res_valid (res_valid), .res_acc (res_acc), .res_kind (res_kind), .res_buf (res_buf), .res_node (res_node),
     .res_slot (res_slot), .res_hit (res_hit), .res_way (res_way), .res_set (res_set), .res_tag (res_tag),
-    .res_old (res_old), .res_new (res_new), .res_overflow (res_overflow), .res_dirtied (res_dirtied)
+    .res_old (res_old), .res_new (res_new), .res_overflow (res_overflow), .res_dirtied (res_dirtied),
+    .res_held (res_held)
   );
 
   mie_node_cache u_cache (
@@ -119,10 +121,14 @@ module counter_tb;
   );
 
   // REFERENCE COUNTERS
-  // Line counters as the pipeline must hand them out, one block per leaf.
+  // Counter blocks as the pipeline must hand them out, keyed by level and index,
+  // and the dirty bit of each block's tag.
   logic [127:0] model [int];
+  logic         dirty [int];
   int           errors = 0;
   int           results = 0;
+  int           held = 0;
+  int           dirtied = 0;
 
   function automatic logic [127:0] bump(input logic [127:0] block, input logic [2:0] slot);
     logic [127:0] next;
@@ -145,6 +151,10 @@ module counter_tb;
     return (block[63:32] != SESSION) || (block[64 + 8 * slot +: 8] == 8'hff);
   endfunction
 
+  function automatic logic exhausts(input logic [127:0] block, input logic [2:0] slot);
+    return (block[63:32] == SESSION) && (&block[31:0]) && (block[64 + 8 * slot +: 8] == 8'hff);
+  endfunction
+
   // Accesses come out in acceptance order and walker operations in issue order,
   // and each is checked against the reference as updated by every earlier result.
   typedef struct {
@@ -154,6 +164,7 @@ module counter_tb;
     logic [2:0]  kind;
     logic [19:0] node;
     logic [2:0]  slot;
+    logic        log;
   } expect_t;
 
   expect_t expected [$];
@@ -162,47 +173,83 @@ module counter_tb;
   always @(posedge clk) begin
     if (rst_n && res_valid) begin
       expect_t e;
-      logic [16:0] leaf;
+      int      node;
+      logic    applied;
+      logic    root;
+      logic    want_dirtied;
       results++;
       if ((res_acc && expected.size() == 0) || (!res_acc && expected_walker.size() == 0)) begin
         $display("FAIL unexpected result kind %0d node %h", res_kind, res_node);
         errors++;
       end else begin
         e = res_acc ? expected.pop_front() : expected_walker.pop_front();
+        applied = 1'b0;
         if (e.walker) begin
-          leaf = e.node[16:0];
+          node = int'(e.node);
           if (res_acc || res_kind != e.kind || res_node != e.node) begin
             $display("FAIL walker result kind %0d node %h, wanted kind %0d node %h", res_kind, res_node, e.kind, e.node);
             errors++;
-          end else if (e.kind == 3'd5) begin
-            if (res_old != model[leaf] || res_new != bump(model[leaf], e.slot)) begin
-              $display("FAIL increment of %h: old %h new %h, wanted old %h", e.node, res_old, res_new, model[leaf]);
+          end else if (e.kind == 3'd5 && exhausts(model[node], e.slot)) begin
+            held++;
+            if (!res_held || res_old != model[node] || res_new != model[node]) begin
+              $display("FAIL held increment of %h: held %b old %h new %h, wanted %h", e.node, res_held, res_old, res_new, model[node]);
               errors++;
             end
-            model[leaf] = bump(model[leaf], e.slot);
-          end else if (res_old != model[leaf]) begin
-            $display("FAIL probe of %h: %h, wanted %h", e.node, res_old, model[leaf]);
+          end else if (e.kind == 3'd5) begin
+            if (res_old != model[node] || res_new != bump(model[node], e.slot)) begin
+              $display("FAIL increment of %h: old %h new %h, wanted old %h", e.node, res_old, res_new, model[node]);
+              errors++;
+            end
+            model[node] = bump(model[node], e.slot);
+            applied = 1'b1;
+          end else if (res_old != model[node]) begin
+            $display("FAIL probe of %h: %h, wanted %h", e.node, res_old, model[node]);
             errors++;
           end
         end else begin
-          leaf = e.line[19:3];
-          if (!res_acc || res_node[16:0] != leaf || res_slot != e.line[2:0]) begin
+          node = int'({3'd0, e.line[19:3]});
+          if (!res_acc || res_node[16:0] != e.line[19:3] || res_slot != e.line[2:0]) begin
             $display("FAIL access result for line %h, wanted line %h", {res_node[16:0], res_slot}, e.line);
             errors++;
-          end else if (e.write) begin
-            if (res_kind != 3'd1 || res_old != model[leaf] || res_new != bump(model[leaf], e.line[2:0])
-                || res_overflow != bumps_over(model[leaf], e.line[2:0])) begin
-              $display("FAIL write of line %h: old %h new %h overflow %b, wanted old %h new %h",
-                       e.line, res_old, res_new, res_overflow, model[leaf], bump(model[leaf], e.line[2:0]));
+          end else if (e.write && exhausts(model[node], e.line[2:0])) begin
+            held++;
+            if (res_kind != 3'd2 || !res_held || res_overflow || res_old != model[node] || res_new != model[node]) begin
+              $display("FAIL held write of line %h: kind %0d held %b overflow %b old %h new %h, wanted %h",
+                       e.line, res_kind, res_held, res_overflow, res_old, res_new, model[node]);
               errors++;
             end
-            model[leaf] = bump(model[leaf], e.line[2:0]);
+          end else if (e.write) begin
+            if (res_kind != 3'd1 || res_old != model[node] || res_new != bump(model[node], e.line[2:0])
+                || res_overflow != bumps_over(model[node], e.line[2:0])) begin
+              $display("FAIL write of line %h: old %h new %h overflow %b, wanted old %h new %h",
+                       e.line, res_old, res_new, res_overflow, model[node], bump(model[node], e.line[2:0]));
+              errors++;
+            end
+            model[node] = bump(model[node], e.line[2:0]);
+            applied = 1'b1;
           end else begin
-            if (res_kind != 3'd0 || res_old != model[leaf]) begin
-              $display("FAIL read of line %h: %h, wanted %h", e.line, res_old, model[leaf]);
+            if (res_kind != 3'd0 || res_old != model[node]) begin
+              $display("FAIL read of line %h: %h, wanted %h", e.line, res_old, model[node]);
               errors++;
             end
           end
+        end
+
+        // Only the first applied update of a clean block below the root is logged,
+        // an access write always and a walker increment when it asks for it.
+        root = e.walker && (e.node[19:17] == 3'd6);
+        want_dirtied = applied && !root && !(dirty.exists(node) && dirty[node]) && (!e.walker || e.log);
+        if (res_dirtied != want_dirtied) begin
+          $display("FAIL dirtied %b on %s of %h (applied %b, root %b, clean %b), wanted %b", res_dirtied,
+                   e.walker ? "walker op" : "access", e.walker ? e.node : {3'd0, e.line[19:3]}, applied, root,
+                   !(dirty.exists(node) && dirty[node]), want_dirtied);
+          errors++;
+        end
+        if (res_dirtied) begin
+          dirtied++;
+        end
+        if (applied && !root) begin
+          dirty[node] = 1'b1;
         end
       end
     end
@@ -226,7 +273,7 @@ module counter_tb;
     end
     @(negedge clk);
     acc_valid <= 1'b0;
-    expected.push_back('{write, line, 1'b0, 3'd0, 20'd0, 3'd0});
+    expected.push_back('{write, line, 1'b0, 3'd0, 20'd0, 3'd0, 1'b0});
     if (write) begin
       wline_done <= 1'b1;
       wline_buf  <= next_buf;
@@ -237,12 +284,13 @@ module counter_tb;
     next_buf = next_buf + 2'd1;
   endtask
 
-  task automatic walker_op(input logic [2:0] kind, input logic [19:0] node, input logic [2:0] slot);
+  task automatic walker_op(input logic [2:0] kind, input logic [19:0] node, input logic [2:0] slot,
+                          input logic log = 1'b0);
     wop_valid <= 1'b1;
     wop_kind  <= kind;
     wop_node  <= node;
     wop_slot  <= slot;
-    wop_log   <= 1'b0;
+    wop_log   <= log;
     #1;
     while (!wop_ready) begin
       @(negedge clk);
@@ -250,7 +298,7 @@ module counter_tb;
     end
     @(negedge clk);
     wop_valid <= 1'b0;
-    expected_walker.push_back('{1'b0, 20'd0, 1'b1, kind, node, slot});
+    expected_walker.push_back('{1'b0, 20'd0, 1'b1, kind, node, slot, log});
   endtask
 
   task automatic drain;
@@ -283,9 +331,8 @@ module counter_tb;
     w_tag_wr  <= 1'b0;
     w_data_wr <= 1'b0;
     hold      <= 1'b0;
-    if (node[19:17] == 3'd0) begin
-      model[node[16:0]] = block;
-    end
+    model[int'(node)] = block;
+    dirty[int'(node)] = 1'b0;
   endtask
 
   task automatic raw_drop(input logic [19:0] node, input logic way);
@@ -342,7 +389,7 @@ module counter_tb;
         node = fill_queue.pop_front();
         misses++;
         repeat (4) @(negedge clk);
-        raw_install(node, lru_way, model.exists(node[16:0]) ? model[node[16:0]] : 128'd0);
+        raw_install(node, lru_way, model.exists(int'(node)) ? model[int'(node)] : 128'd0);
         fill_done <= 1'b1;
         @(negedge clk);
         fill_done <= 1'b0;
@@ -363,6 +410,11 @@ module counter_tb;
   // TESTS
   localparam logic [19:0] LEAF_A = {3'd0, 17'h00005};
   localparam logic [19:0] LEAF_X = {3'd0, 17'h00009};
+  localparam logic [19:0] LEAF_B = {3'd0, 17'h00041};
+  localparam logic [19:0] NODE_C = {3'd1, 17'h00011};
+  localparam logic [19:0] ROOT   = {3'd6, 17'h00000};
+
+  logic [127:0] last_block;
 
   initial begin
     acc_valid = 1'b0;
@@ -450,7 +502,7 @@ module counter_tb;
     drain();
 
     // misses: a leaf not in the cache, then evicted and refetched
-    model[17'h00033] = block_of({SESSION, 32'd5}, 8'd1);
+    model[int'({3'd0, 17'h00033})] = block_of({SESSION, 32'd5}, 8'd1);
     access(1'b0, {17'h00033, 3'd0});
     access(1'b1, {17'h00033, 3'd1});
     access(1'b0, {LEAF_A[16:0], 3'd1});
@@ -460,8 +512,31 @@ module counter_tb;
     raw_drop({3'd0, 17'h00033}, lru_way);
     drain();
 
-    $display("counter_tb: %0d results, %0d misses filled, %0d errors", results, misses, errors);
-    if (errors == 0 && results > 60 && misses >= 1) begin
+    // dirty reports: a probe asking to log, a root increment, then on a clean leaf
+    // with its last major a held write, the first applied write and a later one
+    last_block = block_of({SESSION, 32'hffff_ffff}, 8'd10);
+    last_block[64 + 8 * 3 +: 8] = 8'hff;
+    raw_install(LEAF_B, 1'b0, last_block);
+    root_block = block_of({SESSION, 32'd12}, 8'd7);
+    model[int'(ROOT)] = root_block;
+    walker_op(3'd4, LEAF_B, 3'd3, 1'b1);
+    walker_op(3'd5, ROOT, 3'd2, 1'b1);
+    drain();
+    access(1'b1, {LEAF_B[16:0], 3'd3});
+    access(1'b1, {LEAF_B[16:0], 3'd1});
+    access(1'b1, {LEAF_B[16:0], 3'd2});
+    drain();
+
+    // the same for logged walker increments of a clean node above the leaves
+    raw_install(NODE_C, 1'b1, last_block);
+    walker_op(3'd5, NODE_C, 3'd3, 1'b1);
+    walker_op(3'd5, NODE_C, 3'd1, 1'b1);
+    walker_op(3'd5, NODE_C, 3'd2, 1'b1);
+    drain();
+
+    $display("counter_tb: %0d results, %0d misses filled, %0d held, %0d dirtied, %0d errors",
+             results, misses, held, dirtied, errors);
+    if (errors == 0 && results > 60 && misses >= 1 && held >= 2 && dirtied >= 6) begin
       $display("PASS");
     end else begin
       $display("FAIL");

@@ -4,11 +4,12 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../../rtl
 build=${BUILD_DIR:-/var/cache/mie-build/core/unit}
+counter=${COUNTER_RTL:-$rtl/mie_counter.sv}
 mkdir -p "$build"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   --top-module counter_tb -Mdir "$build/counter" \
-  "$here/counter_tb.sv" "$rtl/mie_counter.sv" "$rtl/mie_node_cache.sv" \
+  "$here/counter_tb.sv" "$counter" "$rtl/mie_node_cache.sv" \
   "$rtl/mie_sram_512x32.sv" "$rtl/mie_sram_256x32.sv" \
   "$here/sram_2kbyte_1rw1r_32x512_8_model.sv" "$here/sram_1kbyte_1rw1r_32x256_8_model.sv" > "$build/counter.build.log" 2>&1
 
