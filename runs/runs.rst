@@ -175,3 +175,25 @@ the flow reaches the stage that measures them.
      - not run
      - not run
      - not run
+   * - :doc:`r15_gating_screen`
+     - 5c79db5 (r09 layout)
+     - enable screen of the release 1.1 gating plan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`r16_master_gating`
+     - DRAM master gated for release 1.1
+     - bench, trace, proof against release 1.0, function checks, flow to scan stitch
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

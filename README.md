@@ -113,9 +113,14 @@ Open:
   never passes after writes close), and it cuts the log counts, so the
   flushed banks at the commit rest on the sealer's own compare and the bench.
   The seal-eviction bench run still passes on the RTL before the fix.
-- Two control mutants survive that no test of this build catches: the
-  counter unit's dirtied result with `s4_apply & !s4_root` stuck at 1, and
-  the walker's `found_known` stuck at 0 (runs/r12). The bars are met.
+- Two control mutants survive the sign-off draw (runs/r12; the bars are
+  met). The counter unit's dirtied result with `s4_apply & !s4_root` stuck
+  at 1 is now caught by the counter unit bench, which checks every dirtied
+  result against a reference dirty bit (`tests/unit/core/mutants.sh`). The
+  walker's `found_known` stuck at 0 fails the SBY check
+  `tests/equiv/last_major_found.sh`, which also covers a block found again,
+  but its proof on the RTL did not finish in 14 minutes, so it stands as an
+  undecided check.
 - The master proof covers safety only (an early RLAST on a re-sign read would
   leave the walker waiting), and its two AXI rules and the start in reset are
   assumptions about the chip.
@@ -126,6 +131,34 @@ Open:
   planned (runs/r09). DRC density is the chip's check after its own fill.
 
 The design is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.1 in progress
+
+Release 1.1 recovers power by clock gating the registers that hold their
+value most cycles, to bring `power_mw` to at most 108 mW in both revisions
+(`signoff/mie_power.limits.toml`; 120.11 mW in 1.0.1). Main carries this work,
+so its RTL is no longer release 1.0.1's, which builds from 114f7bf.
+
+- The plan is in the specification's Clocking section (Clock gating of held
+  registers): 126 gates on the RTL's exact load conditions, behind
+  `mie_clock_gate` with the test enable on `scan_en`, estimated at 98.3 mW
+  without any clock tree saving and 89 to 91 mW with it (estimates from the
+  r09 power table, `make power-by-unit`, runs/power_by_unit_r09.txt).
+- Its design review found six faults (G1 to G6 in doc/design_review.rst),
+  each fixed in the plan.
+- The enable screen on the release 1.0 layout keeps every planned group
+  gated: the longest gate-to-flop delay is 0.716 ns at ss, and the closest
+  enable has 1.356 ns against the 1.016 ns it needs (`make gating-screen`,
+  runs/r15).
+- The DRAM master is the first gated unit (16 gates). The bench, the port
+  trace, the unit benches and the function checks pass unchanged, and
+  `make gating-proof` proves the design equal to release 1.0 register by
+  register, each gate taken as an enable, in both revisions
+  (`make gating-proof-fails` shows it failing on three bad enables; runs/r16).
+
+Still to come for 1.1: the other units, the layout and its clock gating
+checks, the late change rebased on the gated RTL, and one `make signoff`
+and `make release` of both revisions.
 
 ## Building and testing
 
@@ -171,6 +204,8 @@ Other targets:
   seal record on the released RTL and, failing as it must, on d2052c7.
   `tests/equiv/retimed_last_valid.sh` and `tools/retimed_step.sh` show the
   cause of the `[[retimed]]` entry (tests/equiv/README.rst).
+- `make gating-proof`, `make gating-proof-fails`, `make gating-screen` and
+  `make power-by-unit` (with their `-fails` cases) serve release 1.1.
 - `make place` (synthesis to detailed placement), `make model` (the Murphi
   models, outside CI), `make equiv-fails`, `make ci-flow-fails`, `make
   check-floorplan-fails` and `make eco-count-fails` (each check seen failing
