@@ -20,14 +20,7 @@ while IFS=$'\t' read -r message original replacement; do
   case "$message" in ''|'#'*) continue ;; esac
   number=$((number + 1))
   mutant="$work/mutant$number.sv"
-  python3 - "$work/original.sv" "$mutant" "$original" "$replacement" <<'PY'
-import sys
-source, target, original, replacement = sys.argv[1:5]
-text = open(source).read()
-if text.count(original) != 1:
-    sys.exit(f"mutant text found {text.count(original)} times: {original}")
-open(target, "w").write(text.replace(original, replacement))
-PY
+  python3 "$here/../apply_mutant.py" "$work/original.sv" "$mutant" "$original" "$replacement"
   if COUNTER_RTL="$mutant" BUILD_DIR="$work/build$number" "$here/run.sh" > "$work/mutant$number.log" 2>&1; then
     echo "SURVIVED mutant $number: $replacement"
     survived=$((survived + 1))

@@ -23,14 +23,7 @@ while IFS=$'\t' read -r test original replacement; do
   case "$test" in ''|'#'*) continue ;; esac
   number=$((number + 1))
   mutant="$work/mutant$number.sv"
-  python3 - "$work/original.sv" "$mutant" "$original" "$replacement" <<'PY'
-import sys
-source, target, original, replacement = sys.argv[1:5]
-text = open(source).read()
-if text.count(original) != 1:
-    sys.exit(f"mutant text found {text.count(original)} times: {original}")
-open(target, "w").write(text.replace(original, replacement))
-PY
+  python3 "$here/../apply_mutant.py" "$work/original.sv" "$mutant" "$original" "$replacement"
   if SEALER_RTL="$mutant" SEALER_BUILD="$work/build$number" "$here/run.sh" "+test=$test" > "$work/mutant$number.log" 2>&1; then
     echo "SURVIVED mutant $number ($test): $replacement"
     survived=$((survived + 1))
