@@ -232,6 +232,7 @@ module mie #(
   mie_core_regs u_core_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .c_valid            (c_valid),
     .c_write            (c_write),
     .c_addr             (c_addr),
@@ -573,6 +574,7 @@ module mie #(
   mie_node_cache u_node_cache (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .hash_node_a   (hash_node_a),
     .hash_set_a    (hash_set_a),
     .hash_node_b   (hash_node_b),
@@ -647,6 +649,7 @@ module mie #(
   mie_counter u_counter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .acc_valid     (acc_valid),
     .acc_ready     (acc_ready),
     .acc_write     (acc_write),
@@ -826,6 +829,7 @@ module mie #(
   ) u_walker (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .wop_valid          (wop_valid),
     .wop_ready          (wop_ready),
     .wop_kind           (wop_kind),

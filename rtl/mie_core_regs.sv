@@ -2,6 +2,7 @@
 module mie_core_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ACCESS FROM THE CROSSING
   input  logic         c_valid,

@@ -2,6 +2,7 @@
 module mie_counter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ACCEPTED ACCESSES, IN ORDER
   input  logic         acc_valid,

@@ -2,6 +2,7 @@
 module mie_node_cache (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // SET INDEX
   input  logic [19:0]  hash_node_a,   // {level, index in level}

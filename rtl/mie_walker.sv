@@ -4,6 +4,7 @@ module mie_walker #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // COUNTER UNIT
   output logic                   wop_valid,
