@@ -86,7 +86,7 @@ module counter_tb;
   localparam logic [31:0] SESSION = 32'd7;
 
   mie_counter u_counter (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .acc_valid (acc_valid), .acc_ready (acc_ready), .acc_write (acc_write), .acc_buf (acc_buf), .acc_line (acc_line),
     .wline_done (wline_done), .wline_buf (wline_buf), .wline_ok (wline_ok),
     .session (SESSION), .root_block (root_block),
@@ -107,7 +107,7 @@ module counter_tb;
   );
 
   mie_node_cache u_cache (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .hash_node_a (hash_node_a), .hash_set_a (hash_set_a), .hash_node_b (hash_node_b), .hash_set_b (hash_set_b),
     .p_tag_rd (p_tag_rd), .p_tag_wr (p_tag_wr), .p_tag_way (p_tag_way), .p_tag_set (p_tag_set),
     .p_tag_wdata (p_tag_wdata), .p_data_rd (p_data_rd), .p_data_wr (p_data_wr), .p_data_addr (p_data_addr),

@@ -137,6 +137,7 @@ module tb_reg_path;
   mie_core_regs u_core (
     .clk                (clk),
     .rst_n              (c_rst_n),
+    .scan_en            (1'b0),
     .c_valid            (c_valid),
     .c_write            (c_write),
     .c_addr             (c_addr),
