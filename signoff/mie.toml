@@ -1,4 +1,4 @@
-include = "signoff/mie.limits.toml"
+include = ["signoff/mie.limits.toml", "signoff/mie_power.limits.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/mie.limits.toml"
+include = ["signoff/mie.limits.toml", "signoff/mie_power.limits.toml"]
 design = "build/eco/src/signoff_design.json"
 
 # The revised RTL is the patched copy that make writes, and equivalence is against its own synthesis.
