@@ -117,9 +117,12 @@ set clock_max_skew 0.20
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 # Registers clocked by one copy of a clock gate, and the width plus height in microns that they may
 # span. The crossbar's beat registers behind one gate lie over a millimetre apart, and a copy for 32
-# of them still needed four levels below it, which set the depth of the whole tree.
-set gate_group_size 32
-set gate_group_span 200.0
+# of them still needed four levels below it, which set the depth of the whole tree. With the gated
+# DRAM master, copies of 32 over 200 um took the tree from 10 to 15 levels and 3.8 ns at ss, because
+# the tree builder reaches every gate early by its own subtree. Copies of 16 over 120 um drive their
+# registers with one level or none, and the tree keeps 8 to 10 levels.
+set gate_group_size 16
+set gate_group_span 120.0
 # Left to itself the tree builder keeps to the buf family, which made the tree 0.6 ns later at ss.
 set clock_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
