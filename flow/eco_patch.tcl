@@ -204,7 +204,32 @@ for {set round 0} {$round < 6} {incr round} {
 # NEW REGISTERS
 # A new register takes over the unused spare scan flop nearest to its logic, which is already on a
 # clock leaf and in a scan chain. Its clock stays on that leaf when the leaf also clocks registers
-# of the register's own unit; otherwise it joins the leaf of the nearest such register.
+# of the register's own unit; otherwise it joins the leaf of the nearest such register. Only
+# free-running leaves serve, because a clock gate's enable covers none of the new register's loads.
+proc gated_leaf {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match $::clock_gate_master [$master getName]]} {
+            return 1
+        }
+        set input NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+            }
+        }
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    stop_flow "ECO clock leaf [$net getName]: no root within 64 cells"
+}
+
 set register_nets [dict create]
 set renamed [dict create]
 set report [open $build/reports/eco_registers.txt w]
@@ -250,23 +275,31 @@ foreach register $eco_registers {
 
     set clock [[$spare findITerm CLK] getNet]
     set own 0
-    foreach iterm [$clock getITerms] {
+    foreach iterm [expr {[gated_leaf $clock] ? {} : [$clock getITerms]}] {
         if {[string first "$unit." [db_name [[$iterm getInst] getName]]] == 0 && [[[$iterm getInst] getMaster] isSequential]} {
             incr own
         }
     }
     if {!$own} {
         set nearest NULL
+        set nearest_distance 1e12
         foreach inst [[block] getInsts] {
             if {[string first "$unit." [db_name [$inst getName]]] != 0} continue
             if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || $inst eq $spare} continue
-            if {$nearest eq "NULL" || [distance [centre $inst] [centre $spare]] < [distance [centre $nearest] [centre $spare]]} {
-                set nearest $inst
-            }
+            if {[distance [centre $inst] [centre $spare]] >= $nearest_distance} continue
+            if {[gated_leaf [[$inst findITerm CLK] getNet]]} continue
+            set nearest $inst
+            set nearest_distance [distance [centre $inst] [centre $spare]]
+        }
+        if {$nearest eq "NULL"} {
+            stop_flow "ECO register $name: no free-running leaf of $unit"
         }
         set clock [[$nearest findITerm CLK] getNet]
         [$spare findITerm CLK] disconnect
         [$spare findITerm CLK] connect $clock
+    }
+    if {[gated_leaf $clock]} {
+        stop_flow "ECO register $name: clock leaf [$clock getName] is behind a clock gate"
     }
     set leaf_registers [llength [lmap iterm [$clock getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
     set leaf_driver [driver_iterm $clock]
