@@ -73,7 +73,8 @@ ECO_STAGE = MIE_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patc
             ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(ECO_BUILD)/logs/$(2).log)
 
 .PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
-        eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops \
+        eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit eco-xcheck \
+        eco-check-floorplan eco-loops \
         eco-signoff
 
 # The synthesis of the copy runs in a make of its own, whose input sums decide whether it is redone.
@@ -171,6 +172,14 @@ eco-clock-report: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory clock-report FINAL_DEF=$(ECO_BUILD)/final.def \
 	    FINAL_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/{corner}.spef' CHECKS=$(ECO_BUILD)/checks
 
+eco-gating-checks: $(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory gating-checks FINAL_NETLIST=$(ECO_BUILD)/final.v \
+	    FINAL_SPEF='$(ECO_SIGNOFF_OUT)/parasitics/{corner}.spef' CHECKS=$(ECO_BUILD)/checks
+
+eco-power-by-unit: $(ECO_BUILD)/final.v
+	$(MAKE) --no-print-directory power-by-unit POWER_NETLIST=$(ECO_BUILD)/final.v POWER_RUN=$(ECO_SIGNOFF_OUT) \
+	    CHECKS=$(ECO_BUILD)/checks
+
 eco-xcheck: $(ECO_BUILD)/final.v
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_BUILD)/final.v CHECKS=$(ECO_BUILD)/checks
 
@@ -191,7 +200,7 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 # and the ECO's own checks alone, on a base that is already signed off.
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mie_eco
 ECO_CHECK_STEPS := eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails eco-netlist-check-copy-fails \
-                   eco-scan-sim eco-clock-report eco-xcheck eco-check-floorplan eco-loops
+                   eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff:
 	$(call run_steps,signoff-run-mie_eco $(ECO_CHECK_STEPS),$(SIGNOFF_OUT))

@@ -1,5 +1,5 @@
 # LAYOUT REPORTS
-.PHONY: unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails
+.PHONY: unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails gating-checks gating-checks-fails
 
 # Cells, registers and area by unit, at synthesis and after placement repair.
 unit-sizes:
@@ -78,3 +78,32 @@ gating-screen-fails:
 	    GATING_OUT=$(GATING_OUT)/fails > $(GATING_OUT)/gating_screen_fails.log 2>&1
 	grep -q '^ERROR: w_count: no flop of register u_walker.write_count$$' $(GATING_OUT)/gating_screen_fails.log
 	! test -e $(GATING_OUT)/fails/gating_screen.txt
+
+# Setup and hold at the enable and test enable pins of every clock gate, in both modes at the slow
+# and the fast corner, with the sign-off parasitics.
+GATING_CHECK_MODES := func shift
+GATING_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+GATING_MIN_SLACK ?= 0
+GATING_CHECK_OUT ?= $(CHECKS)/gating_checks
+
+gating-checks:
+	@mkdir -p $(GATING_CHECK_OUT)
+	@rm -f $(GATING_CHECK_OUT)/gating_checks.txt
+	@for mode in $(GATING_CHECK_MODES); do for corner in $(GATING_CHECK_CORNERS); do \
+	    GATING_MODE=$$mode GATING_CORNER=$$corner GATING_MIN_SLACK=$(GATING_MIN_SLACK) \
+	    GATING_SDC=constraints/$(TOP)_$$mode.sdc GATING_NETLIST=$(FINAL_NETLIST) \
+	    GATING_SPEF=$$(echo '$(FINAL_SPEF)' | sed "s/{corner}/$$corner/") \
+	    GATING_MACRO_LIBS="$(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)" \
+	    sta -no_splash -exit scripts/gating_checks.tcl > $(GATING_CHECK_OUT)/$${mode}_$$corner.log 2>&1; \
+	    grep -q '^gating report done' $(GATING_CHECK_OUT)/$${mode}_$$corner.log \
+	        || { tail -20 $(GATING_CHECK_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	    grep -E '^(gates|gating) ' $(GATING_CHECK_OUT)/$${mode}_$$corner.log >> $(GATING_CHECK_OUT)/gating_checks.txt; \
+	done; done
+	@cat $(GATING_CHECK_OUT)/gating_checks.txt
+	@! grep -q -E ' FAIL |GATE (setup|hold) untimed|done, [1-9]' $(GATING_CHECK_OUT)/gating_checks.txt
+
+# A slack bar of 20 ns, above the clock period, must fail at the slow corner's enables.
+gating-checks-fails:
+	! $(MAKE) --no-print-directory gating-checks GATING_MIN_SLACK=20 GATING_CHECK_OUT=$(CHECKS)/gating_checks_fails \
+	    GATING_CHECK_MODES=func GATING_CHECK_CORNERS=ss_100C_1v60 > /dev/null 2>&1
+	grep -q '^gating func ss_100C_1v60 GATE setup FAIL' $(CHECKS)/gating_checks_fails/gating_checks.txt

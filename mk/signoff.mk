@@ -3,7 +3,8 @@
 # then builds the late change on the base's routed database and does the same for it, and writes
 # and checks the hand-off views of both. Every step runs, and the target fails if any step failed
 # or a sign-off run gave a verdict other than SIGNOFF PASS.
-SIGNOFF_STEPS := signoff-run-mie scan-sim-final clock-report xcheck-final check-floorplan-final hold-report unit-sizes \
+SIGNOFF_STEPS := signoff-run-mie scan-sim-final clock-report xcheck-final check-floorplan-final hold-report gating-checks \
+                 gating-checks-fails power-by-unit unit-sizes \
                  signoff-run-mie_eco $(ECO_CHECK_STEPS) handoff-base views-fails-base handoff-eco views-fails-eco
 RELEASE_STEPS := signoff-run-mie signoff-run-mie_eco
 
