@@ -73,7 +73,8 @@ fi
 
 # REGISTER PATH
 if build tb_reg_path "$repo/rtl/mie_sync.sv" "$repo/rtl/mie_reset_sync.sv" "$repo/rtl/mie_ahb_regs.sv" \
-    "$repo/rtl/mie_reg_cdc.sv" "$repo/rtl/mie_core_regs.sv"; then
+    "$repo/rtl/mie_reg_cdc.sv" "$repo/rtl/mie_core_regs.sv" "$repo/rtl/mie_clock_gate.sv" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; then
   expect_pass tb_reg_path
   for fault in registers core_in_reset core_reset_sweep fabric_reset_sweep; do
     expect_fault tb_reg_path "$fault"
