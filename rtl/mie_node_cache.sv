@@ -181,18 +181,42 @@ module mie_node_cache (
 
   // LRU BITS
   logic [255:0] lru;
+  logic         lru_touch;
+  logic [7:0]   lru_touch_set;
+  logic         lru_touch_value;
+  logic [7:0]   lru_group_load;       // clear, or a touch of a set in the group
 
   assign lru_way = lru[lru_set];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lru <= '0;
-    end else if (lru_clear) begin
-      lru <= '0;
-    end else if (w_own && w_touch_valid) begin
-      lru[w_tag_set] <= !w_touch_way;
-    end else if (!w_own && touch_valid) begin
-      lru[touch_set] <= !touch_way;
+  assign lru_touch       = w_own ? w_touch_valid : touch_valid;
+  assign lru_touch_set   = w_own ? w_tag_set : touch_set;
+  assign lru_touch_value = w_own ? !w_touch_way : !touch_way;
+
+  // One gate for every 32 sets. Its bits load at different times and keep their select behind it.
+  for (genvar g = 0; g < 8; g++) begin : g_lru_group
+    logic lru_clock;
+
+    assign lru_group_load[g] = lru_clear | (lru_touch & (lru_touch_set[7:5] == 3'(g)));
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (lru_group_load[g]),
+      .test_en (scan_en),
+      .gclk    (lru_clock)
+    );
+
+    always_ff @(posedge lru_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lru[32 * g +: 32] <= '0;
+      end else if (lru_clear) begin
+        lru[32 * g +: 32] <= '0;
+      end else begin
+        for (int i = 0; i < 32; i++) begin
+          if (lru_touch && (lru_touch_set == 8'(32 * g + i))) begin
+            lru[32 * g + i] <= lru_touch_value;
+          end
+        end
+      end
     end
   end
 
