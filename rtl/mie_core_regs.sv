@@ -105,30 +105,78 @@ module mie_core_regs (
   logic [25:0] data_base_high;
   logic [27:0] tag_base_high;
   logic [26:0] node_base_high;
+  logic        data_base_clock;
+  logic        tag_base_clock;
+  logic        node_base_clock;
+  logic        snap_interval_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mie_clock_gate u_data_base_gate (
+    .clk     (clk),
+    .en      (write_data_base),
+    .test_en (scan_en),
+    .gclk    (data_base_clock)
+  );
+
+  always_ff @(posedge data_base_clock or negedge rst_n) begin
     if (!rst_n) begin
       data_base_high <= '0;
-      tag_base_high  <= '0;
-      node_base_high <= '0;
-      snap_interval  <= '0;
-      flash_timeout  <= FLASH_TIMEOUT_DEFAULT;
     end else begin
-      if (write_data_base) begin
-        data_base_high <= c_wdata[31:6];
-      end
-      if (write_tag_base) begin
-        tag_base_high <= c_wdata[31:4];
-      end
-      if (write_node_base) begin
-        node_base_high <= c_wdata[31:5];
-      end
-      if (write_snap_interval) begin
-        snap_interval <= c_wdata;
-      end
-      if (write_flash_timeout) begin
-        flash_timeout <= c_wdata;
-      end
+      data_base_high <= c_wdata[31:6];
+    end
+  end
+
+  mie_clock_gate u_tag_base_gate (
+    .clk     (clk),
+    .en      (write_tag_base),
+    .test_en (scan_en),
+    .gclk    (tag_base_clock)
+  );
+
+  always_ff @(posedge tag_base_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_base_high <= '0;
+    end else begin
+      tag_base_high <= c_wdata[31:4];
+    end
+  end
+
+  mie_clock_gate u_node_base_gate (
+    .clk     (clk),
+    .en      (write_node_base),
+    .test_en (scan_en),
+    .gclk    (node_base_clock)
+  );
+
+  always_ff @(posedge node_base_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      node_base_high <= '0;
+    end else begin
+      node_base_high <= c_wdata[31:5];
+    end
+  end
+
+  mie_clock_gate u_snap_interval_gate (
+    .clk     (clk),
+    .en      (write_snap_interval),
+    .test_en (scan_en),
+    .gclk    (snap_interval_clock)
+  );
+
+  always_ff @(posedge snap_interval_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_interval <= '0;
+    end else begin
+      snap_interval <= c_wdata;
+    end
+  end
+
+  // The time-out stays on clk because its reset value is not zero. A two-state simulation that starts
+  // in reset sees no reset edge, and behind a closed gate the register would keep zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flash_timeout <= FLASH_TIMEOUT_DEFAULT;
+    end else if (write_flash_timeout) begin
+      flash_timeout <= c_wdata;
     end
   end
 
@@ -138,15 +186,22 @@ module mie_core_regs (
 
   // KEY
   // KEYk byte j is key byte 4k+j, and key byte 0 sits in bits [127:120]
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (write_key[k]) begin
-          for (int j = 0; j < 4; j++) begin
-            key[127 - 8 * (4 * k + j) -: 8] <= c_wdata[8 * j +: 8];
-          end
+  for (genvar k = 0; k < 4; k++) begin : g_key_word
+    logic key_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (write_key[k]),
+      .test_en (scan_en),
+      .gclk    (key_clock)
+    );
+
+    always_ff @(posedge key_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        key[127 - 32 * k -: 32] <= '0;
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          key[127 - 8 * (4 * k + j) -: 8] <= c_wdata[8 * j +: 8];
         end
       end
     end
@@ -200,12 +255,21 @@ module mie_core_regs (
   // INTEGRITY ERRORS
   logic [31:0] error_count;
   logic [19:0] error_index;
+  logic        error_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mie_clock_gate u_error_gate (
+    .clk     (clk),
+    .en      (ev_integrity),
+    .test_en (scan_en),
+    .gclk    (error_clock)
+  );
+
+  // The count keeps its select, because the gate still opens once it stays at 32'hFFFF_FFFF
+  always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
       error_index <= '0;
-    end else if (ev_integrity) begin
+    end else begin
       error_index <= ev_integrity_index;
       if (error_count != 32'hFFFF_FFFF) begin
         error_count <= error_count + 32'd1;
