@@ -226,24 +226,53 @@ module mie_walker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_walk_pending   <= 1'b0;
-      event_walk_index     <= '0;
       event_resign_pending <= 1'b0;
-      event_resign_index   <= '0;
       ev_dram_error        <= 1'b0;
     end else begin
       if (event_walk_set) begin
         event_walk_pending <= 1'b1;
-        event_walk_index   <= event_walk_new;
       end else if (!event_read) begin
         event_walk_pending <= 1'b0;
       end
       if (event_resign_set) begin
         event_resign_pending <= 1'b1;
-        event_resign_index   <= event_resign_new;
       end else if (!event_read && !event_walk_pending) begin
         event_resign_pending <= 1'b0;
       end
       ev_dram_error <= dram_error_read | dram_error_write | dram_error_walk;
+    end
+  end
+
+  logic        event_walk_clock;
+  logic        event_resign_clock;
+
+  mie_clock_gate u_event_walk_gate (
+    .clk     (clk),
+    .en      (event_walk_set),
+    .test_en (scan_en),
+    .gclk    (event_walk_clock)
+  );
+
+  always_ff @(posedge event_walk_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      event_walk_index <= '0;
+    end else begin
+      event_walk_index <= event_walk_new;
+    end
+  end
+
+  mie_clock_gate u_event_resign_gate (
+    .clk     (clk),
+    .en      (event_resign_set),
+    .test_en (scan_en),
+    .gclk    (event_resign_clock)
+  );
+
+  always_ff @(posedge event_resign_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      event_resign_index <= '0;
+    end else begin
+      event_resign_index <= event_resign_new;
     end
   end
 
@@ -1328,50 +1357,31 @@ module mie_walker #(
       clear_set     <= '0;
       clear_request <= 1'b0;
       miss_pending  <= 1'b0;
-      miss_target   <= '0;
-      target        <= '0;
       level         <= '0;
       parent_root   <= 1'b0;
       parent_way    <= 1'b0;
-      parent_set    <= '0;
-      fill_node     <= '0;
       fill_beats    <= '0;
       fill_err      <= 1'b0;
       place_way     <= 1'b0;
-      place_set     <= '0;
-      cascade_node  <= '0;
       cascade_child <= '0;
-      evict_node    <= '0;
       evict_way     <= 1'b0;
-      evict_set     <= '0;
       evict_dirty   <= 1'b0;
       evict_parent_way <= 1'b0;
-      evict_parent_set <= '0;
-      wb_node       <= '0;
       wb_log        <= 1'b0;
       wb_flush      <= 1'b0;
       wb_overflow   <= 1'b0;
       sibling       <= '0;
-      sibling_node  <= '0;
       sibling_beats <= '0;
       sibling_err   <= 1'b0;
       sibling_zero  <= 1'b0;
-      flush_cursor  <= '0;
       flush_writes  <= '0;
       flush_failed  <= 1'b0;
-      parent_block  <= '0;
-      evict_block   <= '0;
-      wb_block      <= '0;
-      wb_old_parent <= '0;
-      wb_new_parent <= '0;
-      wb_tag        <= '0;
     end else begin
       if (cache_clear) begin
         clear_request <= 1'b1;
       end
       if (miss_valid) begin
         miss_pending <= 1'b1;
-        miss_target  <= miss_node;
       end
 
       // node fetch beats
@@ -1411,11 +1421,9 @@ module mie_walker #(
             state         <= S_CLEAR_WAIT;
           end else if (miss_pending) begin
             miss_pending <= miss_valid;
-            target       <= miss_target;
             level        <= 3'd1;
             state        <= S_CLIMB;
           end else if (flush_accept) begin
-            flush_cursor <= flush_node;
             flush_failed <= 1'b0;
             state        <= S_FL_CLEAN;
           end
@@ -1430,16 +1438,13 @@ module mie_walker #(
         S_CLIMB_WAIT: begin
           if (walker_result) begin
             if (res_hit) begin
-              parent_block <= res_old;
-              parent_root  <= 1'b0;
-              parent_way   <= res_way;
-              parent_set   <= res_set;
-              level        <= level - 3'd1;
-              state        <= S_FILL;
+              parent_root <= 1'b0;
+              parent_way  <= res_way;
+              level       <= level - 3'd1;
+              state       <= S_FILL;
             end else if (level == 3'd5) begin
-              parent_block <= root_block;
-              parent_root  <= 1'b1;
-              state        <= S_FILL;
+              parent_root <= 1'b1;
+              state       <= S_FILL;
             end else begin
               level <= level + 3'd1;
               state <= S_CLIMB;
@@ -1449,7 +1454,6 @@ module mie_walker #(
 
         // fill one level
         S_FILL: begin
-          fill_node <= fill_next;
           if (fill_next_zero) begin
             state <= S_PLACE_HOLD;
           end else begin
@@ -1484,7 +1488,6 @@ module mie_walker #(
 
         // find a way
         S_PLACE_HOLD: begin
-          place_set <= hash_set;
           if (idle) begin
             state <= S_PLACE_READ;
           end
@@ -1503,18 +1506,10 @@ module mie_walker #(
           end else if (!way_valid[1]) begin
             place_way <= 1'b1;
             state     <= S_INSTALL;
-          end else if (!way_pinned[lru_victim]) begin
-            evict_node <= way_node[lru_victim];
-            state      <= S_EV_PROBE;
-          end else if (!way_pinned[!lru_victim]) begin
-            evict_node <= way_node[!lru_victim];
-            state      <= S_EV_PROBE;
-          end else if (way_ancestor[lru_victim]) begin
-            cascade_node <= way_node[!lru_victim];
-            state        <= S_CASCADE;
+          end else if (!way_pinned[lru_victim] || !way_pinned[!lru_victim]) begin
+            state <= S_EV_PROBE;
           end else begin
-            cascade_node <= way_node[lru_victim];
-            state        <= S_CASCADE;
+            state <= S_CASCADE;
           end
         end
         S_INSTALL: begin
@@ -1530,10 +1525,8 @@ module mie_walker #(
           state <= S_NEXT;
         end
         S_NEXT: begin
-          parent_block <= fill_block;
-          parent_root  <= 1'b0;
-          parent_way   <= place_way;
-          parent_set   <= place_set;
+          parent_root <= 1'b0;
+          parent_way  <= place_way;
           if (level == 3'd0) begin
             state <= S_IDLE;
           end else begin
@@ -1553,8 +1546,7 @@ module mie_walker #(
             if (!res_hit) begin
               state <= S_PLACE_HOLD;
             end else if (res_tag[25:22] == 4'd0) begin
-              evict_node <= cascade_node;
-              state      <= S_EV_PROBE;
+              state <= S_EV_PROBE;
             end else begin
               cascade_child <= '0;
               state         <= S_CHILD;
@@ -1569,17 +1561,14 @@ module mie_walker #(
         S_CHILD_WAIT: begin
           if (walker_result) begin
             if (res_hit) begin
-              cascade_node  <= res_node;
               cascade_child <= '0;
               if (res_tag[25:22] == 4'd0) begin
-                evict_node <= res_node;
-                state      <= S_EV_PROBE;
+                state <= S_EV_PROBE;
               end else begin
                 state <= S_CHILD;
               end
             end else if (cascade_child == 3'd7) begin
-              evict_node <= cascade_node;
-              state      <= S_EV_PROBE;
+              state <= S_EV_PROBE;
             end else begin
               cascade_child <= cascade_child + 3'd1;
               state         <= S_CHILD;
@@ -1598,9 +1587,7 @@ module mie_walker #(
             if (!res_hit) begin
               state <= evict_return;
             end else begin
-              evict_block <= res_old;
               evict_way   <= res_way;
-              evict_set   <= res_set;
               evict_dirty <= res_tag[1];
               state       <= S_EV_PARENT;
             end
@@ -1614,10 +1601,7 @@ module mie_walker #(
         S_EV_PARENT_WAIT: begin
           if (walker_result) begin
             evict_parent_way <= res_way;
-            evict_parent_set <= res_set;
             if (evict_dirty) begin
-              wb_node   <= evict_node;
-              wb_block  <= evict_block;
               wb_log    <= 1'b1;
               wb_flush  <= 1'b0;
               wb_return <= S_EV_HOLD;
@@ -1657,10 +1641,8 @@ module mie_walker #(
           if (walker_result && res_held) begin
             state <= S_HALT;
           end else if (walker_result) begin
-            wb_old_parent <= res_old;
-            wb_new_parent <= res_new;
-            wb_overflow   <= res_overflow;
-            state         <= S_WB_SIGN;
+            wb_overflow <= res_overflow;
+            state       <= S_WB_SIGN;
           end
         end
         S_WB_SIGN: begin
@@ -1670,8 +1652,7 @@ module mie_walker #(
         end
         S_WB_SIGN_WAIT: begin
           if (node_done) begin
-            wb_tag <= node_tag;
-            state  <= S_WB_WRITE;
+            state <= S_WB_WRITE;
           end
         end
         S_WB_WRITE: begin
@@ -1688,7 +1669,6 @@ module mie_walker #(
           end else if (sibling_skip) begin
             sibling <= sibling + 4'd1;
           end else begin
-            sibling_node  <= sibling_next;
             sibling_zero  <= sibling_next_zero;
             sibling_beats <= '0;
             sibling_err   <= 1'b0;
@@ -1745,8 +1725,6 @@ module mie_walker #(
         S_FL_CLEAN_WAIT: begin
           if (walker_result) begin
             if (res_hit && res_tag[1]) begin
-              wb_node   <= flush_cursor;
-              wb_block  <= res_old;
               wb_log    <= 1'b0;
               wb_flush  <= 1'b1;
               wb_return <= S_FL_UP;
@@ -1760,8 +1738,7 @@ module mie_walker #(
           if (flush_cursor[19:17] == 3'd5) begin
             state <= S_FL_WAIT;
           end else begin
-            flush_cursor <= parent_of(flush_cursor);
-            state        <= S_FL_CLEAN;
+            state <= S_FL_CLEAN;
           end
         end
         S_FL_WAIT: begin
@@ -1779,28 +1756,384 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (node_beat_fill && rdata_beat == 2'd0) begin
-      fill_block <= rdata_data;
+  // NODE REGISTER LOADS
+  logic target_load;
+  logic fill_node_load;
+  logic evict_node_load;
+  logic cascade_node_load;
+  logic sibling_node_load;
+  logic flush_cursor_load;
+  logic parent_block_load;
+  logic parent_set_load;
+  logic place_set_load;
+  logic evict_load;
+  logic evict_parent_load;
+  logic write_back_load;
+  logic wb_parent_load;
+  logic wb_tag_load;
+
+  assign target_load       = (state == S_IDLE) & !clear_request & miss_pending;
+  assign fill_node_load    = (state == S_FILL);
+  assign evict_node_load   = (state == S_PLACE) & way_valid[0] & way_valid[1]
+                           & (!way_pinned[lru_victim] | !way_pinned[!lru_victim])
+                           | (state == S_CASCADE_WAIT) & walker_result & res_hit & (res_tag[25:22] == 4'd0)
+                           | (state == S_CHILD_WAIT) & walker_result
+                           & (res_hit ? (res_tag[25:22] == 4'd0) : (cascade_child == 3'd7));
+  assign cascade_node_load = (state == S_PLACE) & way_valid[0] & way_valid[1]
+                           & way_pinned[lru_victim] & way_pinned[!lru_victim]
+                           | (state == S_CHILD_WAIT) & walker_result & res_hit;
+  assign sibling_node_load = (state == S_RS_NEXT) & (sibling != 4'd8) & !sibling_skip;
+  assign flush_cursor_load = flush_accept | (state == S_FL_UP) & (flush_cursor[19:17] != 3'd5);
+  assign parent_block_load = (state == S_CLIMB_WAIT) & walker_result & (res_hit | (level == 3'd5))
+                           | (state == S_NEXT);
+  assign parent_set_load   = (state == S_CLIMB_WAIT) & walker_result & res_hit | (state == S_NEXT);
+  assign place_set_load    = (state == S_PLACE_HOLD);
+  assign evict_load        = (state == S_EV_PROBE_WAIT) & walker_result & res_hit;
+  assign evict_parent_load = (state == S_EV_PARENT_WAIT) & walker_result;
+  assign write_back_load   = (state == S_EV_PARENT_WAIT) & walker_result & evict_dirty
+                           | (state == S_FL_CLEAN_WAIT) & walker_result & res_hit & res_tag[1];
+  assign wb_parent_load    = (state == S_WB_INC_WAIT) & walker_result & !res_held;
+  assign wb_tag_load       = (state == S_WB_SIGN_WAIT) & node_done;
+
+  // NODE REGISTERS
+  logic target_clock;
+  logic miss_target_clock;
+  logic fill_node_clock;
+  logic evict_node_clock;
+  logic cascade_node_clock;
+  logic sibling_node_clock;
+  logic flush_cursor_clock;
+
+  mie_clock_gate u_target_gate (
+    .clk     (clk),
+    .en      (target_load),
+    .test_en (scan_en),
+    .gclk    (target_clock)
+  );
+
+  always_ff @(posedge target_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      target <= '0;
+    end else begin
+      target <= miss_target;
     end
-    if (node_beat_fill && rdata_beat == 2'd1) begin
-      fill_tag <= rdata_data[63:0];
+  end
+
+  mie_clock_gate u_miss_target_gate (
+    .clk     (clk),
+    .en      (miss_valid),
+    .test_en (scan_en),
+    .gclk    (miss_target_clock)
+  );
+
+  always_ff @(posedge miss_target_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_target <= '0;
+    end else begin
+      miss_target <= miss_node;
     end
-    if (node_beat_sibling && rdata_beat == 2'd0) begin
-      sibling_block <= rdata_data;
+  end
+
+  mie_clock_gate u_fill_node_gate (
+    .clk     (clk),
+    .en      (fill_node_load),
+    .test_en (scan_en),
+    .gclk    (fill_node_clock)
+  );
+
+  always_ff @(posedge fill_node_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_node <= '0;
+    end else begin
+      fill_node <= fill_next;
     end
-    if (node_beat_sibling && rdata_beat == 2'd1) begin
-      sibling_tag <= rdata_data[63:0];
+  end
+
+  mie_clock_gate u_evict_node_gate (
+    .clk     (clk),
+    .en      (evict_node_load),
+    .test_en (scan_en),
+    .gclk    (evict_node_clock)
+  );
+
+  always_ff @(posedge evict_node_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_node <= '0;
+    end else if (state == S_PLACE) begin
+      evict_node <= way_pinned[lru_victim] ? way_node[!lru_victim] : way_node[lru_victim];
+    end else if (state == S_CHILD_WAIT && res_hit) begin
+      evict_node <= res_node;
+    end else begin
+      evict_node <= cascade_node;
     end
-    if (state == S_FILL && fill_next_zero) begin
-      fill_block <= '0;
+  end
+
+  mie_clock_gate u_cascade_node_gate (
+    .clk     (clk),
+    .en      (cascade_node_load),
+    .test_en (scan_en),
+    .gclk    (cascade_node_clock)
+  );
+
+  always_ff @(posedge cascade_node_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cascade_node <= '0;
+    end else if (state == S_PLACE) begin
+      cascade_node <= way_ancestor[lru_victim] ? way_node[!lru_victim] : way_node[lru_victim];
+    end else begin
+      cascade_node <= res_node;
     end
-    if (state == S_RS_NEXT && !sibling_skip && sibling != 4'd8 && sibling_next_zero) begin
-      sibling_block <= '0;
+  end
+
+  mie_clock_gate u_sibling_node_gate (
+    .clk     (clk),
+    .en      (sibling_node_load),
+    .test_en (scan_en),
+    .gclk    (sibling_node_clock)
+  );
+
+  always_ff @(posedge sibling_node_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sibling_node <= '0;
+    end else begin
+      sibling_node <= sibling_next;
     end
-    if (state == S_RS_JOB_WAIT && node_done && (sibling_zero || node_tag_old == sibling_tag)) begin
-      sibling_tag <= node_tag;
+  end
+
+  mie_clock_gate u_flush_cursor_gate (
+    .clk     (clk),
+    .en      (flush_cursor_load),
+    .test_en (scan_en),
+    .gclk    (flush_cursor_clock)
+  );
+
+  always_ff @(posedge flush_cursor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_cursor <= '0;
+    end else if (state == S_FL_UP) begin
+      flush_cursor <= parent_of(flush_cursor);
+    end else begin
+      flush_cursor <= flush_node;
     end
+  end
+
+  // SET REGISTERS
+  logic parent_set_clock;
+  logic place_set_clock;
+  logic evict_set_clock;
+  logic evict_parent_set_clock;
+
+  mie_clock_gate u_parent_set_gate (
+    .clk     (clk),
+    .en      (parent_set_load),
+    .test_en (scan_en),
+    .gclk    (parent_set_clock)
+  );
+
+  always_ff @(posedge parent_set_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      parent_set <= '0;
+    end else if (state == S_NEXT) begin
+      parent_set <= place_set;
+    end else begin
+      parent_set <= res_set;
+    end
+  end
+
+  mie_clock_gate u_place_set_gate (
+    .clk     (clk),
+    .en      (place_set_load),
+    .test_en (scan_en),
+    .gclk    (place_set_clock)
+  );
+
+  always_ff @(posedge place_set_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      place_set <= '0;
+    end else begin
+      place_set <= hash_set;
+    end
+  end
+
+  mie_clock_gate u_evict_set_gate (
+    .clk     (clk),
+    .en      (evict_load),
+    .test_en (scan_en),
+    .gclk    (evict_set_clock)
+  );
+
+  always_ff @(posedge evict_set_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_set <= '0;
+    end else begin
+      evict_set <= res_set;
+    end
+  end
+
+  mie_clock_gate u_evict_parent_set_gate (
+    .clk     (clk),
+    .en      (evict_parent_load),
+    .test_en (scan_en),
+    .gclk    (evict_parent_set_clock)
+  );
+
+  always_ff @(posedge evict_parent_set_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_parent_set <= '0;
+    end else begin
+      evict_parent_set <= res_set;
+    end
+  end
+
+  // BLOCK REGISTERS
+  logic parent_block_clock;
+  logic evict_block_clock;
+  logic write_back_clock;
+  logic wb_parent_clock;
+  logic wb_tag_clock;
+
+  mie_clock_gate u_parent_block_gate (
+    .clk     (clk),
+    .en      (parent_block_load),
+    .test_en (scan_en),
+    .gclk    (parent_block_clock)
+  );
+
+  always_ff @(posedge parent_block_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      parent_block <= '0;
+    end else if (state == S_NEXT) begin
+      parent_block <= fill_block;
+    end else if (res_hit) begin
+      parent_block <= res_old;
+    end else begin
+      parent_block <= root_block;
+    end
+  end
+
+  mie_clock_gate u_evict_block_gate (
+    .clk     (clk),
+    .en      (evict_load),
+    .test_en (scan_en),
+    .gclk    (evict_block_clock)
+  );
+
+  always_ff @(posedge evict_block_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_block <= '0;
+    end else begin
+      evict_block <= res_old;
+    end
+  end
+
+  mie_clock_gate u_write_back_gate (
+    .clk     (clk),
+    .en      (write_back_load),
+    .test_en (scan_en),
+    .gclk    (write_back_clock)
+  );
+
+  always_ff @(posedge write_back_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_node  <= '0;
+      wb_block <= '0;
+    end else if (state == S_EV_PARENT_WAIT) begin
+      wb_node  <= evict_node;
+      wb_block <= evict_block;
+    end else begin
+      wb_node  <= flush_cursor;
+      wb_block <= res_old;
+    end
+  end
+
+  mie_clock_gate u_wb_parent_gate (
+    .clk     (clk),
+    .en      (wb_parent_load),
+    .test_en (scan_en),
+    .gclk    (wb_parent_clock)
+  );
+
+  always_ff @(posedge wb_parent_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_old_parent <= '0;
+      wb_new_parent <= '0;
+    end else begin
+      wb_old_parent <= res_old;
+      wb_new_parent <= res_new;
+    end
+  end
+
+  mie_clock_gate u_wb_tag_gate (
+    .clk     (clk),
+    .en      (wb_tag_load),
+    .test_en (scan_en),
+    .gclk    (wb_tag_clock)
+  );
+
+  always_ff @(posedge wb_tag_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_tag <= '0;
+    end else begin
+      wb_tag <= node_tag;
+    end
+  end
+
+  // FETCHED BLOCKS
+  // A never-written block loads zeros in place of its fetch, and a re-signed sibling takes its new tag.
+  logic fill_zero_load;
+  logic sibling_zero_load;
+  logic sibling_sign_load;
+  logic fill_block_clock;
+  logic fill_tag_clock;
+  logic sibling_block_clock;
+  logic sibling_tag_clock;
+
+  assign fill_zero_load    = (state == S_FILL) & fill_next_zero;
+  assign sibling_zero_load = sibling_node_load & sibling_next_zero;
+  assign sibling_sign_load = (state == S_RS_JOB_WAIT) & node_done & (sibling_zero | (node_tag_old == sibling_tag));
+
+  mie_clock_gate u_fill_block_gate (
+    .clk     (clk),
+    .en      (node_beat_fill & (rdata_beat == 2'd0) | fill_zero_load),
+    .test_en (scan_en),
+    .gclk    (fill_block_clock)
+  );
+
+  always_ff @(posedge fill_block_clock) begin
+    fill_block <= fill_zero_load ? '0 : rdata_data;
+  end
+
+  mie_clock_gate u_fill_tag_gate (
+    .clk     (clk),
+    .en      (node_beat_fill & (rdata_beat == 2'd1)),
+    .test_en (scan_en),
+    .gclk    (fill_tag_clock)
+  );
+
+  always_ff @(posedge fill_tag_clock) begin
+    fill_tag <= rdata_data[63:0];
+  end
+
+  mie_clock_gate u_sibling_block_gate (
+    .clk     (clk),
+    .en      (node_beat_sibling & (rdata_beat == 2'd0) | sibling_zero_load),
+    .test_en (scan_en),
+    .gclk    (sibling_block_clock)
+  );
+
+  always_ff @(posedge sibling_block_clock) begin
+    sibling_block <= sibling_zero_load ? '0 : rdata_data;
+  end
+
+  mie_clock_gate u_sibling_tag_gate (
+    .clk     (clk),
+    .en      (node_beat_sibling & (rdata_beat == 2'd1) | sibling_sign_load),
+    .test_en (scan_en),
+    .gclk    (sibling_tag_clock)
+  );
+
+  always_ff @(posedge sibling_tag_clock) begin
+    sibling_tag <= sibling_sign_load ? node_tag : rdata_data[63:0];
   end
 
   // LINE RE-SIGN SEQUENCE
@@ -1931,6 +2264,7 @@ module mie_walker #(
   // and a third refuses every line write.
   logic        last_valid [2];
   logic [19:0] last_node  [2];
+  logic [19:0] last_node_copy [2];
   logic        last_all;
   logic        leaf_refused;
   logic        root_last;
@@ -1948,7 +2282,8 @@ module mie_walker #(
                         & (fill_block[63:32] == session) & (&fill_block[31:2]);
   assign found          = increment_last | install_last;
   assign found_node     = increment_last ? res_node : fill_node;
-  assign found_known    = (last_valid[0] & (last_node[0] == found_node)) | (last_valid[1] & (last_node[1] == found_node));
+  assign found_known    = (last_valid[0] & (last_node_copy[0] == found_node))
+                        | (last_valid[1] & (last_node_copy[1] == found_node));
   assign issue_leaf     = iss_line[19:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1982,19 +2317,35 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (found && !found_known && !last_valid[0]) begin
-      last_node[0] <= found_node;
-    end
-    if (found && !found_known && last_valid[0] && !last_valid[1]) begin
-      last_node[1] <= found_node;
+  // The enables keep the tests of the valid bits. On found alone, both entries would take the same block.
+  logic [1:0]  last_load;
+
+  assign last_load[0] = found & !found_known & !last_valid[0];
+  assign last_load[1] = found & !found_known & last_valid[0] & !last_valid[1];
+
+  for (genvar e = 0; e < 2; e++) begin : g_last_node
+    logic node_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (last_load[e]),
+      .test_en (scan_en),
+      .gclk    (node_clock)
+    );
+
+    always_ff @(posedge node_clock) begin
+      last_node[e] <= found_node;
     end
   end
+
+  // The entries are read through a copy of the whole array. Read by entry, the array is taken for a
+  // memory with a write clock for each entry, which the open tools' memory mapping refuses.
+  assign last_node_copy = last_node;
 
   always_comb begin
     iss_refuse = last_all | root_last;
     for (int e = 0; e < 2; e++) begin
-      if (last_valid[e] && ancestor({3'd0, issue_leaf}, last_node[e][19:17]) == last_node[e]) begin
+      if (last_valid[e] && ancestor({3'd0, issue_leaf}, last_node_copy[e][19:17]) == last_node_copy[e]) begin
         iss_refuse = 1'b1;
       end
     end
