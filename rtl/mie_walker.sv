@@ -268,9 +268,11 @@ module mie_walker #(
   // WRITE ENTRIES
   logic [3:0]   w_committed;
   logic [71:0]  w_count [4];           // {minor, major} committed for the line
+  logic [71:0]  w_count_copy [4];
   logic [3:0]   w_line_issued;
   logic [3:0]   w_tag_ready;
   logic [63:0]  w_tag [4];
+  logic [63:0]  w_tag_copy [4];
   logic [3:0]   w_tag_issued;
   logic [3:0]   w_line_resp;
   logic [3:0]   bdone_pending;
@@ -280,10 +282,13 @@ module mie_walker #(
   logic [3:0]   r_line_issued;
   logic [3:0]   r_tag_issued;
   logic [71:0]  r_count [4];           // {minor, major} taken at lookup
+  logic [71:0]  r_count_copy [4];
   logic [2:0]   r_beats [4];
   logic [63:0]  r_dram_tag [4];
+  logic [63:0]  r_dram_tag_copy [4];
   logic [3:0]   r_dram_tag_valid;
   logic [63:0]  r_mac [4];
+  logic [63:0]  r_mac_copy [4];
   logic [3:0]   r_mac_valid;
   logic [3:0]   r_err;
   logic [3:0]   rdone_pending;
@@ -867,7 +872,7 @@ module mie_walker #(
     stage_set    = 1'b0;
     stage_idx    = free_stage;
     stage_id     = read_pick;
-    stage_ctr    = {r_count[read_pick][63:0], r_count[read_pick][71:64], generation,
+    stage_ctr    = {r_count_copy[read_pick][63:0], r_count_copy[read_pick][71:64], generation,
                     entry_line[4 + read_pick], 4'h1};
     stage_new    = next_new_beat;
     stage_resign = 1'b0;
@@ -955,7 +960,7 @@ module mie_walker #(
       wr_kind  = write_pick_line ? KIND_LINE : KIND_TAG;
       wr_index = entry_line[4'(write_pick)];
       wr_tag   = {1'b0, write_pick};
-      wr_data  = {192'd0, w_tag_ready[write_pick] ? w_tag[write_pick] : write_tag_value[write_pick]};
+      wr_data  = {192'd0, w_tag_ready[write_pick] ? w_tag_copy[write_pick] : write_tag_value[write_pick]};
     end
   end
 
@@ -1110,21 +1115,37 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (take_write && res_buf == 2'(b)) begin
-        w_count[b] <= {minor_of(res_new, res_slot), res_new[63:0]};
-      end
-      if (write_tag_in[b]) begin
-        w_tag[b] <= write_tag_value[b];
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_write_entry
+    logic count_clock;
+    logic tag_clock;
+
+    mie_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      (take_write & (res_buf == 2'(b))),
+      .test_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      w_count[b] <= {minor_of(res_new, res_slot), res_new[63:0]};
+    end
+
+    mie_clock_gate u_tag_gate (
+      .clk     (clk),
+      .en      (write_tag_in[b]),
+      .test_en (scan_en),
+      .gclk    (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      w_tag[b] <= write_tag_value[b];
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       wctr_valid[b]             = w_committed[b];
-      wctr_beat[128 * b +: 128] = {w_count[b][63:0], w_count[b][71:64], generation, entry_line[b], 4'h1};
+      wctr_beat[128 * b +: 128] = {w_count_copy[b][63:0], w_count_copy[b][71:64], generation, entry_line[b], 4'h1};
     end
   end
 
@@ -1183,7 +1204,7 @@ module mie_walker #(
           rdone_pending_zero[r] <= 1'b0;
         end else if (read_verdict_ready[r]) begin
           rdone_pending[r]      <= 1'b1;
-          rdone_pending_ok[r]   <= !r_err[r] & ((r_mac_valid[r] ? r_mac[r] : read_mac_value[r]) == r_dram_tag[r]);
+          rdone_pending_ok[r]   <= !r_err[r] & ((r_mac_valid[r] ? r_mac_copy[r] : read_mac_value[r]) == r_dram_tag_copy[r]);
           rdone_pending_zero[r] <= 1'b0;
           r_mac_valid[r]        <= 1'b0;
         end
@@ -1207,19 +1228,47 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      if (take_read && res_buf == 2'(r)) begin
-        r_count[r] <= {minor_of(res_old, res_slot), res_old[63:0]};
-      end
-      if (read_tag_beat && rdata_tag[1:0] == 2'(r)) begin
-        r_dram_tag[r] <= rdata_data[63:0];
-      end
-      if (read_mac_in[r]) begin
-        r_mac[r] <= read_mac_value[r];
-      end
+  for (genvar r = 0; r < 4; r++) begin : g_read_entry
+    logic count_clock;
+    logic dram_tag_clock;
+    logic mac_clock;
+
+    mie_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      (take_read & (res_buf == 2'(r))),
+      .test_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      r_count[r] <= {minor_of(res_old, res_slot), res_old[63:0]};
+    end
+
+    mie_clock_gate u_dram_tag_gate (
+      .clk     (clk),
+      .en      (read_tag_beat & (rdata_tag[1:0] == 2'(r))),
+      .test_en (scan_en),
+      .gclk    (dram_tag_clock)
+    );
+
+    always_ff @(posedge dram_tag_clock) begin
+      r_dram_tag[r] <= rdata_data[63:0];
+    end
+
+    mie_clock_gate u_mac_gate (
+      .clk     (clk),
+      .en      (read_mac_in[r]),
+      .test_en (scan_en),
+      .gclk    (mac_clock)
+    );
+
+    always_ff @(posedge mac_clock) begin
+      r_mac[r] <= read_mac_value[r];
     end
   end
+
+  assign w_count_copy = w_count;
+  assign w_tag_copy   = w_tag;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -1291,6 +1340,10 @@ module mie_walker #(
   assign flush_error = flush_failed;
   assign root_write  = (state == S_WB_INC_WAIT) & walker_result & (wb_node[19:17] == 3'd5);
   assign root_wdata  = res_new;
+
+  assign r_count_copy    = r_count;
+  assign r_dram_tag_copy = r_dram_tag;
+  assign r_mac_copy      = r_mac;
 
   always_comb begin
     event_walk_set  = 1'b0;
