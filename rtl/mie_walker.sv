@@ -318,8 +318,19 @@ module mie_walker #(
   logic         queue_pop;
   logic [1:0]   queue_count;
 
-  assign queue_push  = take_write & res_overflow;
-  assign queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
+  // The gated arrays are read through copies of the whole array. Read by index alone, such an array
+  // is taken for a memory with a write clock for each row, which the open tools' memory mapping refuses.
+  logic [16:0]  queue_leaf_copy [2];
+  logic [2:0]   queue_slot_copy [2];
+  logic [127:0] queue_old_copy  [2];
+  logic [127:0] queue_new_copy  [2];
+
+  assign queue_leaf_copy = queue_leaf;
+  assign queue_slot_copy = queue_slot;
+  assign queue_old_copy  = queue_old;
+  assign queue_new_copy  = queue_new;
+  assign queue_push      = take_write & res_overflow;
+  assign queue_count     = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,40 +350,66 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_leaf[0] <= queue_leaf[1];
-      queue_slot[0] <= queue_slot[1];
-      queue_old[0]  <= queue_old[1];
-      queue_new[0]  <= queue_new[1];
+  // A pop moves entry 1 down even when it is empty. A push lands in entry 0 when that entry is
+  // free after the pop, otherwise in entry 1.
+  logic         queue_push_head;
+  logic [1:0]   queue_load;
+  logic         queue_head_clock;
+  logic         queue_tail_clock;
+
+  assign queue_push_head = queue_push & !(queue_pop ? queue_valid[1] : queue_valid[0]);
+  assign queue_load[0]   = queue_pop | queue_push_head;
+  assign queue_load[1]   = queue_push & !queue_push_head;
+
+  mie_clock_gate u_queue_head_gate (
+    .clk     (clk),
+    .en      (queue_load[0]),
+    .test_en (scan_en),
+    .gclk    (queue_head_clock)
+  );
+
+  always_ff @(posedge queue_head_clock) begin
+    if (queue_push_head) begin
+      queue_leaf[0] <= res_node[16:0];
+      queue_slot[0] <= res_slot;
+      queue_old[0]  <= res_old;
+      queue_new[0]  <= res_new;
+    end else begin
+      queue_leaf[0] <= queue_leaf_copy[1];
+      queue_slot[0] <= queue_slot_copy[1];
+      queue_old[0]  <= queue_old_copy[1];
+      queue_new[0]  <= queue_new_copy[1];
     end
-    if (queue_push) begin
-      if (queue_pop ? queue_valid[1] : queue_valid[0]) begin
-        queue_leaf[1] <= res_node[16:0];
-        queue_slot[1] <= res_slot;
-        queue_old[1]  <= res_old;
-        queue_new[1]  <= res_new;
-      end else begin
-        queue_leaf[0] <= res_node[16:0];
-        queue_slot[0] <= res_slot;
-        queue_old[0]  <= res_old;
-        queue_new[0]  <= res_new;
-      end
-    end
+  end
+
+  mie_clock_gate u_queue_tail_gate (
+    .clk     (clk),
+    .en      (queue_load[1]),
+    .test_en (scan_en),
+    .gclk    (queue_tail_clock)
+  );
+
+  always_ff @(posedge queue_tail_clock) begin
+    queue_leaf[1] <= res_node[16:0];
+    queue_slot[1] <= res_slot;
+    queue_old[1]  <= res_old;
+    queue_new[1]  <= res_new;
   end
 
   // LOG FIFO
   logic [19:0] log_fifo [4];
+  logic [19:0] log_fifo_copy [4];
   logic [1:0]  log_read_ptr;
   logic [1:0]  log_write_ptr;
   logic [2:0]  log_count;
   logic        log_push;
   logic        log_pop;
 
-  assign log_push  = res_valid & res_dirtied;
-  assign log_valid = (log_count != 3'd0);
-  assign log_node  = log_fifo[log_read_ptr];
-  assign log_pop   = log_valid & log_ready;
+  assign log_push      = res_valid & res_dirtied;
+  assign log_valid     = (log_count != 3'd0);
+  assign log_fifo_copy = log_fifo;
+  assign log_node      = log_fifo_copy[log_read_ptr];
+  assign log_pop       = log_valid & log_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,9 +427,18 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (log_push) begin
-      log_fifo[log_write_ptr] <= res_node;
+  for (genvar k = 0; k < 4; k++) begin : g_log_entry
+    logic entry_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (log_push & (log_write_ptr == 2'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      log_fifo[k] <= res_node;
     end
   end
 
@@ -404,7 +450,7 @@ module mie_walker #(
   always_comb begin
     stall_block = 1'b0;
     for (int q = 0; q < 2; q++) begin
-      if (queue_valid[q] && queue_leaf[q] == iss_line[19:3]) begin
+      if (queue_valid[q] && queue_leaf_copy[q] == iss_line[19:3]) begin
         stall_block = 1'b1;
       end
     end
@@ -866,7 +912,7 @@ module mie_walker #(
   logic x_stage_zero;
 
   assign x_stage_zero = (x_state == X_NEXT) & next_zero & !stage_busy[2] & (x_line_slot != 4'd8)
-                      & (x_line_slot[2:0] != queue_slot[0]);
+                      & (x_line_slot[2:0] != queue_slot_copy[0]);
 
   always_comb begin
     stage_set    = 1'b0;
@@ -1002,10 +1048,10 @@ module mie_walker #(
     if (take_read) begin
       entry_take[4 + res_buf] = 1'b1;
     end
-    if (x_state == X_NEXT && x_line_slot != 4'd8 && x_line_slot[2:0] != queue_slot[0]
+    if (x_state == X_NEXT && x_line_slot != 4'd8 && x_line_slot[2:0] != queue_slot_copy[0]
         && (!next_zero || x_stage_zero)) begin
       entry_take[8] = 1'b1;
-      take_line[8]  = {queue_leaf[0], x_line_slot[2:0]};
+      take_line[8]  = {queue_leaf_copy[0], x_line_slot[2:0]};
     end
   end
 
@@ -1142,6 +1188,9 @@ module mie_walker #(
     end
   end
 
+  assign w_count_copy = w_count;
+  assign w_tag_copy   = w_tag;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       wctr_valid[b]             = w_committed[b];
@@ -1266,9 +1315,6 @@ module mie_walker #(
       r_mac[r] <= read_mac_value[r];
     end
   end
-
-  assign w_count_copy = w_count;
-  assign w_tag_copy   = w_tag;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -1860,11 +1906,11 @@ module mie_walker #(
   logic         x_skip;
   logic         x_done_line;
 
-  assign next_line     = {queue_leaf[0], x_line_slot[2:0]};
-  assign next_zero     = (queue_old[0][63:0] == 64'd0) & (minor_of(queue_old[0], x_line_slot[2:0]) == 8'd0);
-  assign next_old_beat = line_beat(queue_old[0], x_line_slot[2:0], next_line, generation);
-  assign next_new_beat = line_beat(queue_new[0], x_line_slot[2:0], next_line, generation);
-  assign x_skip        = (x_line_slot[2:0] == queue_slot[0]) & (x_line_slot != 4'd8);
+  assign next_line     = {queue_leaf_copy[0], x_line_slot[2:0]};
+  assign next_zero     = (queue_old_copy[0][63:0] == 64'd0) & (minor_of(queue_old_copy[0], x_line_slot[2:0]) == 8'd0);
+  assign next_old_beat = line_beat(queue_old_copy[0], x_line_slot[2:0], next_line, generation);
+  assign next_new_beat = line_beat(queue_new_copy[0], x_line_slot[2:0], next_line, generation);
+  assign x_skip        = (x_line_slot[2:0] == queue_slot_copy[0]) & (x_line_slot != 4'd8);
   assign queue_pop     = (x_state == X_NEXT) & (x_line_slot == 4'd8);
   assign x_done_line   = (x_state == X_WAIT) & x_tag_valid
                        & (x_zero | (x_beats_done & x_dram_tag_valid));
