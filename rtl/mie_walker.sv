@@ -1066,24 +1066,10 @@ module mie_walker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_active <= '0;
-      for (int i = 0; i < 9; i++) begin
-        entry_dep[i]  <= '0;
-        entry_line[i] <= '0;
-      end
     end else begin
-      // A dependence ends when its entry is taken again, because the new
-      // occupant is younger than every entry that waited on the old one.
       for (int i = 0; i < 9; i++) begin
         if (entry_take[i]) begin
           entry_active[i] <= 1'b1;
-          entry_line[i]   <= take_line[i];
-        end
-        for (int j = 0; j < 9; j++) begin
-          if (entry_take[i]) begin
-            entry_dep[i][j] <= (j != i) & entry_pending[j] & (entry_line[j] == take_line[i]);
-          end else if (entry_take[j]) begin
-            entry_dep[i][j] <= 1'b0;
-          end
         end
       end
       for (int b = 0; b < 4; b++) begin
@@ -1100,6 +1086,56 @@ module mie_walker #(
       end
       if (wr_accept_resign_tag) begin
         entry_active[8] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_entry_line
+    logic line_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_take[i]),
+      .test_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge line_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_line[i] <= '0;
+      end else begin
+        entry_line[i] <= take_line[i];
+      end
+    end
+  end
+
+  // Every take opens the dependence gate, but a row loads only when its own entry or the entry of
+  // that column is taken, so the bits keep their hold.
+  logic entry_dep_clock;
+
+  mie_clock_gate u_entry_dep_gate (
+    .clk     (clk),
+    .en      (|entry_take),
+    .test_en (scan_en),
+    .gclk    (entry_dep_clock)
+  );
+
+  always_ff @(posedge entry_dep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 9; i++) begin
+        entry_dep[i] <= '0;
+      end
+    end else begin
+      // A dependence ends when its entry is taken again, because the new
+      // occupant is younger than every entry that waited on the old one.
+      for (int i = 0; i < 9; i++) begin
+        for (int j = 0; j < 9; j++) begin
+          if (entry_take[i]) begin
+            entry_dep[i][j] <= (j != i) & entry_pending[j] & (entry_line[j] == take_line[i]);
+          end else if (entry_take[j]) begin
+            entry_dep[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -1316,6 +1352,10 @@ module mie_walker #(
     end
   end
 
+  assign r_count_copy    = r_count;
+  assign r_dram_tag_copy = r_dram_tag;
+  assign r_mac_copy      = r_mac;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       read_verdict_ready[r] = entry_active[4 + r] & (r_mac_valid[r] | read_mac_in[r]) & r_dram_tag_valid[r]
@@ -1386,10 +1426,6 @@ module mie_walker #(
   assign flush_error = flush_failed;
   assign root_write  = (state == S_WB_INC_WAIT) & walker_result & (wb_node[19:17] == 3'd5);
   assign root_wdata  = res_new;
-
-  assign r_count_copy    = r_count;
-  assign r_dram_tag_copy = r_dram_tag;
-  assign r_mac_copy      = r_mac;
 
   always_comb begin
     event_walk_set  = 1'b0;
@@ -1919,7 +1955,6 @@ module mie_walker #(
     if (!rst_n) begin
       x_state          <= X_IDLE;
       x_line_slot      <= '0;
-      x_line           <= '0;
       x_zero           <= 1'b0;
       x_dram_tag_valid <= 1'b0;
       x_beats_done     <= 1'b0;
@@ -1959,7 +1994,6 @@ module mie_walker #(
           end
         end
         X_NEXT: begin
-          x_line           <= next_line;
           x_zero           <= next_zero;
           x_tag_valid      <= 1'b0;
           x_dram_tag_valid <= 1'b0;
@@ -2010,14 +2044,46 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resign_tag_in) begin
-      x_tag     <= resign_tag_new;
-      x_tag_old <= resign_tag_old;
+  logic x_line_clock;
+  logic x_tag_clock;
+  logic x_dram_tag_clock;
+
+  mie_clock_gate u_x_line_gate (
+    .clk     (clk),
+    .en      (x_state == X_NEXT),
+    .test_en (scan_en),
+    .gclk    (x_line_clock)
+  );
+
+  always_ff @(posedge x_line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      x_line <= '0;
+    end else begin
+      x_line <= next_line;
     end
-    if (rdata_valid && rdata_kind == KIND_TAG && rdata_tag == 3'd4) begin
-      x_dram_tag <= rdata_data[63:0];
-    end
+  end
+
+  mie_clock_gate u_x_tag_gate (
+    .clk     (clk),
+    .en      (resign_tag_in),
+    .test_en (scan_en),
+    .gclk    (x_tag_clock)
+  );
+
+  always_ff @(posedge x_tag_clock) begin
+    x_tag     <= resign_tag_new;
+    x_tag_old <= resign_tag_old;
+  end
+
+  mie_clock_gate u_x_dram_tag_gate (
+    .clk     (clk),
+    .en      (rdata_valid & (rdata_kind == KIND_TAG) & (rdata_tag == 3'd4)),
+    .test_en (scan_en),
+    .gclk    (x_dram_tag_clock)
+  );
+
+  always_ff @(posedge x_dram_tag_clock) begin
+    x_dram_tag <= rdata_data[63:0];
   end
 
   assign event_resign_set = (x_state == X_WAIT) & x_done_line & !x_zero & !x_err & (x_tag_old != x_dram_tag);
