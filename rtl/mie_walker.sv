@@ -297,9 +297,11 @@ module mie_walker #(
   // WRITE ENTRIES
   logic [3:0]   w_committed;
   logic [71:0]  w_count [4];           // {minor, major} committed for the line
+  logic [71:0]  w_count_copy [4];
   logic [3:0]   w_line_issued;
   logic [3:0]   w_tag_ready;
   logic [63:0]  w_tag [4];
+  logic [63:0]  w_tag_copy [4];
   logic [3:0]   w_tag_issued;
   logic [3:0]   w_line_resp;
   logic [3:0]   bdone_pending;
@@ -309,10 +311,13 @@ module mie_walker #(
   logic [3:0]   r_line_issued;
   logic [3:0]   r_tag_issued;
   logic [71:0]  r_count [4];           // {minor, major} taken at lookup
+  logic [71:0]  r_count_copy [4];
   logic [2:0]   r_beats [4];
   logic [63:0]  r_dram_tag [4];
+  logic [63:0]  r_dram_tag_copy [4];
   logic [3:0]   r_dram_tag_valid;
   logic [63:0]  r_mac [4];
+  logic [63:0]  r_mac_copy [4];
   logic [3:0]   r_mac_valid;
   logic [3:0]   r_err;
   logic [3:0]   rdone_pending;
@@ -342,8 +347,19 @@ module mie_walker #(
   logic         queue_pop;
   logic [1:0]   queue_count;
 
-  assign queue_push  = take_write & res_overflow;
-  assign queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
+  // The gated arrays are read through copies of the whole array. Read by index alone, such an array
+  // is taken for a memory with a write clock for each row, which the open tools' memory mapping refuses.
+  logic [16:0]  queue_leaf_copy [2];
+  logic [2:0]   queue_slot_copy [2];
+  logic [127:0] queue_old_copy  [2];
+  logic [127:0] queue_new_copy  [2];
+
+  assign queue_leaf_copy = queue_leaf;
+  assign queue_slot_copy = queue_slot;
+  assign queue_old_copy  = queue_old;
+  assign queue_new_copy  = queue_new;
+  assign queue_push      = take_write & res_overflow;
+  assign queue_count     = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,40 +379,66 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_leaf[0] <= queue_leaf[1];
-      queue_slot[0] <= queue_slot[1];
-      queue_old[0]  <= queue_old[1];
-      queue_new[0]  <= queue_new[1];
+  // A pop moves entry 1 down even when it is empty. A push lands in entry 0 when that entry is
+  // free after the pop, otherwise in entry 1.
+  logic         queue_push_head;
+  logic [1:0]   queue_load;
+  logic         queue_head_clock;
+  logic         queue_tail_clock;
+
+  assign queue_push_head = queue_push & !(queue_pop ? queue_valid[1] : queue_valid[0]);
+  assign queue_load[0]   = queue_pop | queue_push_head;
+  assign queue_load[1]   = queue_push & !queue_push_head;
+
+  mie_clock_gate u_queue_head_gate (
+    .clk     (clk),
+    .en      (queue_load[0]),
+    .test_en (scan_en),
+    .gclk    (queue_head_clock)
+  );
+
+  always_ff @(posedge queue_head_clock) begin
+    if (queue_push_head) begin
+      queue_leaf[0] <= res_node[16:0];
+      queue_slot[0] <= res_slot;
+      queue_old[0]  <= res_old;
+      queue_new[0]  <= res_new;
+    end else begin
+      queue_leaf[0] <= queue_leaf_copy[1];
+      queue_slot[0] <= queue_slot_copy[1];
+      queue_old[0]  <= queue_old_copy[1];
+      queue_new[0]  <= queue_new_copy[1];
     end
-    if (queue_push) begin
-      if (queue_pop ? queue_valid[1] : queue_valid[0]) begin
-        queue_leaf[1] <= res_node[16:0];
-        queue_slot[1] <= res_slot;
-        queue_old[1]  <= res_old;
-        queue_new[1]  <= res_new;
-      end else begin
-        queue_leaf[0] <= res_node[16:0];
-        queue_slot[0] <= res_slot;
-        queue_old[0]  <= res_old;
-        queue_new[0]  <= res_new;
-      end
-    end
+  end
+
+  mie_clock_gate u_queue_tail_gate (
+    .clk     (clk),
+    .en      (queue_load[1]),
+    .test_en (scan_en),
+    .gclk    (queue_tail_clock)
+  );
+
+  always_ff @(posedge queue_tail_clock) begin
+    queue_leaf[1] <= res_node[16:0];
+    queue_slot[1] <= res_slot;
+    queue_old[1]  <= res_old;
+    queue_new[1]  <= res_new;
   end
 
   // LOG FIFO
   logic [19:0] log_fifo [4];
+  logic [19:0] log_fifo_copy [4];
   logic [1:0]  log_read_ptr;
   logic [1:0]  log_write_ptr;
   logic [2:0]  log_count;
   logic        log_push;
   logic        log_pop;
 
-  assign log_push  = res_valid & res_dirtied;
-  assign log_valid = (log_count != 3'd0);
-  assign log_node  = log_fifo[log_read_ptr];
-  assign log_pop   = log_valid & log_ready;
+  assign log_push      = res_valid & res_dirtied;
+  assign log_valid     = (log_count != 3'd0);
+  assign log_fifo_copy = log_fifo;
+  assign log_node      = log_fifo_copy[log_read_ptr];
+  assign log_pop       = log_valid & log_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -414,9 +456,18 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (log_push) begin
-      log_fifo[log_write_ptr] <= res_node;
+  for (genvar k = 0; k < 4; k++) begin : g_log_entry
+    logic entry_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (log_push & (log_write_ptr == 2'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      log_fifo[k] <= res_node;
     end
   end
 
@@ -428,7 +479,7 @@ module mie_walker #(
   always_comb begin
     stall_block = 1'b0;
     for (int q = 0; q < 2; q++) begin
-      if (queue_valid[q] && queue_leaf[q] == iss_line[19:3]) begin
+      if (queue_valid[q] && queue_leaf_copy[q] == iss_line[19:3]) begin
         stall_block = 1'b1;
       end
     end
@@ -890,13 +941,13 @@ module mie_walker #(
   logic x_stage_zero;
 
   assign x_stage_zero = (x_state == X_NEXT) & next_zero & !stage_busy[2] & (x_line_slot != 4'd8)
-                      & (x_line_slot[2:0] != queue_slot[0]);
+                      & (x_line_slot[2:0] != queue_slot_copy[0]);
 
   always_comb begin
     stage_set    = 1'b0;
     stage_idx    = free_stage;
     stage_id     = read_pick;
-    stage_ctr    = {r_count[read_pick][63:0], r_count[read_pick][71:64], generation,
+    stage_ctr    = {r_count_copy[read_pick][63:0], r_count_copy[read_pick][71:64], generation,
                     entry_line[4 + read_pick], 4'h1};
     stage_new    = next_new_beat;
     stage_resign = 1'b0;
@@ -984,7 +1035,7 @@ module mie_walker #(
       wr_kind  = write_pick_line ? KIND_LINE : KIND_TAG;
       wr_index = entry_line[4'(write_pick)];
       wr_tag   = {1'b0, write_pick};
-      wr_data  = {192'd0, w_tag_ready[write_pick] ? w_tag[write_pick] : write_tag_value[write_pick]};
+      wr_data  = {192'd0, w_tag_ready[write_pick] ? w_tag_copy[write_pick] : write_tag_value[write_pick]};
     end
   end
 
@@ -1026,10 +1077,10 @@ module mie_walker #(
     if (take_read) begin
       entry_take[4 + res_buf] = 1'b1;
     end
-    if (x_state == X_NEXT && x_line_slot != 4'd8 && x_line_slot[2:0] != queue_slot[0]
+    if (x_state == X_NEXT && x_line_slot != 4'd8 && x_line_slot[2:0] != queue_slot_copy[0]
         && (!next_zero || x_stage_zero)) begin
       entry_take[8] = 1'b1;
-      take_line[8]  = {queue_leaf[0], x_line_slot[2:0]};
+      take_line[8]  = {queue_leaf_copy[0], x_line_slot[2:0]};
     end
   end
 
@@ -1044,24 +1095,10 @@ module mie_walker #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_active <= '0;
-      for (int i = 0; i < 9; i++) begin
-        entry_dep[i]  <= '0;
-        entry_line[i] <= '0;
-      end
     end else begin
-      // A dependence ends when its entry is taken again, because the new
-      // occupant is younger than every entry that waited on the old one.
       for (int i = 0; i < 9; i++) begin
         if (entry_take[i]) begin
           entry_active[i] <= 1'b1;
-          entry_line[i]   <= take_line[i];
-        end
-        for (int j = 0; j < 9; j++) begin
-          if (entry_take[i]) begin
-            entry_dep[i][j] <= (j != i) & entry_pending[j] & (entry_line[j] == take_line[i]);
-          end else if (entry_take[j]) begin
-            entry_dep[i][j] <= 1'b0;
-          end
         end
       end
       for (int b = 0; b < 4; b++) begin
@@ -1078,6 +1115,56 @@ module mie_walker #(
       end
       if (wr_accept_resign_tag) begin
         entry_active[8] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_entry_line
+    logic line_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_take[i]),
+      .test_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge line_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_line[i] <= '0;
+      end else begin
+        entry_line[i] <= take_line[i];
+      end
+    end
+  end
+
+  // Every take opens the dependence gate, but a row loads only when its own entry or the entry of
+  // that column is taken, so the bits keep their hold.
+  logic entry_dep_clock;
+
+  mie_clock_gate u_entry_dep_gate (
+    .clk     (clk),
+    .en      (|entry_take),
+    .test_en (scan_en),
+    .gclk    (entry_dep_clock)
+  );
+
+  always_ff @(posedge entry_dep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 9; i++) begin
+        entry_dep[i] <= '0;
+      end
+    end else begin
+      // A dependence ends when its entry is taken again, because the new
+      // occupant is younger than every entry that waited on the old one.
+      for (int i = 0; i < 9; i++) begin
+        for (int j = 0; j < 9; j++) begin
+          if (entry_take[i]) begin
+            entry_dep[i][j] <= (j != i) & entry_pending[j] & (entry_line[j] == take_line[i]);
+          end else if (entry_take[j]) begin
+            entry_dep[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -1139,21 +1226,40 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (take_write && res_buf == 2'(b)) begin
-        w_count[b] <= {minor_of(res_new, res_slot), res_new[63:0]};
-      end
-      if (write_tag_in[b]) begin
-        w_tag[b] <= write_tag_value[b];
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_write_entry
+    logic count_clock;
+    logic tag_clock;
+
+    mie_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      (take_write & (res_buf == 2'(b))),
+      .test_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      w_count[b] <= {minor_of(res_new, res_slot), res_new[63:0]};
+    end
+
+    mie_clock_gate u_tag_gate (
+      .clk     (clk),
+      .en      (write_tag_in[b]),
+      .test_en (scan_en),
+      .gclk    (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      w_tag[b] <= write_tag_value[b];
     end
   end
+
+  assign w_count_copy = w_count;
+  assign w_tag_copy   = w_tag;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       wctr_valid[b]             = w_committed[b];
-      wctr_beat[128 * b +: 128] = {w_count[b][63:0], w_count[b][71:64], generation, entry_line[b], 4'h1};
+      wctr_beat[128 * b +: 128] = {w_count_copy[b][63:0], w_count_copy[b][71:64], generation, entry_line[b], 4'h1};
     end
   end
 
@@ -1212,7 +1318,7 @@ module mie_walker #(
           rdone_pending_zero[r] <= 1'b0;
         end else if (read_verdict_ready[r]) begin
           rdone_pending[r]      <= 1'b1;
-          rdone_pending_ok[r]   <= !r_err[r] & ((r_mac_valid[r] ? r_mac[r] : read_mac_value[r]) == r_dram_tag[r]);
+          rdone_pending_ok[r]   <= !r_err[r] & ((r_mac_valid[r] ? r_mac_copy[r] : read_mac_value[r]) == r_dram_tag_copy[r]);
           rdone_pending_zero[r] <= 1'b0;
           r_mac_valid[r]        <= 1'b0;
         end
@@ -1236,19 +1342,48 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      if (take_read && res_buf == 2'(r)) begin
-        r_count[r] <= {minor_of(res_old, res_slot), res_old[63:0]};
-      end
-      if (read_tag_beat && rdata_tag[1:0] == 2'(r)) begin
-        r_dram_tag[r] <= rdata_data[63:0];
-      end
-      if (read_mac_in[r]) begin
-        r_mac[r] <= read_mac_value[r];
-      end
+  for (genvar r = 0; r < 4; r++) begin : g_read_entry
+    logic count_clock;
+    logic dram_tag_clock;
+    logic mac_clock;
+
+    mie_clock_gate u_count_gate (
+      .clk     (clk),
+      .en      (take_read & (res_buf == 2'(r))),
+      .test_en (scan_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      r_count[r] <= {minor_of(res_old, res_slot), res_old[63:0]};
+    end
+
+    mie_clock_gate u_dram_tag_gate (
+      .clk     (clk),
+      .en      (read_tag_beat & (rdata_tag[1:0] == 2'(r))),
+      .test_en (scan_en),
+      .gclk    (dram_tag_clock)
+    );
+
+    always_ff @(posedge dram_tag_clock) begin
+      r_dram_tag[r] <= rdata_data[63:0];
+    end
+
+    mie_clock_gate u_mac_gate (
+      .clk     (clk),
+      .en      (read_mac_in[r]),
+      .test_en (scan_en),
+      .gclk    (mac_clock)
+    );
+
+    always_ff @(posedge mac_clock) begin
+      r_mac[r] <= read_mac_value[r];
     end
   end
+
+  assign r_count_copy    = r_count;
+  assign r_dram_tag_copy = r_dram_tag;
+  assign r_mac_copy      = r_mac;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -2140,11 +2275,11 @@ module mie_walker #(
   logic         x_skip;
   logic         x_done_line;
 
-  assign next_line     = {queue_leaf[0], x_line_slot[2:0]};
-  assign next_zero     = (queue_old[0][63:0] == 64'd0) & (minor_of(queue_old[0], x_line_slot[2:0]) == 8'd0);
-  assign next_old_beat = line_beat(queue_old[0], x_line_slot[2:0], next_line, generation);
-  assign next_new_beat = line_beat(queue_new[0], x_line_slot[2:0], next_line, generation);
-  assign x_skip        = (x_line_slot[2:0] == queue_slot[0]) & (x_line_slot != 4'd8);
+  assign next_line     = {queue_leaf_copy[0], x_line_slot[2:0]};
+  assign next_zero     = (queue_old_copy[0][63:0] == 64'd0) & (minor_of(queue_old_copy[0], x_line_slot[2:0]) == 8'd0);
+  assign next_old_beat = line_beat(queue_old_copy[0], x_line_slot[2:0], next_line, generation);
+  assign next_new_beat = line_beat(queue_new_copy[0], x_line_slot[2:0], next_line, generation);
+  assign x_skip        = (x_line_slot[2:0] == queue_slot_copy[0]) & (x_line_slot != 4'd8);
   assign queue_pop     = (x_state == X_NEXT) & (x_line_slot == 4'd8);
   assign x_done_line   = (x_state == X_WAIT) & x_tag_valid
                        & (x_zero | (x_beats_done & x_dram_tag_valid));
@@ -2153,7 +2288,6 @@ module mie_walker #(
     if (!rst_n) begin
       x_state          <= X_IDLE;
       x_line_slot      <= '0;
-      x_line           <= '0;
       x_zero           <= 1'b0;
       x_dram_tag_valid <= 1'b0;
       x_beats_done     <= 1'b0;
@@ -2193,7 +2327,6 @@ module mie_walker #(
           end
         end
         X_NEXT: begin
-          x_line           <= next_line;
           x_zero           <= next_zero;
           x_tag_valid      <= 1'b0;
           x_dram_tag_valid <= 1'b0;
@@ -2244,14 +2377,46 @@ module mie_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resign_tag_in) begin
-      x_tag     <= resign_tag_new;
-      x_tag_old <= resign_tag_old;
+  logic x_line_clock;
+  logic x_tag_clock;
+  logic x_dram_tag_clock;
+
+  mie_clock_gate u_x_line_gate (
+    .clk     (clk),
+    .en      (x_state == X_NEXT),
+    .test_en (scan_en),
+    .gclk    (x_line_clock)
+  );
+
+  always_ff @(posedge x_line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      x_line <= '0;
+    end else begin
+      x_line <= next_line;
     end
-    if (rdata_valid && rdata_kind == KIND_TAG && rdata_tag == 3'd4) begin
-      x_dram_tag <= rdata_data[63:0];
-    end
+  end
+
+  mie_clock_gate u_x_tag_gate (
+    .clk     (clk),
+    .en      (resign_tag_in),
+    .test_en (scan_en),
+    .gclk    (x_tag_clock)
+  );
+
+  always_ff @(posedge x_tag_clock) begin
+    x_tag     <= resign_tag_new;
+    x_tag_old <= resign_tag_old;
+  end
+
+  mie_clock_gate u_x_dram_tag_gate (
+    .clk     (clk),
+    .en      (rdata_valid & (rdata_kind == KIND_TAG) & (rdata_tag == 3'd4)),
+    .test_en (scan_en),
+    .gclk    (x_dram_tag_clock)
+  );
+
+  always_ff @(posedge x_dram_tag_clock) begin
+    x_dram_tag <= rdata_data[63:0];
   end
 
   assign event_resign_set = (x_state == X_WAIT) & x_done_line & !x_zero & !x_err & (x_tag_old != x_dram_tag);
