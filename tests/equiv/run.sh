@@ -60,8 +60,9 @@ for proof in "${proofs[@]}"; do
     walker)
       annotate mie_walker walker_beats_done.svh
       top=mie_walker
-      files="mie_walker.sv"
+      files="mie_walker.sv clock_gate_box.sv"
       cuts=""
+      gates=1
       ;;
     seal | seal_d2052c7)
       # The fault of the seal's last check must show on the RTL before its fix.
@@ -73,7 +74,7 @@ for proof in "${proofs[@]}"; do
         rtl_source "$unit" > "$work/$unit.sv"
       done
       top=sealer_walker
-      files="sealer_walker.sv mie_sealer.sv mie_walker.sv counter_cut.sv sram_cut.sv clock_gate_cut.sv"
+      files="sealer_walker.sv mie_sealer.sv mie_walker.sv counter_cut.sv sram_cut.sv clock_gate_box.sv"
       cuts=""
       for wire in clear_set fill_block parent_block evict_block wb_block sibling_block wb_old_parent wb_new_parent \
                   fill_tag sibling_tag wb_tag x_tag x_tag_old x_dram_tag \
@@ -86,6 +87,7 @@ for proof in "${proofs[@]}"; do
         cuts+=" $top/w:u_sealer.$wire"
       done
       options="aigsmt z3"
+      gates=1
       ;;
     counter_results)
       annotate mie_counter counter_results.svh
