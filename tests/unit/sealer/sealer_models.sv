@@ -28,14 +28,18 @@ module mie_clock_gate (
   output logic gclk
 );
 
-  logic enable_latch;
+  // The enable is sampled at the rising edge instead of through a latch. The simulator does not
+  // settle logic that feeds a latch clock after the testbench drives an input at the falling edge.
+  logic enable_sample = 1'b0;
 
-  always_latch begin
-    if (!clk) begin
-      enable_latch = en || test_en;
-    end
+  always @(posedge clk) begin
+    enable_sample = en || test_en;
   end
 
-  assign gclk = clk && enable_latch;
+  always @(negedge clk) begin
+    enable_sample = 1'b0;
+  end
+
+  assign gclk = clk && enable_sample;
 
 endmodule

@@ -3,7 +3,7 @@ module sealer_tb;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;              // high at start, so the first reset is an edge for the gated flops
 
   always #5 clk = !clk;
 
