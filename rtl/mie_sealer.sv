@@ -319,6 +319,7 @@ module mie_sealer (
 
   // FLASH RESPONSE
   logic        lone_word;
+  logic        write_refused;
   logic        response_taken;
   logic        response_bad;
   logic        response_differs;
@@ -326,6 +327,7 @@ module mie_sealer (
   logic        store_record_word;
 
   assign lone_word         = response_valid_q && response_last_q && response_index_q == 4'd0;
+  assign write_refused     = lone_word && response_flag_q;
   assign response_taken    = flash_state_q == FLASH_READ_WAIT && response_valid_q && !lone_word;
   assign expected_word     = record_word(response_index_q[2:0], record_root_q, record_generation_q, record_value_q, record_tag_q);
   assign response_bad      = response_error_q || response_flag_q || response_index_q[3] || (response_last_q && response_index_q != 4'd7);
@@ -344,7 +346,6 @@ module mie_sealer (
       word_index_q        <= 4'd0;
       word_held_q         <= 1'b0;
       flash_req_valid_q   <= 1'b0;
-      flash_req_data_q    <= 32'd0;
       flash_req_last_q    <= 1'b0;
       response_index_q    <= 4'd0;
       response_error_q    <= 1'b0;
@@ -353,7 +354,6 @@ module mie_sealer (
       flash_done_q        <= 1'b0;
       flash_ok_q          <= 1'b0;
       learnt_valid_q      <= 1'b0;
-      learnt_value_q      <= 32'd0;
       ev_flash_error_q    <= 1'b0;
     end else begin
       flash_done_q     <= 1'b0;
@@ -369,7 +369,6 @@ module mie_sealer (
       word_held_q       <= word_held_next;
       flash_req_valid_q <= word_held_next;
       if (load_word) begin
-        flash_req_data_q <= packet_word;
         flash_req_last_q <= word_index_q == packet_length - 4'd1;
         word_index_q     <= word_index_q + 4'd1;
       end
@@ -415,10 +414,9 @@ module mie_sealer (
         // Write response, one word matched by value
         FLASH_WRITE_WAIT: begin
           wait_count_q <= wait_count_q + 32'd1;
-          if (lone_word && response_flag_q) begin
+          if (write_refused) begin
             flash_done_q     <= 1'b1;
             learnt_valid_q   <= 1'b1;
-            learnt_value_q   <= response_data_q;
             ev_flash_error_q <= 1'b1;
             flash_state_q    <= FLASH_IDLE;
           end else if (lone_word && response_data_q == record_value_q) begin
@@ -444,9 +442,6 @@ module mie_sealer (
             wait_count_q        <= 32'd0;
             response_error_q    <= response_bad;
             response_mismatch_q <= response_differs;
-            if (response_index_q == 4'd5) begin
-              learnt_value_q <= response_data_q;
-            end
             if (response_last_q) begin
               response_index_q <= 4'd0;
               flash_done_q     <= 1'b1;
@@ -472,6 +467,42 @@ module mie_sealer (
     end
   end
 
+  // FLASH WORD, GATED CLOCK
+  logic flash_word_clock;
+
+  mie_clock_gate u_flash_word_gate (
+    .clk     (clk),
+    .en      (load_word),
+    .test_en (scan_en),
+    .gclk    (flash_word_clock)
+  );
+
+  always_ff @(posedge flash_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flash_req_data_q <= 32'd0;
+    end else begin
+      flash_req_data_q <= packet_word;
+    end
+  end
+
+  // LEARNT VALUE, GATED CLOCK
+  logic learnt_clock;
+
+  mie_clock_gate u_learnt_gate (
+    .clk     (clk),
+    .en      ((flash_state_q == FLASH_WRITE_WAIT && write_refused) || (response_taken && response_index_q == 4'd5)),
+    .test_en (scan_en),
+    .gclk    (learnt_clock)
+  );
+
+  always_ff @(posedge learnt_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      learnt_value_q <= 32'd0;
+    end else begin
+      learnt_value_q <= response_data_q;
+    end
+  end
+
   // VALUE BOOKKEEPING
   // After a refused or lost write the next packet carries the stored value + 1. The
   // flash answers in order, so the refused packet can no longer be written later.
@@ -485,6 +516,25 @@ module mie_sealer (
   assign after_write = learnt_valid_q ? learnt_next : sent_next;
   assign after_read  = learnt_valid_q ? learnt_next : next_value_q;
 
+  // SEQUENCER LOADS
+  logic start_format;
+  logic commit_record;
+  logic tag_rejected;
+  logic restore_open;       // restore: tag matches, the root opens under the record read
+  logic record_signed;      // tag of a record to be written
+  logic write_ok;
+  logic value_done;         // flash write or read finished
+  logic session_open;
+
+  assign start_format  = accept_format && !accept_restore;
+  assign commit_record = state_q == STATE_COMMIT;
+  assign tag_rejected  = seal_tag_valid && verify_q && seal_tag != record_tag_q;
+  assign restore_open  = state_q == STATE_TAG_WAIT && seal_tag_valid && verify_q && !tag_rejected;
+  assign record_signed = state_q == STATE_TAG_WAIT && seal_tag_valid && !verify_q;
+  assign write_ok      = state_q == STATE_FLASH_WAIT && flash_done_q && flash_ok_q;
+  assign value_done    = flash_done_q && (state_q == STATE_FLASH_WAIT || state_q == STATE_READ_WAIT);
+  assign session_open  = state_q == STATE_FINISH && success_q && (mode_q == MODE_RESTORE || mode_q == MODE_FORMAT);
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -495,11 +545,6 @@ module mie_sealer (
       sealed_q            <= 1'b0;
       format_locked_q     <= 1'b0;
       epoch_q             <= 1'b0;
-      root_q              <= 128'd0;
-      generation_q        <= 32'd0;
-      session_q           <= 32'd0;
-      monotonic_q         <= 32'd0;
-      next_value_q        <= 32'd1;
       brownout_seen_q     <= 1'b0;
       aw_stop_q           <= 1'b0;
       writes_closed_q     <= 1'b0;
@@ -512,9 +557,7 @@ module mie_sealer (
       success_q           <= 1'b0;
       other_busy_q        <= 1'b0;
       uncommitted_q       <= 1'b0;
-      flush_index_q       <= 10'd0;
       flush_valid_q       <= 1'b0;
-      flush_node_q        <= 20'd0;
       seal_job_valid_q    <= 1'b0;
       hold_nodes_q        <= 1'b0;
       cache_clear_q       <= 1'b0;
@@ -524,10 +567,6 @@ module mie_sealer (
       ev_sealed_q         <= 1'b0;
       flash_start_write_q <= 1'b0;
       flash_start_read_q  <= 1'b0;
-      record_root_q       <= 128'd0;
-      record_generation_q <= 32'd0;
-      record_value_q      <= 32'd0;
-      record_tag_q        <= 64'd0;
     end else begin
       ev_cmd_done_q       <= 1'b0;
       ev_cmd_reject_q     <= command_reject;
@@ -550,11 +589,6 @@ module mie_sealer (
         ev_cmd_done_q   <= 1'b1;
       end
 
-      // Root minors from the walker
-      if (root_write && root_valid_q) begin
-        root_q <= root_wdata;
-      end
-
       // Interval timer and snapshot requests
       if (!timer_enabled || timer_expired) begin
         timer_q <= 32'd0;
@@ -570,24 +604,6 @@ module mie_sealer (
       if (accept_snapshot) begin
         request_q         <= 1'b1;
         command_waiting_q <= 1'b1;
-      end
-
-      // Records read from flash
-      if (store_record_word) begin
-        case (response_index_q[2:0])
-          3'd0:    record_root_q[31:0]      <= response_data_q;
-          3'd1:    record_root_q[63:32]     <= response_data_q;
-          3'd2:    record_root_q[95:64]     <= response_data_q;
-          3'd3:    record_root_q[127:96]    <= response_data_q;
-          3'd4:    record_generation_q      <= response_data_q;
-          3'd5:    record_value_q           <= response_data_q;
-          3'd6:    record_tag_q[31:0]       <= response_data_q;
-          default: record_tag_q[63:32]      <= response_data_q;
-        endcase
-      end
-
-      if (learnt_valid_q) begin
-        monotonic_q <= learnt_value_q;
       end
 
       case (state_q)
@@ -614,18 +630,13 @@ module mie_sealer (
             flash_start_read_q <= 1'b1;
             state_q            <= STATE_READ_WAIT;
           end else if (accept_format) begin
-            mode_q              <= MODE_FORMAT;
-            command_running_q   <= 1'b1;
-            other_busy_q        <= 1'b0;
-            root_q              <= 128'd0;
-            generation_q        <= next_value_q;
-            record_root_q       <= 128'd0;
-            record_generation_q <= next_value_q;
-            record_value_q      <= next_value_q;
-            cache_clear_q       <= 1'b1;
-            verify_q            <= 1'b0;
-            seal_job_valid_q    <= 1'b1;
-            state_q             <= STATE_TAG_REQUEST;
+            mode_q            <= MODE_FORMAT;
+            command_running_q <= 1'b1;
+            other_busy_q      <= 1'b0;
+            cache_clear_q     <= 1'b1;
+            verify_q          <= 1'b0;
+            seal_job_valid_q  <= 1'b1;
+            state_q           <= STATE_TAG_REQUEST;
           end else if (start_snapshot) begin
             mode_q          <= MODE_SNAPSHOT;
             snapshot_busy_q <= 1'b1;
@@ -650,7 +661,6 @@ module mie_sealer (
 
         // A closed bank left by a failed flush is flushed before the next boundary
         STATE_BEGIN: begin
-          flush_index_q <= 10'd0;
           if (other_busy_q) begin
             state_q <= STATE_FLUSH_READ;
           end else begin
@@ -659,11 +669,10 @@ module mie_sealer (
         end
 
         STATE_BOUNDARY: begin
-          epoch_q       <= !epoch_q;
-          other_busy_q  <= 1'b1;
-          bounded_q     <= 1'b1;
-          flush_index_q <= 10'd0;
-          state_q       <= STATE_FLUSH_READ;
+          epoch_q      <= !epoch_q;
+          other_busy_q <= 1'b1;
+          bounded_q    <= 1'b1;
+          state_q      <= STATE_FLUSH_READ;
         end
 
         // Flush of the closed bank, one record at a time
@@ -676,7 +685,6 @@ module mie_sealer (
         end
 
         STATE_FLUSH_DATA: begin
-          flush_node_q  <= closed_record;
           flush_valid_q <= 1'b1;
           state_q       <= STATE_FLUSH_OFFER;
         end
@@ -694,8 +702,7 @@ module mie_sealer (
             success_q <= 1'b0;
             state_q   <= STATE_FINISH;
           end else if (flush_done) begin
-            flush_index_q <= flush_index_q + 10'd1;
-            state_q       <= STATE_FLUSH_READ;
+            state_q <= STATE_FLUSH_READ;
           end
         end
 
@@ -715,13 +722,10 @@ module mie_sealer (
 
         // Commit
         STATE_COMMIT: begin
-          hold_nodes_q        <= 1'b1;
-          record_root_q       <= root_q;
-          record_generation_q <= generation_q;
-          record_value_q      <= next_value_q;
-          verify_q            <= 1'b0;
-          seal_job_valid_q    <= 1'b1;
-          state_q             <= STATE_TAG_REQUEST;
+          hold_nodes_q     <= 1'b1;
+          verify_q         <= 1'b0;
+          seal_job_valid_q <= 1'b1;
+          state_q          <= STATE_TAG_REQUEST;
         end
 
         STATE_TAG_REQUEST: begin
@@ -733,40 +737,28 @@ module mie_sealer (
 
         // Restore checks the tag read from flash, then commits the next value under the same root
         STATE_TAG_WAIT: begin
-          if (seal_tag_valid && verify_q && seal_tag != record_tag_q) begin
+          if (tag_rejected) begin
             success_q <= 1'b0;
             state_q   <= STATE_FINISH;
           end else if (seal_tag_valid && verify_q) begin
-            root_q           <= record_root_q;
-            generation_q     <= record_generation_q;
-            session_q        <= record_value_q;
-            record_value_q   <= next_value_q;
             cache_clear_q    <= 1'b1;
             verify_q         <= 1'b0;
             seal_job_valid_q <= 1'b1;
             state_q          <= STATE_TAG_REQUEST;
           end else if (seal_tag_valid) begin
-            record_tag_q        <= seal_tag;
             flash_start_write_q <= 1'b1;
             state_q             <= STATE_FLASH_WAIT;
           end
         end
 
         STATE_FLASH_WAIT: begin
-          if (flash_done_q && flash_ok_q) begin
-            monotonic_q <= record_value_q;
-          end
           if (flash_done_q) begin
-            next_value_q <= after_write;
-            success_q    <= flash_ok_q;
-            state_q      <= STATE_FINISH;
+            success_q <= flash_ok_q;
+            state_q   <= STATE_FINISH;
           end
         end
 
         STATE_READ_WAIT: begin
-          if (flash_done_q) begin
-            next_value_q <= after_read;
-          end
           if (flash_done_q && flash_ok_q) begin
             verify_q         <= 1'b1;
             seal_job_valid_q <= 1'b1;
@@ -801,9 +793,6 @@ module mie_sealer (
               restore_failed_q  <= !success_q;
               ev_cmd_done_q     <= 1'b1;
               command_running_q <= 1'b0;
-              if (success_q) begin
-                session_q <= record_value_q;
-              end
             end
 
             MODE_FORMAT: begin
@@ -812,7 +801,6 @@ module mie_sealer (
               command_running_q <= 1'b0;
               if (success_q) begin
                 restore_failed_q <= 1'b0;
-                session_q        <= record_value_q;
               end
             end
 
@@ -835,6 +823,228 @@ module mie_sealer (
           state_q <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // ROOT, GATED CLOCK
+  logic root_clock;
+
+  mie_clock_gate u_root_gate (
+    .clk     (clk),
+    .en      ((root_write && root_valid_q) || start_format || restore_open),
+    .test_en (scan_en),
+    .gclk    (root_clock)
+  );
+
+  always_ff @(posedge root_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      root_q <= 128'd0;
+    end else if (start_format) begin
+      root_q <= 128'd0;
+    end else if (restore_open) begin
+      root_q <= record_root_q;
+    end else begin
+      root_q <= root_wdata;
+    end
+  end
+
+  // RECORD IN FLIGHT, GATED CLOCKS
+  // Words 0 to 3 of a record read from flash are the root, 4 the generation, 5 the value and 6 to 7 the tag.
+  for (genvar w = 0; w < 4; w++) begin : g_record_root
+    logic word_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((store_record_word && response_index_q[2:0] == 3'(w)) || start_format || commit_record),
+      .test_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        record_root_q[32*w +: 32] <= 32'd0;
+      end else if (start_format) begin
+        record_root_q[32*w +: 32] <= 32'd0;
+      end else if (commit_record) begin
+        record_root_q[32*w +: 32] <= root_q[32*w +: 32];
+      end else begin
+        record_root_q[32*w +: 32] <= response_data_q;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_record_tag
+    logic word_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((store_record_word && response_index_q[2:0] == 3'(6 + w)) || record_signed),
+      .test_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        record_tag_q[32*w +: 32] <= 32'd0;
+      end else if (record_signed) begin
+        record_tag_q[32*w +: 32] <= seal_tag[32*w +: 32];
+      end else begin
+        record_tag_q[32*w +: 32] <= response_data_q;
+      end
+    end
+  end
+
+  logic record_generation_clock;
+
+  mie_clock_gate u_record_generation_gate (
+    .clk     (clk),
+    .en      ((store_record_word && response_index_q[2:0] == 3'd4) || start_format || commit_record),
+    .test_en (scan_en),
+    .gclk    (record_generation_clock)
+  );
+
+  always_ff @(posedge record_generation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      record_generation_q <= 32'd0;
+    end else if (start_format) begin
+      record_generation_q <= next_value_q;
+    end else if (commit_record) begin
+      record_generation_q <= generation_q;
+    end else begin
+      record_generation_q <= response_data_q;
+    end
+  end
+
+  logic record_value_clock;
+
+  mie_clock_gate u_record_value_gate (
+    .clk     (clk),
+    .en      ((store_record_word && response_index_q[2:0] == 3'd5) || start_format || commit_record || restore_open),
+    .test_en (scan_en),
+    .gclk    (record_value_clock)
+  );
+
+  // A restore commits the next value under the root it has just read
+  always_ff @(posedge record_value_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      record_value_q <= 32'd0;
+    end else if (start_format || commit_record || restore_open) begin
+      record_value_q <= next_value_q;
+    end else begin
+      record_value_q <= response_data_q;
+    end
+  end
+
+  // GENERATION AND SESSION, GATED CLOCKS
+  logic generation_clock;
+  logic session_clock;
+
+  mie_clock_gate u_generation_gate (
+    .clk     (clk),
+    .en      (start_format || restore_open),
+    .test_en (scan_en),
+    .gclk    (generation_clock)
+  );
+
+  always_ff @(posedge generation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      generation_q <= 32'd0;
+    end else if (start_format) begin
+      generation_q <= next_value_q;
+    end else begin
+      generation_q <= record_generation_q;
+    end
+  end
+
+  mie_clock_gate u_session_gate (
+    .clk     (clk),
+    .en      (restore_open || session_open),
+    .test_en (scan_en),
+    .gclk    (session_clock)
+  );
+
+  always_ff @(posedge session_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      session_q <= 32'd0;
+    end else begin
+      session_q <= record_value_q;
+    end
+  end
+
+  // MONOTONIC VALUES, GATED CLOCKS
+  logic monotonic_clock;
+  logic next_value_clock;
+
+  mie_clock_gate u_monotonic_gate (
+    .clk     (clk),
+    .en      (learnt_valid_q || write_ok),
+    .test_en (scan_en),
+    .gclk    (monotonic_clock)
+  );
+
+  always_ff @(posedge monotonic_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      monotonic_q <= 32'd0;
+    end else if (write_ok) begin
+      monotonic_q <= record_value_q;
+    end else begin
+      monotonic_q <= learnt_value_q;
+    end
+  end
+
+  mie_clock_gate u_next_value_gate (
+    .clk     (clk),
+    .en      (value_done),
+    .test_en (scan_en),
+    .gclk    (next_value_clock)
+  );
+
+  always_ff @(posedge next_value_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_value_q <= 32'd1;
+    end else if (state_q == STATE_FLASH_WAIT) begin
+      next_value_q <= after_write;
+    end else begin
+      next_value_q <= after_read;
+    end
+  end
+
+  // FLUSH CURSOR, GATED CLOCKS
+  logic flush_node_clock;
+  logic flush_index_clock;
+  logic flush_step;
+
+  assign flush_step = state_q == STATE_FLUSH_WAIT && flush_done && !flush_error;
+
+  mie_clock_gate u_flush_node_gate (
+    .clk     (clk),
+    .en      (state_q == STATE_FLUSH_DATA),
+    .test_en (scan_en),
+    .gclk    (flush_node_clock)
+  );
+
+  always_ff @(posedge flush_node_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_node_q <= 20'd0;
+    end else begin
+      flush_node_q <= closed_record;
+    end
+  end
+
+  mie_clock_gate u_flush_index_gate (
+    .clk     (clk),
+    .en      (state_q == STATE_BEGIN || state_q == STATE_BOUNDARY || flush_step),
+    .test_en (scan_en),
+    .gclk    (flush_index_clock)
+  );
+
+  always_ff @(posedge flush_index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_index_q <= 10'd0;
+    end else if (flush_step) begin
+      flush_index_q <= flush_index_q + 10'd1;
+    end else begin
+      flush_index_q <= 10'd0;
     end
   end
 
