@@ -112,8 +112,22 @@ module mie_counter (
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_write[tail_ptr[1:0]] <= acc_write;
-      queue_buf[tail_ptr[1:0]]   <= acc_buf;
-      queue_line[tail_ptr[1:0]]  <= acc_line;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic entry_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (queue_push & (tail_ptr[1:0] == 2'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_buf[k]  <= acc_buf;
+      queue_line[k] <= acc_line;
     end
   end
 
@@ -213,10 +227,18 @@ module mie_counter (
 
   assign port_free = !hold & !(s3_valid & s3_writer) & !(r_valid & r_write);
 
+  // The gated entries are read through copies of the whole arrays. Read by index alone, each array is
+  // taken for a memory with a write clock for each row, which the open tools' memory mapping refuses.
+  logic [1:0]  queue_buf_copy  [4];
+  logic [19:0] queue_line_copy [4];
+
+  assign queue_buf_copy  = queue_buf;
+  assign queue_line_copy = queue_line;
+
   assign iss_valid     = (issue_ptr != tail_ptr);
   assign iss_write     = queue_write[issue_ptr[1:0]];
-  assign iss_line      = queue_line[issue_ptr[1:0]];
-  assign issue_buf_sel = queue_buf[issue_ptr[1:0]];
+  assign iss_line      = queue_line_copy[issue_ptr[1:0]];
+  assign issue_buf_sel = queue_buf_copy[issue_ptr[1:0]];
 
   always_comb begin
     if (failed) begin
@@ -465,16 +487,26 @@ module mie_counter (
     end
   end
 
+  logic s1_clock;
+
+  mie_clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (s1_take),
+    .test_en (scan_en),
+    .gclk    (s1_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_kind <= issue_kind;
+    s1_node <= issue_node;
+    s1_slot <= issue_slot;
+    s1_buf  <= issue_buf_sel;
+    s1_qidx <= issue_ptr;
+    s1_log  <= issue_walker & wop_log;
+    s1_set  <= hash_set;
+  end
+
   always_ff @(posedge clk) begin
-    if (s1_take) begin
-      s1_kind <= issue_kind;
-      s1_node <= issue_node;
-      s1_slot <= issue_slot;
-      s1_buf  <= issue_buf_sel;
-      s1_qidx <= issue_ptr;
-      s1_log  <= issue_walker & wop_log;
-      s1_set  <= hash_set;
-    end
     s2_kind <= s1_kind;
     s2_node <= s1_node;
     s2_slot <= s1_slot;

@@ -175,15 +175,40 @@ module mie_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_set) begin
-      stage_ctr_q[stage_idx] <= stage_ctr;
-      stage_id_q[stage_idx]  <= stage_id;
-    end
-    if (stage_set && stage_idx == 2'd2) begin
-      stage_new_q <= stage_new;
+  for (genvar s = 0; s < 3; s++) begin : g_stage_counter
+    logic counter_clock;
+
+    mie_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_set & (stage_idx == 2'(s))),
+      .test_en (scan_en),
+      .gclk    (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      stage_ctr_q[s] <= stage_ctr;
+      stage_id_q[s]  <= stage_id;
     end
   end
+
+  logic stage_new_clock;
+
+  mie_clock_gate u_stage_new_gate (
+    .clk     (clk),
+    .en      (stage_set & (stage_idx == 2'd2)),
+    .test_en (scan_en),
+    .gclk    (stage_new_clock)
+  );
+
+  always_ff @(posedge stage_new_clock) begin
+    stage_new_q <= stage_new;
+  end
+
+  // The read buffers are read through a copy whose fourth row is zero. No
+  // staging job reads that row, and release 1.0 synthesized it as zero.
+  logic [1:0] stage_id_copy [4];
+
+  assign stage_id_copy = '{stage_id_q[0], stage_id_q[1], stage_id_q[2], 2'd0};
 
   // SMALL JOB: NODE OR RECORD TAG
   logic         small_valid;
@@ -417,11 +442,11 @@ module mie_dispatch #(
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       if (!feed_valid[e]) begin
-        desc_in[e] = {1'b0, (pick_kind[e] == J_STAGE) ? stage_id_q[pick_src[e]] : 2'd0, pick_kind[e], pick_src[e], 3'd0,
+        desc_in[e] = {1'b0, (pick_kind[e] == J_STAGE) ? stage_id_copy[pick_src[e]] : 2'd0, pick_kind[e], pick_src[e], 3'd0,
                       (pick_kind[e] == J_STAGE) & stage_resign_q[pick_src[e]], 1'b0};
       end else begin
         desc_in[e] = {(feed_kind[e] == J_STAGE) & stage_zero_q[feed_src[e]] & (feed_block[e] == 3'd3),
-                      (feed_kind[e] == J_STAGE) ? stage_id_q[feed_src[e]] : 2'd0, feed_kind[e], feed_src[e],
+                      (feed_kind[e] == J_STAGE) ? stage_id_copy[feed_src[e]] : 2'd0, feed_kind[e], feed_src[e],
                       feed_block[e], feed_resign[e], block_capture[e]};
       end
     end
@@ -783,21 +808,56 @@ module mie_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lowest engine wins when two give a zero chain in one cycle.
+  logic [127:0] zero_chain_data;
+  logic         zero_chain_clock;
+
+  always_comb begin
+    zero_chain_data = out_data[127:0];
     for (int e = ENGINES - 1; e >= 0; e--) begin
       if (out_valid[e] && desc[e][0][11]) begin
-        zero_chain <= out_data[128 * e +: 128];
+        zero_chain_data = out_data[128 * e +: 128];
       end
     end
-    for (int e = 0; e < ENGINES; e++) begin
-      if (out_valid[e] && desc[e][0][0]) begin
-        chain_value[e] <= out_data[128 * e +: 128];
-      end
-      // A re-sign's two final blocks come out back to back, so the previous
-      // block's tag is the one under the old counter.
-      if (out_valid[e]) begin
-        first_tag[e] <= tag_of(out_data[128 * e +: 128]);
-      end
+  end
+
+  mie_clock_gate u_zero_chain_gate (
+    .clk     (clk),
+    .en      (zero_capture),
+    .test_en (scan_en),
+    .gclk    (zero_chain_clock)
+  );
+
+  always_ff @(posedge zero_chain_clock) begin
+    zero_chain <= zero_chain_data;
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_result
+    logic chain_clock;
+    logic tag_clock;
+
+    mie_clock_gate u_chain_gate (
+      .clk     (clk),
+      .en      (out_valid[e] & desc[e][0][0]),
+      .test_en (scan_en),
+      .gclk    (chain_clock)
+    );
+
+    always_ff @(posedge chain_clock) begin
+      chain_value[e] <= out_data[128 * e +: 128];
+    end
+
+    // A re-sign's two final blocks come out back to back, so the previous
+    // block's tag is the one under the old counter.
+    mie_clock_gate u_tag_gate (
+      .clk     (clk),
+      .en      (out_valid[e]),
+      .test_en (scan_en),
+      .gclk    (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      first_tag[e] <= tag_of(out_data[128 * e +: 128]);
     end
   end
 
