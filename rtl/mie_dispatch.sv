@@ -204,11 +204,16 @@ module mie_dispatch #(
     stage_new_q <= stage_new;
   end
 
-  // The read buffers are read through a copy whose fourth row is zero. No
-  // staging job reads that row, and release 1.0 synthesized it as zero.
-  logic [1:0] stage_id_copy [4];
+  // The gated rows are read through copies of the whole arrays. Read by index
+  // alone, each array is taken for a memory with a write clock for each row,
+  // which the open tools' memory mapping refuses. The fourth row of the read
+  // buffer copy is zero, as release 1.0 synthesized that read past the end.
+  logic [127:0] stage_ctr_copy [3];
+  logic [1:0]   stage_id_copy  [4];
 
-  assign stage_id_copy = '{stage_id_q[0], stage_id_q[1], stage_id_q[2], 2'd0};
+  assign stage_ctr_copy     = stage_ctr_q;
+  assign stage_id_copy[0:2] = stage_id_q;
+  assign stage_id_copy[3]   = 2'd0;
 
   // SMALL JOB: NODE OR RECORD TAG
   logic         small_valid;
@@ -392,7 +397,7 @@ module mie_dispatch #(
         for (int b = 0; b < 4; b++) begin
           beat_word |= {128{take_stage[e][s][b]}} & stage_data[s][b];
         end
-        counter_word |= {128{take_ctr[e][s]}} & stage_ctr_q[s];
+        counter_word |= {128{take_ctr[e][s]}} & stage_ctr_copy[s];
       end
       mix_word = ({128{take_new[e] | take_b1new[e]}} & chain_value[e]) ^ ({128{take_zero[e]}} & zero_chain)
                ^ ({128{take_b1_short[e]}} & l_value);
