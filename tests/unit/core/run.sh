@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../../rtl
 build=${BUILD_DIR:-/var/cache/mie-build/core/unit}
 counter=${COUNTER_RTL:-$rtl/mie_counter.sv}
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
