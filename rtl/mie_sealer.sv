@@ -973,7 +973,6 @@ module mie_sealer (
 
   // MONOTONIC VALUES, GATED CLOCKS
   logic monotonic_clock;
-  logic next_value_clock;
 
   mie_clock_gate u_monotonic_gate (
     .clk     (clk),
@@ -992,19 +991,14 @@ module mie_sealer (
     end
   end
 
-  mie_clock_gate u_next_value_gate (
-    .clk     (clk),
-    .en      (value_done),
-    .test_en (scan_en),
-    .gclk    (next_value_clock)
-  );
-
-  always_ff @(posedge next_value_clock or negedge rst_n) begin
+  // The register resets to 1 and stays on the free-running clock. The bench starts with rst_n low,
+  // and behind a closed gate the simulator would never apply that reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_value_q <= 32'd1;
-    end else if (state_q == STATE_FLASH_WAIT) begin
+    end else if (value_done && state_q == STATE_FLASH_WAIT) begin
       next_value_q <= after_write;
-    end else begin
+    end else if (value_done) begin
       next_value_q <= after_read;
     end
   end

@@ -8,8 +8,6 @@ counter=${COUNTER_RTL:-$rtl/mie_counter.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
   -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
   --top-module counter_tb -Mdir "$build/counter" \
