@@ -1,6 +1,6 @@
 --- a/rtl/mie.sv
 +++ b/rtl/mie.sv
-@@ -319,11 +319,13 @@
+@@ -320,11 +320,13 @@
    logic [ENGINES-1:0]     nb_chain;
    logic [ENGINES-1:0]     nb_last;
    logic [ENGINES-1:0]     nb_node;
@@ -14,7 +14,7 @@
  
    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
      mie_cmac_engine u_engine (
-@@ -335,8 +337,10 @@
+@@ -336,8 +338,10 @@
        .nb_chain   (nb_chain[e]),
        .nb_last    (nb_last[e]),
        .nb_node    (nb_node[e]),
@@ -25,7 +25,7 @@
        .out_valid  (out_valid[e]),
        .out_data   (out_data[128 * e +: 128]),
        .busy       (engine_busy[e]),
-@@ -726,6 +730,7 @@
+@@ -730,6 +734,7 @@
    logic [127:0]           node_b1;
    logic [127:0]           node_b1new;
    logic                   node_resign;
@@ -33,7 +33,7 @@
    logic                   node_done;
    logic [63:0]            node_tag;
    logic [63:0]            node_tag_old;
-@@ -751,6 +756,7 @@
+@@ -755,6 +760,7 @@
      .nb_chain       (nb_chain),
      .nb_last        (nb_last),
      .nb_node        (nb_node),
@@ -41,7 +41,7 @@
      .nb_free        (nb_free),
      .out_valid      (out_valid),
      .out_data       (out_data),
-@@ -785,6 +791,7 @@
+@@ -789,6 +795,7 @@
      .node_b1        (node_b1),
      .node_b1new     (node_b1new),
      .node_resign    (node_resign),
@@ -49,7 +49,7 @@
      .node_done      (node_done),
      .node_tag       (node_tag),
      .node_tag_old   (node_tag_old),
-@@ -798,6 +805,7 @@
+@@ -802,6 +809,7 @@
      .l_data         (l_data),
      .sk1            (sk1),
      .hold_nodes     (hold_nodes),
@@ -57,7 +57,7 @@
      .line_done      (line_done),
      .line_kind      (line_kind),
      .line_idx       (line_idx),
-@@ -893,6 +901,7 @@
+@@ -898,6 +906,7 @@
      .node_b1            (node_b1),
      .node_b1new         (node_b1new),
      .node_resign        (node_resign),
@@ -65,7 +65,7 @@
      .node_done          (node_done),
      .node_tag           (node_tag),
      .node_tag_old       (node_tag_old),
-@@ -957,8 +966,6 @@
+@@ -962,8 +971,6 @@
    );
  
    // ROOT SEALER
@@ -159,7 +159,7 @@
  
    // LINE TAGS, ONE PORT PER ENGINE
    output logic [ENGINES-1:0]     line_done,
-@@ -190,6 +193,8 @@
+@@ -220,6 +223,8 @@
    logic         small_started;
    logic         small_node;
    logic         small_resign;
@@ -168,7 +168,7 @@
    logic [127:0] small_b0;
    logic [127:0] small_b1;
    logic [127:0] small_b1new;
-@@ -208,6 +213,11 @@
+@@ -238,6 +243,11 @@
    assign small_b1    = small_node ? node_b1 : seal_job_data[255:128];
    assign small_b1new = node_b1new;
  
@@ -180,7 +180,7 @@
    // ZERO SHORTCUTS
    // A node job whose first block is zero starts from L = AES(K, 0), and a
    // never-written line starts from the chain of four zero blocks, so either
-@@ -403,11 +413,13 @@
+@@ -433,11 +443,13 @@
          nb_chain[e]             = 1'b0;
          nb_last[e]              = 1'b0;
          nb_node[e]              = 1'b0;
@@ -194,7 +194,7 @@
        end
      end
    end
-@@ -460,7 +472,7 @@
+@@ -490,7 +502,7 @@
            pick_kind[e] = J_L;
            taken_l     = 1'b1;
          end
@@ -203,7 +203,7 @@
            found        = 1'b1;
            pick_kind[e] = J_SMALL;
            taken_small  = 1'b1;
-@@ -510,7 +522,7 @@
+@@ -540,7 +552,7 @@
          any_free = 1'b1;
        end
      end
@@ -212,7 +212,7 @@
      preempt = '0;
      if (l_req && !l_started && parked[0]) begin
        preempt[0] = 1'b1;
-@@ -647,6 +659,7 @@
+@@ -677,6 +689,7 @@
        small_started  <= 1'b0;
        small_node     <= 1'b0;
        small_resign   <= 1'b0;
@@ -220,7 +220,7 @@
        l_started      <= 1'b0;
        prefer_write   <= 1'b0;
        zero_chain_valid <= 1'b0;
-@@ -694,6 +707,7 @@
+@@ -724,6 +737,7 @@
          small_started <= 1'b0;
          small_node    <= 1'b1;
          small_resign  <= node_resign;
@@ -230,7 +230,7 @@
        end
 --- a/rtl/mie_walker.sv
 +++ b/rtl/mie_walker.sv
-@@ -78,6 +78,7 @@
+@@ -79,6 +79,7 @@
    output logic [127:0]           node_b1,
    output logic [127:0]           node_b1new,
    output logic                   node_resign,
@@ -238,7 +238,7 @@
    input  logic                   node_done,
    input  logic [63:0]            node_tag,
    input  logic [63:0]            node_tag_old,
-@@ -721,6 +722,7 @@
+@@ -802,6 +803,7 @@
      node_b1     = reverse_bytes(node_beat(fill_node, parent_block, generation));
      node_b1new  = reverse_bytes(node_beat(sibling_node, wb_new_parent, generation));
      node_resign = 1'b0;
@@ -246,7 +246,7 @@
      case (state)
        S_VERIFY: begin
          node_valid = 1'b1;
-@@ -729,12 +731,14 @@
+@@ -810,12 +812,14 @@
          node_valid = (state == S_WB_SIGN);
          node_b0    = reverse_bytes(wb_block);
          node_b1    = reverse_bytes(node_beat(wb_node, wb_new_parent, generation));
