@@ -1180,35 +1180,35 @@ gate included.
      - 4
      - 72
      - 10
-     -
+     - r17
    * - walker
      - ``w_tag[b]``
      - ``write_tag_in[b]``
      - 4
      - 64
      - 7 to 9
-     -
+     - r17
    * - walker
      - ``r_count[r]``
      - ``take_read & res_buf == r``
      - 4
      - 72
      - 11 to 12
-     -
+     - r17
    * - walker
      - ``r_dram_tag[r]``
      - ``read_tag_beat & rdata_tag[1:0] == r``
      - 4
      - 64
      - 5 to 6
-     -
+     - r17
    * - walker
      - ``r_mac[r]``
      - ``read_mac_in[r]``
      - 4
      - 64
      - 6
-     -
+     - r17
    * - walker
      - re-sign queue entry q (``queue_leaf``, ``queue_slot``,
        ``queue_old``, ``queue_new``)
@@ -1216,35 +1216,35 @@ gate included.
      - 2
      - 276
      - 27 to 28
-     -
+     - r17
    * - walker
      - ``log_fifo[k]``
      - ``log_push & log_write_ptr == k``
      - 4
      - 20
      - 1
-     -
+     - r17
    * - walker
      - ``entry_line[i]``
      - ``entry_take[i]``
      - 9
      - 20
      - 2 to 3
-     -
+     - r17
    * - walker
      - ``entry_dep`` (all rows)
      - ``|entry_take``
      - 1
      - 81
      - 4
-     -
+     - r17
    * - walker
      - ``x_tag`` with ``x_tag_old``, ``x_dram_tag``, ``x_line``
      - ``resign_tag_in``, tag beat of tag 4, ``x_state == X_NEXT``
      - 3
      - 128, 64, 20
      - 12, 6, 2
-     -
+     - r17
    * - walker
      - ``fill_block``, ``fill_tag``, ``sibling_block``, ``sibling_tag``
      - fill or sibling beat 0 or 1 (``node_beat_fill``,
@@ -1252,21 +1252,21 @@ gate included.
      - 4
      - 128, 64, 128, 64
      - 6, 4, 8, 5
-     -
+     - r17
    * - walker
      - ``parent_block``
      - ``walker_result & (res_hit | level == 5)`` in S_CLIMB_WAIT, or S_NEXT
      - 1
      - 128
      - 9
-     -
+     - r17
    * - walker
      - ``evict_block``
      - ``walker_result & res_hit`` in S_EV_PROBE_WAIT
      - 1
      - 128
      - 6
-     -
+     - r17
    * - walker
      - ``wb_block`` with ``wb_node``
      - ``walker_result & evict_dirty`` in S_EV_PARENT_WAIT, or
@@ -1274,21 +1274,21 @@ gate included.
      - 1
      - 148
      - 11
-     -
+     - r17
    * - walker
      - ``wb_old_parent`` with ``wb_new_parent``
      - ``walker_result & !res_held`` in S_WB_INC_WAIT
      - 1
      - 256
      - 13
-     -
+     - r17
    * - walker
      - ``wb_tag``
      - ``node_done`` in S_WB_SIGN_WAIT
      - 1
      - 64
      - 4
-     -
+     - r17
    * - walker
      - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
        ``cascade_node``, ``sibling_node``, ``flush_cursor``,
@@ -1300,14 +1300,14 @@ gate included.
      - 11
      - 20
      - 1 to 5
-     -
+     - r17
    * - walker
      - ``parent_set``, ``place_set``, ``evict_set``, ``evict_parent_set``
      - the full conditions of the branches that write them
      - 4
      - 8
      - 1
-     -
+     - r17
    * - master
      - ``write_data[i]``
      - ``write_alloc[i] & wr_kind != KIND_LINE``
@@ -1352,14 +1352,14 @@ gate included.
      - 4
      - 130, 128
      - 26 to 28
-     -
+     - r17
    * - dispatch
      - ``zero_chain``, ``chain_value[0]``, ``first_tag[0]``
      - ``out_valid`` with ``desc[0][0][11]``, with ``desc[0][0][0]``, alone
      - 3
      - 128, 128, 64
      - 24, 18, 7
-     -
+     - r17
    * - sealer
      - ``root_q``
      - ``root_write & root_valid_q``, the format accept, the restore load
@@ -1367,7 +1367,7 @@ gate included.
      - 1
      - 128
      - 5
-     -
+     - r17
    * - sealer
      - ``record_root_q`` by word, ``record_tag_q`` by word
      - ``store_record_word`` at the word's index, and the commit, format and
@@ -1375,7 +1375,7 @@ gate included.
      - 6
      - 32
      - 1 to 3
-     -
+     - r17
    * - sealer
      - ``record_generation_q``, ``record_value_q``, ``generation_q``,
        ``session_q``, ``monotonic_q``, ``next_value_q``, ``learnt_value_q``,
@@ -1384,7 +1384,7 @@ gate included.
      - 10
      - 10 to 32
      - 1 to 5
-     -
+     - r17
    * - counter unit
      - queue entry k (``queue_line``, ``queue_buf``), stage 1 (``s1_kind``,
        ``s1_node``, ``s1_slot``, ``s1_buf``, ``s1_qidx``, ``s1_log``,
@@ -1393,14 +1393,14 @@ gate included.
      - 5
      - 22, 40
      - 1, 4
-     -
+     - r17
    * - node cache
      - ``lru``, by 32 sets
      - ``lru_clear``, or a touch of a set in the group
      - 8
      - 32
      - 2 to 4
-     -
+     - r17
    * - core registers
      - ``key`` by word, ``data_base_high``, ``tag_base_high``,
        ``node_base_high``, ``snap_interval``, ``flash_timeout``,
@@ -1409,7 +1409,7 @@ gate included.
      - 10
      - 26 to 52
      - 2 to 9
-     -
+     - r17
    * - total
      -
      -
@@ -1424,6 +1424,27 @@ enable then drives up to 28 copies. Every copy drives at most 32 flops within
 200 um. Behind the copies of release 1.0 the tree builder added one or two
 buffer levels, and the gated flops reach the same depth as the free-running
 ones.
+
+As built (r17), every group of the table has its gates, 124 in all over 7,457
+flops, each proved equal to release 1.0 register by register. Three registers
+stay free-running against the table. The sealer's ``next_value_q`` and the
+core registers' ``flash_timeout`` reset to 1 and 100000. The bench starts
+with ``rst_n`` low, and a simulator applies an asynchronous reset only at a
+reset edge or a clock edge, which a closed gate never gives. Gated, both
+registers kept the simulator's zero and the format record of the bench read
+generation 0. Gated registers that reset to zero start at zero in the
+simulator anyway. The counter unit's ``queue_write`` (4 flops) is not in the
+table. Arrays whose rows load on separate gates are read through copies of
+the whole array (``w_count_copy``, ``last_node_copy``), because the open
+tools' memory mapping refuses an array with a write clock for each row.
+
+The layout copies each gate for at most 16 registers within 120 um, not the
+32 and 200 um assumed above. With only the master gated, copies of 32 took
+the tree from 10 to 15 levels and 3.8 ns at ss before routing, because the
+tree builder reaches every gate earlier by the depth of its own subtree and
+pads the rest of the tree to match. A copy of 16 drives its registers with
+one buffer level or none, and the tree keeps 9 to 13 levels. The script then
+makes 2,670 copies, and the gate cells draw 6.1 mW in all.
 
 Free-running registers
 ^^^^^^^^^^^^^^^^^^^^^^
