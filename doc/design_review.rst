@@ -351,10 +351,9 @@ The clock gating plan of release 1.1 was reviewed in the same way, by a
 reviewer who had no part in it and was given the requirements and the plan.
 The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
-recomputed. G1 to G6 are its findings. The tests and runs that cover them are
-planned for release 1.1. Three have run: the bounded check of G2's bad input,
-which fails as it should, the enable screen of G6 (r15) and the proof of G1 on
-the gated DRAM master (r16).
+recomputed. G1 to G6 are its findings. G7 to G9 were found while the units
+were gated and laid out (r17). The directed tests planned for G2, G3 and G4
+have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +380,7 @@ the gated DRAM master (r16).
        ``make gating-proof-fails`` fails on ``last_node[e]`` gated on
        ``found``, on a master write slot gated on ``write_accept`` and, with
        ``scan_en`` free, on a master register that also loads on ``scan_en``.
-       Planned: the same proof for each further unit
+       Run r17: the same proof passes on every gated unit, 124 gates
    * - G2
      - With ``last_node[e]`` gated on ``found`` and no hold arm, finding
        block A and then block C loads C into both registers. A line write
@@ -393,16 +392,18 @@ the gated DRAM master (r16).
        ``wb_old_parent``, whose state-only enables also opened on a climb
        miss, a probe miss and a held increment.
      - run: ``tests/cases/last_node_found_enable.sby`` fails at step 3
-       (smtbmc z3). Planned: the proof of G1, and a test with two blocks
-       within four of the major limit and a line write under the first
+       (smtbmc z3), and the proof of G1 passes on the gated walker (r17) and
+       fails with the enable on ``found`` alone. Not written: a test with two
+       blocks within four of the major limit and a line write under the first
    * - G3
      - ``error_count`` shares the ``ev_integrity`` gate with
        ``error_index`` but holds at 32'hFFFF_FFFF. Without its select the
        next event wraps it to 0, and ERROR_COUNT reads differ from 1.0.
      - minor
      - ``error_count`` keeps its saturation select.
-     - planned: the proof of G1, and a test that forces the count to
-       32'hFFFF_FFFE and sends two integrity events
+     - run: the proof of G1 on the gated core registers (r17). Not written:
+       a test that forces the count to 32'hFFFF_FFFE and sends two integrity
+       events
    * - G4
      - The ECO's register placement falls back to the leaf of the nearest
        register of the unit, which in 1.1 is most likely gated. On the
@@ -413,9 +414,12 @@ the gated DRAM master (r16).
      - The fallback accepts only a register whose clock net is reached from
        ``clk`` through buffers alone, and the flow stops otherwise.
        ``eco_registers.txt`` lists the driver chain of each new flop's leaf.
-     - planned: a check of that list, seen to fail on a database whose
-       spare is forced onto a gated net, and an ECO netlist test of a node
-       job written to an idle engine as ``hold_nodes`` rises
+     - run r17: ``flow/eco_patch.tcl`` traces each candidate leaf to its
+       root and takes only free-running ones, and stops on a gated leaf; both
+       new flops landed on free-running leaves. The sign-off equiv check
+       compares each register's clock with the revised synthesis. Not done:
+       a bad input that forces a spare onto a gated net, and an ECO netlist
+       test of a node job written to an idle engine as ``hold_nodes`` rises
    * - G5
      - ``nb_write``, the enable of the planned ``nb_data_q`` gate, carries
        the late change's new hold logic, and the 1.0 ns reserve is measured
@@ -425,8 +429,8 @@ the gated DRAM master (r16).
      - ``nb_data_q`` stays free-running, for about 0.4 mW, so ``nb_write``
        drives no gate. A gate measured with the reserve could still fail in
        the ECO, where the frozen tree cannot move it back.
-     - planned: the proof of G1 on the ECO copies, and the ECO sign-off's
-       setup at ss
+     - run r17: the proof of G1 on the ECO copies. The ECO sign-off's setup
+       at ss is in r18
    * - G6
      - The plan put the gate's clock 0.3 to 0.4 ns ahead of its flops,
        without the one or two buffer levels below each copy. From the ss
@@ -439,8 +443,33 @@ the gated DRAM master (r16).
        move groups to free-running.
      - run: the screen on r09 (r15) measured 0.716 ns from gate to flop and
        kept every group, the closest enable at 1.356 ns against 1.016 ns.
-       Planned: the gating checks at ss on the first 1.1 layout, whose
-       record lists every new gate's GATE slack
+       ``make gating-checks`` times every gate's enable at ss and ff in both
+       modes after routing: worst setup +1.737 ns at ss on the first full
+       layout (r17), and a step of ``make signoff`` for both revisions
+   * - G7
+     - A gated flop whose reset value is not zero keeps the simulator's
+       start value, because the bench starts with ``rst_n`` low and a closed
+       gate gives no clock edge to apply the asynchronous reset. Gated,
+       ``next_value_q`` (reset 1) failed 6 of the 15 bench runs.
+     - serious
+     - ``next_value_q`` and ``flash_timeout`` stay free-running. Every other
+       gated register resets to zero or has no reset.
+     - run r17: the bench passes 15 of 15 on the merged RTL
+   * - G8
+     - With copies of 32 registers over 200 um, the tree builder reaches
+       each gate early by the depth of its subtree and pads the whole tree:
+       4.14 ns of insertion with the gated master alone, against 3.5 ns.
+     - serious
+     - Each copy clocks at most 16 registers within 120 um.
+     - run r17: 3.434 ns at ss on the full layout (own clock report)
+   * - G9
+     - The sign-off rtl check reads the gated ``last_node`` as a flat
+       40-bit vector and pairs none of its flops with the netlist.
+     - minor
+     - ``u_walker.last_node*`` is listed under ``[[retimed]]`` beside
+       ``last_valid``, with its reason.
+     - run r17: the rtl check passes with both listed, and the proof of G1
+       compares the 40 flops with release 1.0
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the
