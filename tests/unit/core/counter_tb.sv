@@ -397,6 +397,59 @@ module counter_tb;
     end
   end
 
+  // REFERENCE LRU BITS
+  // A touch marks the other way of its set least recently used, and a clear
+  // marks way 0 of every set.
+  logic [255:0] lru_model;
+  int           lru_checks = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lru_model <= '0;
+    end else if (lru_clear) begin
+      lru_model <= '0;
+    end else if (w_own && w_touch_valid) begin
+      lru_model[w_tag_set] <= !w_touch_way;
+    end else if (!w_own && touch_valid) begin
+      lru_model[touch_set] <= !touch_way;
+    end
+  end
+
+  task automatic check_lru(input logic [7:0] set, input logic want);
+    lru_set = set;
+    #1;
+    lru_checks++;
+    if (lru_way !== want) begin
+      $display("FAIL lru way %b for set %0d, wanted %b", lru_way, set, want);
+      errors++;
+    end
+  endtask
+
+  task automatic check_every_lru;
+    @(negedge clk);
+    for (int s = 0; s < 256; s++) begin
+      check_lru(8'(s), lru_model[s]);
+    end
+    lru_set = '0;
+  endtask
+
+  // Walker port touch, as an install does it
+  task automatic raw_touch(input logic [7:0] set, input logic way);
+    hold <= 1'b1;
+    @(negedge clk);
+    while (!idle) begin
+      @(negedge clk);
+    end
+    w_own         <= 1'b1;
+    w_tag_set     <= set;
+    w_touch_valid <= 1'b1;
+    w_touch_way   <= way;
+    @(negedge clk);
+    w_own         <= 1'b0;
+    w_touch_valid <= 1'b0;
+    hold          <= 1'b0;
+  endtask
+
   function automatic logic [127:0] block_of(input logic [63:0] major, input logic [7:0] minor_value);
     logic [127:0] b;
     b = '0;
@@ -413,8 +466,11 @@ module counter_tb;
   localparam logic [19:0] LEAF_B = {3'd0, 17'h00041};
   localparam logic [19:0] NODE_C = {3'd1, 17'h00011};
   localparam logic [19:0] ROOT   = {3'd6, 17'h00000};
+  localparam logic [19:0] LEAF_P = {3'd0, 17'h00017};
+  localparam logic [19:0] LEAF_Q = {3'd0, 17'h00096};   // same set as LEAF_P
 
   logic [127:0] last_block;
+  logic [7:0]   pair_set;
 
   initial begin
     acc_valid = 1'b0;
@@ -534,9 +590,53 @@ module counter_tb;
     walker_op(3'd5, NODE_C, 3'd2, 1'b1);
     drain();
 
-    $display("counter_tb: %0d results, %0d misses filled, %0d held, %0d dirtied, %0d errors",
-             results, misses, held, dirtied, errors);
-    if (errors == 0 && results > 60 && misses >= 1 && held >= 2 && dirtied >= 6) begin
+    // LRU bits left by the traffic above
+    check_every_lru();
+
+    // two leaves in one set, hit in turn through the pipeline
+    raw_install(LEAF_P, 1'b0, block_of({SESSION, 32'd21}, 8'd4));
+    pair_set = hash_set_b;
+    raw_install(LEAF_Q, 1'b1, block_of({SESSION, 32'd22}, 8'd5));
+    if (hash_set_b != pair_set) begin
+      $display("FAIL lru leaves in sets %0d and %0d, wanted one set", pair_set, hash_set_b);
+      errors++;
+    end
+    drain();
+    check_lru(pair_set, 1'b0);
+    access(1'b0, {LEAF_P[16:0], 3'd0});
+    drain();
+    check_lru(pair_set, 1'b1);
+    access(1'b0, {LEAF_Q[16:0], 3'd3});
+    drain();
+    check_lru(pair_set, 1'b0);
+    access(1'b0, {LEAF_P[16:0], 3'd7});
+    drain();
+    check_lru(pair_set, 1'b1);
+
+    // walker port touches, then the neighbours in the set's group of 32
+    raw_touch(pair_set, 1'b1);
+    check_lru(pair_set, 1'b0);
+    raw_touch(pair_set, 1'b0);
+    check_lru(pair_set, 1'b1);
+    raw_touch(pair_set + 8'd1, 1'b0);
+    raw_touch(pair_set - 8'd1, 1'b0);
+    raw_touch(pair_set + 8'd32, 1'b0);
+    raw_touch(pair_set, 1'b1);
+    check_lru(pair_set, 1'b0);
+    check_lru(pair_set + 8'd1, 1'b1);
+    check_every_lru();
+
+    // clear
+    @(negedge clk);
+    lru_clear <= 1'b1;
+    @(negedge clk);
+    lru_clear <= 1'b0;
+    check_lru(pair_set + 8'd1, 1'b0);
+    check_every_lru();
+
+    $display("counter_tb: %0d results, %0d misses filled, %0d held, %0d dirtied, %0d lru checks, %0d errors",
+             results, misses, held, dirtied, lru_checks, errors);
+    if (errors == 0 && results > 60 && misses >= 1 && held >= 2 && dirtied >= 6 && lru_checks > 700) begin
       $display("PASS");
     end else begin
       $display("FAIL");
