@@ -2,7 +2,7 @@
 # Proves that the two surviving mutants change nothing at the ports, the rules their proofs rest on, and that the
 # seal record waits for the log.
 # Usage: tests/equiv/run.sh [dispatch] [resign_order] [walker] [master_bursts] [master_bursts_mutant]
-#        [master_bursts_gate] [seal] [seal_d2052c7] [counter_results]
+#        [master_bursts_gate] [seal] [seal_d2052c7] [counter_results] [flush_cursor] [flush_cursor_unloaded]
 # MIE_EQUIV_RTL names a revision whose rtl/ files are proven instead of the checkout's.
 set -euo pipefail
 
@@ -35,7 +35,7 @@ PY
 status=0
 proofs=("$@")
 [ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker master_bursts master_bursts_mutant master_bursts_gate seal seal_d2052c7
-                                   counter_results)
+                                   counter_results flush_cursor flush_cursor_unloaded)
 for proof in "${proofs[@]}"; do
   revision=${MIE_EQUIV_RTL:-}
   options=""
@@ -147,6 +147,37 @@ PY
         echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/master_bursts.log" | sed 's/.*summary: *//')"
       else
         echo "FAIL  $proof: no failure of resign_beats_in_order, see $mutant_work/master_bursts.log"
+        status=1
+      fi
+      continue
+      ;;
+    flush_cursor)
+      annotate mie_walker walker_flush_cursor.svh
+      if [ "${MIE_EQUIV_MUTANT:-}" = unloaded ]; then
+        python3 - "$work/mie_walker.sv" <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+load = "assign flush_cursor_load = flush_accept | (state == S_FL_UP)"
+assert text.count(load) == 1, "flush cursor load not found"
+open(path, "w").write(text.replace(load, "assign flush_cursor_load = (state == S_FL_UP)"))
+PY
+      fi
+      top=mie_walker
+      files="mie_walker.sv clock_gate_box.sv"
+      cuts=""
+      gates=1
+      ;;
+    flush_cursor_unloaded)
+      # A walker that starts a flush without loading the cursor must fail flush_cursor
+      mutant_work="$work/unloaded"
+      if MIE_EQUIV_MUTANT=unloaded MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" flush_cursor > /dev/null; then
+        echo "FAIL  $proof: flush_cursor passed on the mutant"
+        status=1
+      elif grep -q 'failed assertion mie_walker.flush_cursor_loaded_first ' "$mutant_work/flush_cursor.log"; then
+        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/flush_cursor.log" | sed 's/.*summary: *//')"
+      else
+        echo "FAIL  $proof: no failure of flush_cursor_loaded_first, see $mutant_work/flush_cursor.log"
         status=1
       fi
       continue
