@@ -1580,13 +1580,12 @@ cycle that ``hold_nodes`` rises.
 Each new flop takes a spare scan flop, which sits on a free-running leaf of
 the base layout. The ECO flow keeps the spare's leaf when it also clocks
 registers of the flop's unit, and otherwise moves the spare to the leaf of the
-nearest register of the unit. In 1.1 about 2,370 of dispatch's 2,500 flops
-are gated, so that fallback must accept only a register whose clock net is
-reached from ``clk`` through buffers alone, and the flow stops when no such
-register is within the island's spread. ``eco_registers.txt`` lists the
-driver chain of each new flop's leaf. A check of that list fails where a new
-flop's clock path holds a clock gate, and it is seen to fail once on a
-database whose spare is forced onto a gated net.
+nearest register of the unit. In 1.1 most of dispatch's flops are gated, so
+the flow traces each candidate leaf back to the clock port and takes only a
+leaf with no clock gate on the way, and it stops where the leaf it ends on is
+gated. ``eco_registers.txt`` gives each new flop's leaf and its sinks. The
+sign-off equiv check compares each register's clock with the revised
+synthesis, in which both new flops are on ``clk``.
 
 With ``nb_data_q`` free-running, ``nb_write`` drives no gate, and the
 load-select control keeps its clock and its 1.0 ns reserve as in release 1.0.
@@ -1639,9 +1638,15 @@ copies).
 
 The clock tree of release 1.1 reaches about 4,600 sinks instead of 11,357,
 and every gated branch is built like the gated branches of release 1.0. We
-expect the insertion delay to stay at or below 3.004 ns at ss against the
-3.5 ns limit. The first layout of release 1.1 confirms it, with the enable
-slack and the number of copies, which follow that layout's placement.
+expected the insertion delay to stay at or below 3.004 ns at ss against the
+3.5 ns limit.
+
+The first full layout (r17) drew 92.65 mW, 5.6 mW under the estimate with no
+tree saving. The flops fell from 35.57 to 11.06 mW, but the clock network only
+from 27.29 to 25.04 mW: the gate copies of 16 registers draw 6.1 mW, and the
+free-running tree now drives 2,853 gate clock pins. The insertion delay rose
+to 3.434 ns at ss, because every gated branch is balanced against the rest of
+the tree, and the closest enable has 1.737 ns of setup at ss.
 
 Late change in the layout
 -------------------------
