@@ -4,8 +4,10 @@ import re
 import sys
 
 # Flip-flop cells and their forms with an enable
-ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$sdff": "$sdffe", "$dffsr": "$dffsre"}
-HAS_ENABLE = set(ENABLED.values()) | {"$sdffce"}
+# A synchronous reset behind a gate acts only on a gated edge, so those flops become $sdffce, whose reset waits
+# for the enable.
+ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$sdff": "$sdffce", "$dffsr": "$dffsre"}
+HAS_ENABLE = {"$dffe", "$adffe", "$aldffe", "$dffsre", "$sdffe", "$sdffce"}
 
 
 def parse_cells(lines):
@@ -33,6 +35,11 @@ def parse_cells(lines):
     return cells
 
 
+def is_high(params, name):
+    """True for a polarity parameter of 1, written as 1 or as 1'1."""
+    return params.get(name, "1").split("'")[-1].lstrip("0") == "1"
+
+
 def write_cell(kind, name, params, ports):
     text = [f"  cell {kind} {name}\n"]
     text += [f"    parameter {key} {value}\n" for key, value in params.items()]
@@ -51,8 +58,23 @@ def main():
     lines = open(args.source).readlines()
     cells = parse_cells(lines)
     gates = {ports["\\gclk"]: (name, ports) for start, end, kind, name, params, ports in cells if kind == args.gate}
+    others = sorted({kind for start, end, kind, name, params, ports in cells
+                     if "clock_gate" in kind and kind != args.gate})
+    if others:
+        sys.exit(f"{args.source}: clock gate cells of another type: {' '.join(others)}")
+
+    # A design without gates is copied unchanged
     if not gates:
-        sys.exit(f"{args.source}: no {args.gate} cell")
+        open(args.target, "w").write("".join(lines))
+        print(f"{args.source}: no clock gates, copied unchanged")
+        return
+
+    # The new wires and cells go into one module, so every gate must be in it. The reader flattens the design.
+    modules = [index for index, line in enumerate(lines) if line.startswith("module ")]
+    gate_lines = [start for start, end, kind, name, params, ports in cells if kind == args.gate]
+    gate_modules = {max(index for index in modules if index < start) for start in gate_lines}
+    if len(gate_modules) != 1:
+        sys.exit(f"{args.source}: clock gates in {len(gate_modules)} modules")
 
     # Each gate becomes an OR of its enable and test enable, and every flop on its output clocks on
     # the gate's clock with that OR as its enable.
@@ -71,20 +93,40 @@ def main():
     flops = 0
     for start, end, kind, name, params, ports in cells:
         if kind == args.gate:
-            replaced[start] = (end, [])
+            # The gate's attributes go with it, or they would fall to the next object
+            first = start
+            while first > 0 and lines[first - 1].lstrip().startswith("attribute "):
+                first -= 1
+            replaced[first] = (end, [])
             continue
         gated = [port for port, signal in ports.items() if signal in enable_of]
         if not gated:
             continue
         if gated != ["\\CLK"] or kind not in ENABLED and kind not in HAS_ENABLE:
             sys.exit(f"{args.source}: {kind} {name} takes a gated clock on {' '.join(gated)}")
+        if not is_high(params, "\\CLK_POLARITY"):
+            sys.exit(f"{args.source}: {kind} {name} takes the falling edge of a gated clock")
         enable, clock = enable_of[ports["\\CLK"]]
         ports["\\CLK"] = clock
         if kind in HAS_ENABLE:
-            both = f"\\gate_enable_and${flops}"
-            own = ports["\\EN"] if params.get("\\EN_POLARITY", "1") != "0" else None
-            if own is None:
+            if not is_high(params, "\\EN_POLARITY"):
                 sys.exit(f"{args.source}: {kind} {name} has a low enable")
+            own = ports["\\EN"]
+
+            # The reset of $sdffe does not wait for its own enable, but it does wait for the gate
+            if kind == "$sdffe":
+                if not is_high(params, "\\SRST_POLARITY"):
+                    sys.exit(f"{args.source}: {kind} {name} has a low reset")
+                either = f"\\gate_enable_reset${flops}"
+                added_wires.append(f"  wire {either}\n")
+                added_cells += write_cell("$or", f"\\gate_enable_reset_cell${flops}",
+                                          {"\\A_SIGNED": "0", "\\B_SIGNED": "0", "\\A_WIDTH": "1",
+                                           "\\B_WIDTH": "1", "\\Y_WIDTH": "1"},
+                                          {"\\A": own, "\\B": ports["\\SRST"], "\\Y": either})
+                own = either
+                kind = "$sdffce"
+
+            both = f"\\gate_enable_and${flops}"
             added_wires.append(f"  wire {both}\n")
             added_cells += write_cell("$and", f"\\gate_enable_and_cell${flops}",
                                       {"\\A_SIGNED": "0", "\\B_SIGNED": "0", "\\A_WIDTH": "1", "\\B_WIDTH": "1",
@@ -99,8 +141,7 @@ def main():
         flops += 1
 
     # New wires go first in the module of the gates, because a connection must follow its wire
-    first_gate = min(start for start, end, kind, name, params, ports in cells if kind == args.gate)
-    module_line = max(index for index in range(first_gate) if lines[index].startswith("module "))
+    module_line = gate_modules.pop()
     output = []
     index = 0
     while index < len(lines):
