@@ -47,15 +47,17 @@ for proof in "${proofs[@]}"; do
       annotate mie_dispatch dispatch_desc_count.svh
       rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
-      files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_cut.sv"
-      cuts="mie_cmac_engine/w:state mie_dispatch/w:*beat_data"
+      files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_box.sv"
+      cuts=""
+      gates=1
       ;;
     resign_order)
       annotate mie_dispatch dispatch_resign_order.svh
       rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
-      files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_cut.sv"
-      cuts="mie_cmac_engine/w:state mie_dispatch/w:*beat_data"
+      files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_box.sv"
+      cuts=""
+      gates=1
       ;;
     walker)
       annotate mie_walker walker_beats_done.svh
@@ -92,9 +94,10 @@ for proof in "${proofs[@]}"; do
     counter_results)
       annotate mie_counter counter_results.svh
       top=mie_counter
-      files="mie_counter.sv"
+      files="mie_counter.sv clock_gate_box.sv"
       cuts="$top/w:r_old $top/w:r_new $top/w:h1_data"
       options="aigsmt z3"
+      gates=1
       ;;
     master_bursts)
       annotate mie_axi_master master_bursts.svh
@@ -159,8 +162,10 @@ PY
   rm -f "$work"/*.source
 
   # Each clock gate becomes an enable, on clk, of the flops behind it: en | test_en
+  # A unit without gates yet passes through unchanged.
   read_design="read_slang --allow-use-before-declare -DFORMAL --top $top $files"
   inputs="$(for f in $files; do echo "$work/$f"; done)"
+  gate_note=""
   if [ "$gates" = 1 ]; then
     # Arrays stay flops, so that each row keeps the clock of its own gate
     (cd "$work" && yosys -q -l "$proof.gates.log" -p "$read_design --no-implicit-memories; prep -top $top; write_rtlil $proof.gated.il" > /dev/null \
@@ -168,6 +173,7 @@ PY
       || { echo "FAIL  $proof: the gates were not replaced, see $work/$proof.gates.log"; status=1; continue; }
     read_design="read_rtlil $proof.enabled.il"
     inputs="$work/$proof.enabled.il"
+    gate_note=" ($(tail -n 1 "$work/$proof.gates.log" | sed 's/^[^:]*: //'))"
   fi
   cat > "$work/$proof.sby" <<SBY
 [options]
@@ -190,11 +196,11 @@ SBY
   verdict=0
   (cd "$work" && timeout 1800 sby -f "$proof.sby" > "$proof.log" 2>&1) || verdict=$?
   if [ "$expect" = pass ] && [ $verdict -eq 0 ]; then
-    echo "PASS  $proof: $(grep -m1 'DONE' "$work/$proof.log")"
+    echo "PASS  $proof: $(grep -m1 'DONE' "$work/$proof.log")$gate_note"
   elif [ "$expect" = fail ] && grep -q 'DONE (FAIL' "$work/$proof.log" \
        && grep -q 'Assert failed in .*seal_log_closed' "$work/$proof.log" \
        && ls "$work/$proof"/engine_0/trace*.vcd > /dev/null 2>&1; then
-    echo "PASS  $proof: fails as expected, $(grep -m1 'Assert failed' "$work/$proof.log" | sed 's/.*Assert/Assert/')"
+    echo "PASS  $proof: fails as expected, $(grep -m1 'Assert failed' "$work/$proof.log" | sed 's/.*Assert/Assert/')$gate_note"
   else
     echo "FAIL  $proof: $(grep -m1 -E 'DONE|ERROR' "$work/$proof.log" || echo 'no verdict'), see $work/$proof.log"
     status=1
