@@ -52,3 +52,8 @@ always_comb begin
     assume (operations_pending == 3'd0);
   end
 end
+
+// A high scan_en would open every clock gate of the unit and load its registers at will
+always_comb begin
+  functional_mode: assume (!scan_en);
+end
