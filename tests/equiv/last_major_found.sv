@@ -2,6 +2,7 @@
 module last_major_found_props (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        clear,       // cache_clear
   input logic        held,        // res_valid & res_held
   input logic        found,
@@ -23,6 +24,12 @@ module last_major_found_props (
     if (first_cycle) begin
       assume (!rst_n);
     end
+  end
+
+  // FUNCTIONAL MODE
+  // A high scan_en opens every clock gate and would load the entries at will.
+  always_comb begin
+    functional_mode: assume (!scan_en);
   end
 
   // ENTRIES A CYCLE EARLIER
@@ -47,16 +54,16 @@ module last_major_found_props (
   // FOUND AGAIN CHANGES NOTHING
   always_comb begin
     if (rst_n && again_seen) begin
-      assert (valid0 == prior_valid0);
-      assert (valid1 == prior_valid1);
-      assert (last_all == prior_all);
+      found_again_valid0: assert (valid0 == prior_valid0);
+      found_again_valid1: assert (valid1 == prior_valid1);
+      found_again_all: assert (last_all == prior_all);
     end
   end
 
   // NO BLOCK HELD TWICE
   always_comb begin
     if (rst_n && valid0 && valid1) begin
-      assert (node0 != node1);
+      no_block_held_twice: assert (node0 != node1);
     end
   end
 
@@ -71,6 +78,7 @@ endmodule
 bind mie_walker last_major_found_props found_props (
   .clk        (clk),
   .rst_n      (rst_n),
+  .scan_en    (scan_en),
   .clear      (cache_clear),
   .held       (res_valid & res_held),
   .found      (found),
