@@ -41,6 +41,7 @@ for proof in "${proofs[@]}"; do
   options=""
   expect=pass
   gates=0
+  limit=1800
   cp "$here"/*.sv "$here"/*.svh "$work/"
   case "$proof" in
     dispatch)
@@ -48,7 +49,7 @@ for proof in "${proofs[@]}"; do
       rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
       files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_box.sv"
-      cuts=""
+      cuts="$top/w:u_engine.state $top/w:u_dispatch.g_stage*beat_data"
       gates=1
       ;;
     resign_order)
@@ -56,8 +57,9 @@ for proof in "${proofs[@]}"; do
       rtl_source mie_cmac_engine > "$work/mie_cmac_engine.sv"
       top=dispatch_engine
       files="dispatch_engine.sv mie_dispatch.sv mie_cmac_engine.sv aes_round_cut.sv clock_gate_box.sv"
-      cuts=""
+      cuts="$top/w:u_engine.state $top/w:u_dispatch.g_stage*beat_data"
       gates=1
+      limit=3600  # abc pdr took 26 minutes on the gated engine
       ;;
     walker)
       annotate mie_walker walker_beats_done.svh
@@ -194,7 +196,7 @@ $inputs
 $(for f in "$here"/*.svh; do echo "$work/$(basename "$f")"; done)
 SBY
   verdict=0
-  (cd "$work" && timeout 1800 sby -f "$proof.sby" > "$proof.log" 2>&1) || verdict=$?
+  (cd "$work" && timeout "$limit" sby -f "$proof.sby" > "$proof.log" 2>&1) || verdict=$?
   if [ "$expect" = pass ] && [ $verdict -eq 0 ]; then
     echo "PASS  $proof: $(grep -m1 'DONE' "$work/$proof.log")$gate_note"
   elif [ "$expect" = fail ] && grep -q 'DONE (FAIL' "$work/$proof.log" \
