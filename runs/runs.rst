@@ -197,3 +197,14 @@ the flow reaches the stage that measures them.
      - not run
      - not run
      - not run
+   * - :doc:`r17_gated_layouts`
+     - every unit gated for release 1.1 (17f815d)
+     - layouts to GDS; power, slack, clocks and rtl checks
+     - +1.433
+     - 0
+     - +0.090
+     - none
+     - 0
+     - 78,008
+     - 3109.6 x 2075.4
+     - 47.7%
