@@ -82,6 +82,7 @@ if build tb_reg_path "$repo/rtl/mie_sync.sv" "$repo/rtl/mie_reset_sync.sv" "$rep
   # A core clock of 20 MHz still passes; without the settle wait it fails at 25 MHz
   expect_pass tb_reg_path slow_core +clk_half=25
   expect_fault tb_reg_path no_settle +clk_half=20
+  expect_pass tb_reg_path error_saturation +test=error_saturation
 fi
 
 # WRAPPERS, WITH THE KIT'S MACRO AND CELL MODELS

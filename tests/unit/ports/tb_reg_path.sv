@@ -456,6 +456,35 @@ module tb_reg_path;
     check(result.error, "unaligned word access gets ERROR");
   endtask
 
+  // 2^32 events cannot be simulated, so the count is forced one below the limit
+  // for a core cycle and released. The register keeps the forced value until
+  // the next event opens its gate, and the first read shows that it did.
+  task automatic test_error_saturation();
+    bit [19:0] first_index;
+    bit [19:0] second_index;
+    first_index  = 20'h5A5A5;
+    second_index = 20'hA5A5A;
+    @(negedge clk);
+    force u_core.error_count = 32'hFFFF_FFFE;
+    @(negedge clk);
+    release u_core.error_count;
+    expect_reg(ADDR_ERROR_COUNT, 32'hFFFF_FFFE, "ERROR_COUNT holds the forced value");
+
+    // Event that reaches the limit
+    ev_integrity_index = first_index;
+    pulse_event(ev_integrity);
+    ev_integrity_index = '0;
+    expect_reg(ADDR_ERROR_COUNT, 32'hFFFF_FFFF, "ERROR_COUNT after the event that reaches the limit");
+    expect_reg(ADDR_ERROR_INDEX, {12'd0, first_index}, "ERROR_INDEX after the event that reaches the limit");
+
+    // Event at the limit
+    ev_integrity_index = second_index;
+    pulse_event(ev_integrity);
+    ev_integrity_index = '0;
+    expect_reg(ADDR_ERROR_COUNT, 32'hFFFF_FFFF, "ERROR_COUNT after an event at the limit");
+    expect_reg(ADDR_ERROR_INDEX, {12'd0, second_index}, "ERROR_INDEX after an event at the limit");
+  endtask
+
   task automatic test_core_in_reset();
     result_t   result;
     bit [31:0] data;
@@ -579,10 +608,26 @@ module tb_reg_path;
   endtask
 
   // SEQUENCE
+  // One test alone runs with +test=NAME, every test without it
+  string selected;
+  int    tests_run;
+
+  function automatic bit selects(input string name);
+    if (selected == "all" || selected == name) begin
+      tests_run++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     if (!$value$plusargs("fault=%s", fault)) begin
       fault = "none";
     end
+    if (!$value$plusargs("test=%s", selected)) begin
+      selected = "all";
+    end
+    tests_run          = 0;
     hclk_offset        = 3.3;
     errors             = 0;
     hcycle             = 0;
@@ -610,16 +655,18 @@ module tb_reg_path;
     rst_pin_n    = 1'b1;
     hreset_pin_n = 1'b1;
     test_first_access();
-    test_registers();
-    test_core_in_reset();
-    test_core_reset_sweep();
-    test_fabric_reset_sweep();
-    test_both_resets();
+    if (selects("registers")) test_registers();
+    if (selects("error_saturation")) test_error_saturation();
+    if (selects("core_in_reset")) test_core_in_reset();
+    if (selects("core_reset_sweep")) test_core_reset_sweep();
+    if (selects("fabric_reset_sweep")) test_fabric_reset_sweep();
+    if (selects("both_resets")) test_both_resets();
+    check(tests_run > 0, $sformatf("test %s exists", selected));
     if (errors == 0) begin
-      $display("PASS tb_reg_path fault=%s", fault);
+      $display("PASS tb_reg_path test=%s fault=%s", selected, fault);
       $finish;
     end else begin
-      $display("FAIL tb_reg_path fault=%s errors=%0d", fault, errors);
+      $display("FAIL tb_reg_path test=%s fault=%s errors=%0d", selected, fault, errors);
       $fatal(1, "checks failed");
     end
   end
