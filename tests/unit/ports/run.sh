@@ -72,9 +72,9 @@ if build tb_axi_master "$repo/rtl/mie_axi_master.sv" "$repo/rtl/mie_clock_gate.s
 fi
 
 # REGISTER PATH
-if build tb_reg_path "$repo/rtl/mie_sync.sv" "$repo/rtl/mie_reset_sync.sv" "$repo/rtl/mie_ahb_regs.sv" \
-    "$repo/rtl/mie_reg_cdc.sv" "$repo/rtl/mie_core_regs.sv" "$repo/rtl/mie_clock_gate.sv" \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; then
+reg_path_sources=("$repo/rtl/mie_sync.sv" "$repo/rtl/mie_reset_sync.sv" "$repo/rtl/mie_ahb_regs.sv"
+  "$repo/rtl/mie_reg_cdc.sv" "$repo/rtl/mie_clock_gate.sv" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
+if build tb_reg_path "${reg_path_sources[@]}" "$repo/rtl/mie_core_regs.sv"; then
   expect_pass tb_reg_path
   for fault in registers core_in_reset core_reset_sweep fabric_reset_sweep; do
     expect_fault tb_reg_path "$fault"
@@ -83,6 +83,39 @@ if build tb_reg_path "$repo/rtl/mie_sync.sv" "$repo/rtl/mie_reset_sync.sv" "$rep
   expect_pass tb_reg_path slow_core +clk_half=25
   expect_fault tb_reg_path no_settle +clk_half=20
   expect_pass tb_reg_path error_saturation +test=error_saturation
+fi
+
+# CORE REGISTER MUTANTS
+# Each line of the list: the test that must fail, the text to replace and its replacement.
+# The bench is built again on each mutated copy, and the run must end in its own verdict.
+mutant_number=0
+while IFS=$'\t' read -r test original replacement <&3; do
+  case "$test" in ''|'#'*) continue ;; esac
+  mutant_number=$((mutant_number + 1))
+  mutant_root=$build_root/core_regs_mutant$mutant_number
+  mkdir -p "$mutant_root"
+  if ! python3 "$repo/tests/unit/apply_mutant.py" "$repo/rtl/mie_core_regs.sv" "$mutant_root/mie_core_regs.sv" \
+      "$original" "$replacement"; then
+    echo "FAIL: core register mutant $mutant_number does not apply"
+    failed=$((failed + 1))
+    continue
+  fi
+  build_root=$mutant_root build tb_reg_path "${reg_path_sources[@]}" "$mutant_root/mie_core_regs.sv" || continue
+  log=$mutant_root/run_$test.log
+  if "$mutant_root/tb_reg_path/Vtb_reg_path" "+test=$test" > "$log" 2>&1; then
+    echo "FAIL: tb_reg_path $test did not catch core register mutant $mutant_number ($replacement)"
+    failed=$((failed + 1))
+  elif grep -q "^FAIL tb_reg_path" "$log" && grep -q "^ERROR" "$log"; then
+    echo "pass: tb_reg_path $test caught core register mutant $mutant_number ($(grep -m 1 "^ERROR" "$log"))"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: tb_reg_path $test on core register mutant $mutant_number ended without a verdict, see $log"
+    failed=$((failed + 1))
+  fi
+done 3< "$repo/tests/cases/core_regs_mutants.txt"
+if [ "$mutant_number" -eq 0 ]; then
+  echo "FAIL: no core register mutant was read"
+  failed=$((failed + 1))
 fi
 
 # WRAPPERS, WITH THE KIT'S MACRO AND CELL MODELS
