@@ -4,6 +4,7 @@ load_stage eco_0_base both
 # Setup repair may touch only the failing paths of the patch: no pin swaps, clones, removed buffers,
 # smaller cells or clock tree changes, so that the count of changed cells stays small.
 set eco_timing_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp}
+set eco_slew_margin 30
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
@@ -25,6 +26,10 @@ set scan_twin [dict create {*}$scan_map]
 set base_cells [dict create]
 foreach inst [[block] getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set base_nets [dict create]
+foreach net [[block] getNets] {
+    dict set base_nets [$net getName] 1
 }
 
 # NAMES AND PLACES
@@ -523,6 +528,20 @@ save_stage eco_1_patch
 # The copied gates keep the sizes that synthesis gave them, and some drive a long way now.
 estimate_parasitics -placement
 repair_limits {*}$repair_design_options
+
+# The placement estimate read a new net of 130 um within the slew limit that it broke by 0.13 ns
+# once routed, so the new nets are repaired again with a margin, the base nets held as they are.
+set held {}
+foreach net [[block] getNets] {
+    if {[dict exists $base_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_limits -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach net $held {
+    $net setDoNotTouch 0
+}
 repair_timing -setup {*}$eco_timing_options
 repair_hold
 legalize
