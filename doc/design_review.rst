@@ -352,8 +352,9 @@ reviewer who had no part in it and was given the requirements and the plan.
 The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
 recomputed. G1 to G6 are its findings. G7 to G9 were found while the units
-were gated and laid out (r17). The directed tests planned for G2, G3 and G4
-have not been written.
+were gated and laid out (r17), and G10 in the first sign-off of the late
+change (r18). The directed tests planned for G2 and G4 have not been
+written.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +402,12 @@ have not been written.
        next event wraps it to 0, and ERROR_COUNT reads differ from 1.0.
      - minor
      - ``error_count`` keeps its saturation select.
-     - run: the proof of G1 on the gated core registers (r17). Not written:
-       a test that forces the count to 32'hFFFF_FFFE and sends two integrity
-       events
+     - run: the proof of G1 on the gated core registers (r17), and the
+       register-path unit bench's run ``error_saturation``, which forces the
+       count to 32'hFFFF_FFFE, sends two integrity events and reads
+       32'hFFFF_FFFF and each event's index through the crossing. It fails
+       on a copy whose count wraps to 0 and on one whose index stops at the
+       limit (``tests/cases/core_regs_mutants.txt``)
    * - G4
      - The ECO's register placement falls back to the leaf of the nearest
        register of the unit, which in 1.1 is most likely gated. On the
@@ -470,6 +474,17 @@ have not been written.
        ``last_valid``, with its reason.
      - run r17: the rtl check passes with both listed, and the proof of G1
        compares the 40 flops with release 1.0
+   * - G10
+     - The ECO flow repairs the late change's new nets on placement
+       estimates only. A new NOR2 drove 130 um to the XOR2 of the epoch
+       compare, within the slew limit by the estimate and at 1.025 ns
+       against 1.0 ns once routed, and the late change failed the sign-off
+       electrical check.
+     - serious
+     - After the usual repair, the new nets are repaired again with a 30%
+       margin on slew and capacitance, with every base net held.
+     - run r18: the flow's routed limit report is empty, and the ECO
+       sign-off run on the fixed flow
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the
