@@ -208,3 +208,14 @@ the flow reaches the stage that measures them.
      - 78,008
      - 3109.6 x 2075.4
      - 47.7%
+   * - :doc:`r18_signoff_11`
+     - 01d3ac0 base, cfebfc9 ECO
+     - make signoff of the base, make eco-signoff of the late change, SIGNOFF PASS
+     - +1.433 / +1.307
+     - 0
+     - +0.090 / +0.015
+     - none
+     - 0
+     - 78,008 / 78,053
+     - 3109.6 x 2075.4
+     - 47.7%
