@@ -26,101 +26,179 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 
 ## Targets and results
 
-Release 1.0.1 is the release 1.0 design, RTL and layout unchanged, signed off
-again from one clean `make signoff` with both revisions' runs one after the
-other, and with the open points of 1.0 answered (see Status). Its figures come
-from r12: `make signoff SIGNOFF_FLAGS=--record` and then `make release`, in a
-clean clone of 43f3818 with an empty build folder. The 1.0 figures come from
-r09 and r10 (6406567). Timing is at ss_100C_1v60 for setup and ff_n40C_1v95
-for hold, with 5% OCV and the uncertainties of the limits. Paths through the
-SRAMs rest on their typical-only view, so those slacks, power and IR drop are
-estimates.
+Release 1.1 is the design of release 1.0.1 with the registers that hold their
+value most cycles behind clock gates, signed off again for both revisions
+with the power limit of 108 mW (`signoff/mie_power.limits.toml`, included by
+both configurations). It is not declared yet (see Status). Its figures come
+from r18, in a clean clone with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` of 01d3ac0 for the base, and `make eco-signoff
+SIGNOFF_FLAGS=--record` of cfebfc9, whose ECO flow mends the slew fault that
+the first ECO run found, for the late change on that same base build. The
+1.0.1 figures come from r12 (43f3818). Timing is at ss_100C_1v60 for setup
+and ff_n40C_1v95 for hold, with 5% OCV and the uncertainties of the limits.
+Paths through the SRAMs rest on their typical-only view, so those slacks,
+power and IR drop are estimates.
 
-| Target | Limit | 1.0.1 base (r12) | 1.0.1 ECO (r12) | 1.0 base / ECO (r09, r10) |
+| Target | Limit | 1.1 base (r18) | 1.1 ECO (r18) | 1.0.1 base / ECO (r12) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 checks | PASS, 30 checks; release PASS, 31 checks | release PASS, 30 / 31 checks; the ECO's whole run killed for memory in r09 |
-| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.076 ns | +1.077 ns | +1.076 / +1.077 ns |
-| Hold at ff | slack >= 0 | +0.080 ns | +0.080 ns | +0.080 / +0.080 ns |
-| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.004 ns most, 2.874 ns mean | 3.005 ns most, 2.875 ns mean | 3.004 / 3.005 ns most |
-| Port skew at the registers | 2% of the period or 300 ps | 0.105 ns (sign-off clocks) | 0.105 ns | 0.105 / 0.105 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release not run | PASS, 30 checks; release not run | PASS, 29 / 30 checks; release PASS, 30 / 31 |
+| Power at the sustained workload | <= 108 mW (from 1.1) | 92.65 mW (estimate) | 92.66 mW (estimate) | 120.11 / 120.12 mW |
+| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.433 ns | +1.307 ns | +1.076 / +1.077 ns |
+| Hold at ff | slack >= 0 | +0.090 ns | +0.015 ns | +0.080 / +0.080 ns |
+| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.737 / +0.412 ns, 2,853 gate cells | +1.737 / +0.412 ns, 2,853 gate cells | not measured |
+| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.434 ns most, 3.216 ns mean | 3.434 ns most, 3.217 ns mean | 3.004 / 3.005 ns most |
+| Port skew at the registers | 2% of the period or 300 ps | 0.207 ns (sign-off clocks) | 0.207 ns | 0.105 / 0.105 ns |
 | Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% / 0.05% (estimate) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
 | DRC and LVS | clean | clean (density is the chip's check) | clean | clean / clean |
-| Engine state loop | one cycle | slack +1.289 ns at ss, routed | +1.288 ns | +1.289 / +1.288 ns |
-| Load-select control reserve | >= 1.0 ns | 2.825 ns | 2.334 ns | 2.825 / 2.334 ns |
-| Counter loop | 7 ns | slack +3.497 ns | +3.500 ns | +3.497 / +3.500 ns |
+| Engine state loop | one cycle | slack +1.672 ns at ss, routed | +1.667 ns | +1.289 / +1.288 ns |
+| Load-select control reserve | >= 1.0 ns | 2.980 ns | 2.596 ns | 2.825 / 2.334 ns |
+| Counter loop | 7 ns | slack +3.574 ns | +3.576 ns | +3.497 / +3.500 ns |
 | Verdict latency, uncontended | <= 59 cycles | 56 cycles | 56 cycles | 56 / 56 cycles |
 | Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.65 (design built for 55) | 54.65 | 54.65 / 54.65 |
-| Power at the sustained workload | | 120.11 mW (estimate) | 120.12 mW (estimate) | 120.11 / 120.12 mW |
-| Die area | <= 6,700,000 um2 | 3164.10 x 2117.12 um, 6,698,779 um2 | the same (frozen) | the same |
-| Cells placed | | 83,785 (63,449 at synthesis) | 83,820 (64,294 at synthesis) | 83,785 / 83,820 |
-| ECO cells added and moved | <= 300 | | 40 (39 added, 1 moved, 4 removed, 3 resized) | 40 |
-| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | 97.6% and 96.0% | 97.6% and 96.0% | 97.6% and 96.0% |
+| Die area | <= 6,700,000 um2 | 3130.06 x 2098.08 um, 6,567,116 um2 | the same (frozen) | 6,698,779 um2 |
+| Cells placed | | 78,008 (56,635 at synthesis) | 78,053 (56,445 at synthesis) | 83,785 / 83,820 |
+| Cell area | | 918,639 um2 | 918,929 um2 | 945,755 um2 (base) |
+| Wire length | | 5.815 m | 5.822 m | 5.985 m (base) |
+| Clock tree | | 3,244 buffers, 2,670 gate copies, 9 to 13 levels | frozen | 2,735 buffers, 1,022 gate copies, 9 to 10 levels |
+| Congestion at global route | no overflow | 11,824 gcell edges over the adjusted capacity by 17,240 tracks, all with free tracks | | 11,053 edges by 13,363 tracks |
+| ECO cells added and moved | <= 300 | | 50 (45 added, 2 spares taken over, 3 moved; 15 resized) | 40 |
+| Mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 97.9% and 96.1% | 97.9% and 96.1% | 97.6% and 96.0% |
 | Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes (`make eco-trace-compare`) | equal / equal |
-| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 26.3 GiB, 44 min | 31.6 GiB, 45 min | not measured (two side by side were killed) |
+| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 27.6 GiB, 57 min | 27.9 GiB, 60 min | 26.3 GiB, 44 min / 31.6 GiB, 45 min |
+
+Power by unit before and after, at the typical corner (`make power-by-unit`,
+mW; the clock network is traced from the clock ports, so the tree's buffers
+count as clock):
+
+| Unit | Flops 1.0.1 | Flops 1.1 | Clock 1.0.1 | Clock 1.1 | Total 1.0.1 | Total 1.1 |
+|---|---|---|---|---|---|---|
+| tree walker | 13.21 | 0.73 | 9.14 | 3.71 | 23.08 | 4.92 |
+| DRAM master | 5.95 | 0.93 | 4.17 | 2.27 | 10.51 | 3.52 |
+| dispatch | 3.04 | 0.51 | 2.45 | 3.38 | 6.15 | 4.55 |
+| root sealer | 2.79 | 0.68 | 1.51 | 0.95 | 8.64 | 5.98 |
+| counter unit | 2.65 | 2.26 | 1.55 | 2.26 | 4.31 | 4.63 |
+| node cache (macros 11.70) | 1.55 | 0.62 | 1.03 | 0.68 | 14.46 | 13.15 |
+| core registers | 1.26 | 0.18 | 1.01 | 0.35 | 2.27 | 0.54 |
+| engine | 1.88 | 1.93 | 1.00 | 1.23 | 8.62 | 8.50 |
+| crossbar slave | 2.55 | 2.55 | 4.31 | 7.65 | 7.14 | 10.46 |
+| key store | 0.03 | 0.03 | 0.81 | 2.10 | 1.87 | 3.26 |
+| all cells and macros | 35.57 | 11.06 | 27.29 | 25.04 | 88.11 | 60.65 |
+
+`power_mw` adds 4 mW for each of the eight SRAMs to the last row. The clock
+of the crossbar slave and the key store rose because their gates of release
+1.0 now get copies of 16 registers too.
 
 ## Status
 
-Release 1.0.1 is declared at the commit that records r12. Both revisions are
-**signed off**: one `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of 43f3818 with an empty build folder gave SIGNOFF PASS for `mie` and
-`mie_eco` and passed every own check on both layouts, and `make release` on
-the same build then gave SIGNOFF PASS with the release bars for both
-(runs/r12). The commits after 43f3818 change only documents, run records
-and proofs outside the build. Release 1.0 still builds from 5c79db5.
+Release 1.1 is **not declared**. Both revisions meet the power limit and
+are signed off, from two commits on one build, and every own check passes but
+the hand-off view check. `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of 01d3ac0 gave SIGNOFF PASS for `mie` (29 checks) and passed every own
+check of the base layout that runs before the late change. The late change's
+run in that `make signoff` failed the electrical check (a new net at 1.025 ns
+of slew against 1.0 ns) and was stopped. With the ECO flow mended (cfebfc9;
+the base layout does not change), `make eco-signoff SIGNOFF_FLAGS=--record`
+on the same build gave SIGNOFF PASS for `mie_eco` (30 checks), and every own
+check of the ECO layout passed. The hand-off view check then failed on both
+revisions, on one input: the Liberty model's setup slack of
+`flash_rsp_data[0]` is 36 ps off the routed figure at ss, against the check's
+20 ps. `make release` was not run (runs/r18). What 1.1 still needs is the
+view check, one `make signoff` of both revisions from one commit, and `make
+release`. Release 1.0.1 still builds from 114f7bf and release 1.0 from
+5c79db5.
 
-Closed in 1.0.1:
+Landed for 1.1:
 
-- The two revisions' sign-off runs go one after the other on four jobs each.
-  One run peaks at 26 to 32 GiB of the machine's 47 GB (summed over its
-  process tree) and takes 44 to 57 minutes. `make signoff` ends with every
-  step's result, each run's verdict line and peak, and fails on anything
-  that is not a pass. The whole `make signoff` takes 121 minutes here, and
-  `make release` 111.
-- The seal fix is shown to matter by the SBY proof `seal` (tests/equiv): a
-  seal record is taken only with no logged node update outside the log and
-  the DRAM. It fails on the RTL before the fix (d2052c7) with a trace in
-  which a read eviction's logged parent increment is taken as the flush
-  loop finds the bank empty, and passes on the released RTL (runs/r13).
-- The walker mutant proof no longer rests on an assumption about the DRAM
-  master: `master_bursts` proves the re-sign line bursts on the master under
-  two named AXI read rules, and the walker proof asserts the one rule that
-  the master proof takes of it (runs/r14).
-- The `[[retimed]]` entry has its cause: the sign-off register comparison
-  pairs the walker's two `last_valid` flops crosswise with the RTL. With the
-  two renamed in a copy of the layout the check passes with no list; an SBY
-  proof shows the RTL never holds `last_valid[1]` without `last_valid[0]`,
-  and one clock from each forced state gives the RTL and the netlist the
-  same next state (runs/r11). Only these two flops are listed now, so the
-  other 43 registers are compared again.
-- The view check's five spoiled-view cases ran on the r12 views of both
-  revisions, and `goal.claimed` is 55 cycles a line, the rate one engine is
-  built for.
-- From 1.0: the revised limits, the two base fixes (runs/r07), the
-  cycle-exact port trace, the clock tree within 3.5 ns, the late change as a
-  scripted placement ECO with its bench and trace comparisons, and the
-  hand-off views of both revisions.
+- `power_mw` is 92.65 mW in the base and 92.66 mW in the late change,
+  against 108 mW (estimates on the typical-only SRAM model), from 120.11 and
+  120.12 mW. 124 new clock gates (183 in all) hold 7,457 flops on their
+  exact 1.0 load conditions, behind `mie_clock_gate` with the test enable on
+  `scan_en`. The flops draw 11.06 mW instead of 35.57, and the clock network
+  25.04 mW instead of 27.29 (runs/r17, r18).
+- The plan is in the specification's Clocking section (Clock gating of held
+  registers), with the groups as built. Its one-reviewer design review and
+  four faults found while gating, laying out and signing off (G1 to G10 in
+  doc/design_review.rst) give the test or run that covers each. The error
+  count's saturation behind its gate (G3) has a directed test in the
+  register-path unit bench, which fails on two mutants of it.
+- `make gating-proof` proves the 1.1 RTL equal to the 1.0 RTL register by
+  register, each gate taken as the enable of its flops, in both revisions
+  with `scan_en` low and free. `make gating-proof-fails` shows it failing on
+  three bad enables. The locked bench passes unchanged, the sustained run's
+  port trace equals the unrestructured RTL's for the base (CI) and the late
+  change (`make eco-trace-compare`), and every proof under tests/equiv takes
+  the gates as enables.
+- `make gating-checks` times the enable of every one of the 2,853 gate cells
+  at ss and ff in both modes on the routed layouts (with a bad-input case):
+  worst setup +1.737 ns at ss and worst hold +0.412 ns at ff in the base,
+  the same in the late change. The test enables are held by case analysis
+  in both modes and are not timed.
+- Each gate copy clocks at most 16 registers within 120 um. With copies of 32
+  over 200 um the tree was 15 levels deep and 4.1 ns long with only the
+  master gated (runs/r17). Insertion is 3.434 ns at ss (own clock report)
+  against 3.5 ns.
+- The late change's patch is rebased on the gated RTL, and the ECO on the new
+  base adds, takes over and moves 50 cells. Its new flops take only
+  free-running leaves: the flow traces each candidate leaf to the clock port
+  and stops on a gated one.
+- Two registers that reset to a value other than zero (`next_value_q`,
+  `flash_timeout`) stay free-running, because the bench starts in reset and a
+  closed gate never applies an asynchronous reset in simulation (G7).
+- The two new mutant survivors of the gated RTL are answered outside tb/:
+  the counter unit bench now checks every LRU bit and catches the node
+  cache's lost touch (`tests/unit/core/mutants.sh`, 9 of 9), and the SBY
+  proof `flush_cursor` shows that the walker never reads `flush_cursor`
+  before its first load, so its reset is never seen (it fails on a walker
+  that starts a flush without loading it).
 
 Open:
 
-- The `[[retimed]]` listing stands in for a fault of the sign-off command's
-  register comparison, which pairs an ascending unpacked array's elements
-  crosswise; our own proof and one-clock run (runs/r11) stand in for the
-  comparison of those two flops.
+- Release 1.1 is not declared: its two revisions were signed off from two
+  commits on one build (01d3ac0 for the base, cfebfc9 for the late change),
+  not from one `make signoff`, and `make release` has not run.
+- The hand-off view check fails on the base: the Liberty model of the input
+  `flash_rsp_data[0]` (into the free-running `response_data_q`) is 36 ps off
+  the routed setup slack at ss, 32 ps off its hold slack, and 22 ps off at
+  tt, against 20 ps; the other 106 items pass. It passed in 1.0.1. The views
+  of the late change fail the same three items, and the spoiled-view cases
+  ran on neither revision, because their good case fails first. The cause
+  has not been traced; the gated tree's wider skew (0.63 ns at ss against
+  0.37 ns) is one candidate.
+- The `[[retimed]]` entry now lists the walker's `last_node` beside
+  `last_valid`. Both stand in for faults of the sign-off command's register
+  comparison, which pairs an ascending unpacked array's elements crosswise
+  (`last_valid`, runs/r11) and reads the gated `last_node` as a flat 40-bit
+  vector (runs/r17). The gating proof compares all 40 `last_node` flops with
+  release 1.0, and our own proof and one-clock run (runs/r11) stand in for
+  the two `last_valid` flops.
+- The directed tests that the gating review planned for G2 and G4 are not
+  written: two blocks within four of the major limit and then a line write
+  under the first (G2), a bad input that forces a spare flop onto a gated
+  leaf and an ECO netlist run of a node job written to an idle engine as
+  `hold_nodes` rises (G4). The gating proof covers the enables of G2 in full.
+- The insertion delay is 3.434 ns at ss against 3.5 ns, and the port skew
+  0.207 ns against 0.256 ns: balancing the gated branches costs 0.43 ns of
+  insertion over release 1.0. The gate copies draw 6.1 mW.
+- The late change holds by only +0.015 ns at ff, on the input
+  `m_axi_rlast` into `u_axi_master.r_last_in`, against +0.090 ns in the
+  base. The ECO's hold repair did not see it (the flow read +0.052 ns), and
+  the cause has not been traced.
+- In the sign-off draw four mutants over all modules and one in control
+  logic survive (bars met). Two are release 1.0's survivors, which the
+  dispatch and walker proofs cover; the counter's `r_dirtied` term, the node
+  cache's lost LRU touch and `flush_cursor` without reset are answered by
+  the counter unit bench and the SBY proof `flush_cursor`, outside the
+  locked bench. The walker's `found_known` survivor of 1.0 fails the
+  `found_again` task of `tests/equiv/last_major_found.sh`, which proves its
+  three assertions on the gated walker, but the task `prove`, which adds
+  `no_block_held_twice`, stops undecided after 20 minutes.
 - The seal proof finds no case for the wait on an empty log FIFO in the core
   (it fails without that wait only through a write that the crossbar slave
   never passes after writes close), and it cuts the log counts, so the
   flushed banks at the commit rest on the sealer's own compare and the bench.
   The seal-eviction bench run still passes on the RTL before the fix.
-- Two control mutants survive the sign-off draw (runs/r12; the bars are
-  met). The counter unit's dirtied result with `s4_apply & !s4_root` stuck
-  at 1 is now caught by the counter unit bench, which checks every dirtied
-  result against a reference dirty bit (`tests/unit/core/mutants.sh`). The
-  walker's `found_known` stuck at 0 fails the SBY check
-  `tests/equiv/last_major_found.sh`, which also covers a block found again,
-  but its proof on the RTL did not finish in 14 minutes, so it stands as an
-  undecided check.
 - The master proof covers safety only (an early RLAST on a re-sign read would
   leave the walker waiting), and its two AXI rules and the start in reset are
   assumptions about the chip.
@@ -131,34 +209,6 @@ Open:
   planned (runs/r09). DRC density is the chip's check after its own fill.
 
 The design is one flat level, so there is no hierarchy to time flat.
-
-## Release 1.1 in progress
-
-Release 1.1 recovers power by clock gating the registers that hold their
-value most cycles, to bring `power_mw` to at most 108 mW in both revisions
-(`signoff/mie_power.limits.toml`; 120.11 mW in 1.0.1). Main carries this work,
-so its RTL is no longer release 1.0.1's, which builds from 114f7bf.
-
-- The plan is in the specification's Clocking section (Clock gating of held
-  registers): 126 gates on the RTL's exact load conditions, behind
-  `mie_clock_gate` with the test enable on `scan_en`, estimated at 98.3 mW
-  without any clock tree saving and 89 to 91 mW with it (estimates from the
-  r09 power table, `make power-by-unit`, runs/power_by_unit_r09.txt).
-- Its design review found six faults (G1 to G6 in doc/design_review.rst),
-  each fixed in the plan.
-- The enable screen on the release 1.0 layout keeps every planned group
-  gated: the longest gate-to-flop delay is 0.716 ns at ss, and the closest
-  enable has 1.356 ns against the 1.016 ns it needs (`make gating-screen`,
-  runs/r15).
-- The DRAM master is the first gated unit (16 gates). The bench, the port
-  trace, the unit benches and the function checks pass unchanged, and
-  `make gating-proof` proves the design equal to release 1.0 register by
-  register, each gate taken as an enable, in both revisions
-  (`make gating-proof-fails` shows it failing on three bad enables; runs/r16).
-
-Still to come for 1.1: the other units, the layout and its clock gating
-checks, the late change rebased on the gated RTL, and one `make signoff`
-and `make release` of both revisions.
 
 ## Building and testing
 
@@ -177,19 +227,22 @@ Other targets:
 
 - `make signoff` builds the base from synthesis to GDS and runs its whole
   sign-off, then its own checks (scan shift through all eight chains,
-  four-state reset check, clock report, floorplan check, hold paths, unit
-  sizes), then builds the late change as an ECO on the base's routed
-  database (`make eco-final`) and does the same for it (with the ECO cell
-  count and netlist check and the loop slacks), and last builds and checks
-  the hand-off views of both, with the check's spoiled-view cases. The two
-  sign-off runs go one after the other on four jobs (`SIGNOFF_JOBS`), since
-  one peaks at up to 32 GiB. It ends with a summary of every step's result
-  and time, each run's verdict line and peak memory, and fails if any is not
-  a pass. It takes 121 minutes on this machine (15 cores, 47 GB).
+  four-state reset check, clock report, floorplan check, hold paths, the
+  clock gate enables at ss and ff in both modes with their bad-input case,
+  power by unit, unit sizes), then builds the late change as an ECO on the
+  base's routed database (`make eco-final`) and does the same for it (with
+  the ECO cell count and netlist check, the gate enables, power by unit and
+  the loop slacks), and last builds and checks the hand-off views of both,
+  with the check's spoiled-view cases. The two sign-off runs go one after
+  the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
+  It ends with a summary of every step's result and time, each run's verdict
+  line and peak memory, and fails if any is not a pass. In r18 the base's
+  part took 71 minutes on this machine (15 cores, 47 GB), the late change's
+  run and checks 69 (`make eco-signoff`), and the hand-off views about 8 minutes a revision.
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
-  one after the other, on the build of `make signoff` (111
-  minutes).
+  one after the other, on the build of `make signoff` (111 minutes for
+  release 1.0.1 in r12; not yet run for 1.1).
 - `make views check-views` (and with `VIEWS_REV=eco
   VIEWS_DB=build/mie_eco/eco_4_detail_route.odb` for the ECO) write and read
   back the GDS, LEF, Liberty at three corners, netlists, SPEF and
@@ -199,13 +252,21 @@ Other targets:
   eco-trace-compare` run the ECO's bench, show its commit-hold check failing
   on the base RTL, and compare the ECO's port trace with the unrestructured
   RTL carrying the same change and with the base.
-- `tests/equiv/run.sh` runs the SBY proofs, outside CI: the two surviving
-  mutants and the rules they rest on, the master's re-sign bursts, and the
-  seal record on the released RTL and, failing as it must, on d2052c7.
+- `tests/equiv/run.sh` runs the SBY proofs, outside CI, with every clock
+  gate taken as an enable: the surviving mutants and the rules they rest on,
+  the master's re-sign bursts, the seal record on the released RTL and,
+  failing as it must, on d2052c7, and the flush cursor's first load.
   `tests/equiv/retimed_last_valid.sh` and `tools/retimed_step.sh` show the
-  cause of the `[[retimed]]` entry (tests/equiv/README.rst).
-- `make gating-proof`, `make gating-proof-fails`, `make gating-screen` and
-  `make power-by-unit` (with their `-fails` cases) serve release 1.1.
+  cause of the `[[retimed]]` entry for `last_valid`, and
+  `tests/equiv/last_major_found.sh` runs the last-major tasks
+  (tests/equiv/README.rst).
+- `make gating-proof` and `make gating-proof-fails` prove the gated RTL equal
+  to release 1.0 register by register and show the proof failing on bad
+  enables; `make gating-checks`, `make gating-screen` and `make
+  power-by-unit` (with their `-fails` cases) time the enables and split the
+  power by unit.
+- `tests/unit/core/mutants.sh`, `tests/unit/sealer/mutants.sh` and
+  `tests/unit/*/run.sh` run the unit benches and their mutants.
 - `make place` (synthesis to detailed placement), `make model` (the Murphi
   models, outside CI), `make equiv-fails`, `make ci-flow-fails`, `make
   check-floorplan-fails` and `make eco-count-fails` (each check seen failing
