@@ -1587,6 +1587,11 @@ gated. ``eco_registers.txt`` gives each new flop's leaf and its sinks. The
 sign-off equiv check compares each register's clock with the revised
 synthesis, in which both new flops are on ``clk``.
 
+The ECO repairs its new nets on placement estimates. On the gated base a new
+NOR2 drove 130 um at 1.025 ns of slew once routed, against 1.0 ns, so the
+new nets are repaired a second time with a 30% margin on slew and
+capacitance while every base net is held (r18).
+
 With ``nb_data_q`` free-running, ``nb_write`` drives no gate, and the
 load-select control keeps its clock and its 1.0 ns reserve as in release 1.0.
 
