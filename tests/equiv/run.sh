@@ -32,6 +32,11 @@ open(target, "w").write(text[:cut] + f'`include "{check}"\n' + text[cut:])
 PY
 }
 
+# Text mutant of a copied file, in place
+mutate() {
+  python3 "$root/tests/unit/apply_mutant.py" "$1" "$1" "$2" "$3"
+}
+
 status=0
 proofs=("$@")
 [ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker master_bursts master_bursts_mutant master_bursts_gate seal seal_d2052c7
@@ -104,23 +109,10 @@ for proof in "${proofs[@]}"; do
     master_bursts)
       annotate mie_axi_master master_bursts.svh
       if [ "${MIE_EQUIV_MUTANT:-}" = gate ]; then
-        python3 - "$work/mie_axi_master.sv" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-enable = "      .en      (read_alloc[i]),"
-assert text.count(enable) == 1, "read slot gate enable not found"
-open(path, "w").write(text.replace(enable, "      .en      (read_accept),"))
-PY
+        mutate "$work/mie_axi_master.sv" "      .en      (read_alloc[i])," "      .en      (read_accept),"
       elif [ -n "${MIE_EQUIV_MUTANT:-}" ]; then
-        python3 - "$work/mie_axi_master.sv" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-clear = "          read_beat[i]   <= '0;\n        end else if (ar_load"
-assert text.count(clear) == 1, "beat counter clear not found"
-open(path, "w").write(text.replace(clear, "        end else if (ar_load"))
-PY
+        mutate "$work/mie_axi_master.sv" $'          read_beat[i]   <= \'0;\n        end else if (ar_load' \
+          "        end else if (ar_load"
       fi
       top=mie_axi_master
       files="mie_axi_master.sv clock_gate_box.sv"
@@ -159,14 +151,8 @@ PY
     flush_cursor)
       annotate mie_walker walker_flush_cursor.svh
       if [ "${MIE_EQUIV_MUTANT:-}" = unloaded ]; then
-        python3 - "$work/mie_walker.sv" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-load = "assign flush_cursor_load = flush_accept | (state == S_FL_UP)"
-assert text.count(load) == 1, "flush cursor load not found"
-open(path, "w").write(text.replace(load, "assign flush_cursor_load = (state == S_FL_UP)"))
-PY
+        mutate "$work/mie_walker.sv" "assign flush_cursor_load = flush_accept | (state == S_FL_UP)" \
+          "assign flush_cursor_load = (state == S_FL_UP)"
       fi
       top=mie_walker
       files="mie_walker.sv clock_gate_box.sv"
