@@ -37,6 +37,20 @@ mutate() {
   python3 "$root/tests/unit/apply_mutant.py" "$1" "$1" "$2" "$3"
 }
 
+# A copy with mutant MUTANT, in folder DIR, must fail PROOF at ASSERTION
+mutant_fails() {
+  local dir=$work/$1 mutant=$2 target=$3 assertion=$4
+  if MIE_EQUIV_MUTANT=$mutant MIE_EQUIV_BUILD="$dir" bash "$here/run.sh" "$target" > /dev/null; then
+    echo "FAIL  $proof: $target passed on the mutant"
+    return 1
+  elif grep -q "failed assertion $assertion " "$dir/$target.log"; then
+    echo "PASS  $proof: $(grep -m1 'failed assertion' "$dir/$target.log" | sed 's/.*summary: *//')"
+  else
+    echo "FAIL  $proof: no failure of ${assertion##*.}, see $dir/$target.log"
+    return 1
+  fi
+}
+
 status=0
 proofs=("$@")
 [ ${#proofs[@]} -gt 0 ] || proofs=(dispatch resign_order walker master_bursts master_bursts_mutant master_bursts_gate seal seal_d2052c7
@@ -121,31 +135,13 @@ for proof in "${proofs[@]}"; do
       ;;
     master_bursts_mutant)
       # The master with its beat counter left uncleared when a slot is taken must fail master_bursts
-      mutant_work="$work/mutant"
-      if MIE_EQUIV_MUTANT=1 MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" master_bursts > /dev/null; then
-        echo "FAIL  $proof: master_bursts passed on the mutant"
-        status=1
-      elif grep -q 'failed assertion mie_axi_master.resign_beats_in_order ' "$mutant_work/master_bursts.log"; then
-        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/master_bursts.log" | sed 's/.*summary: *//')"
-      else
-        echo "FAIL  $proof: no failure of resign_beats_in_order, see $mutant_work/master_bursts.log"
-        status=1
-      fi
+      mutant_fails mutant 1 master_bursts mie_axi_master.resign_beats_in_order || status=1
       continue
       ;;
     master_bursts_gate)
       # The master with every read slot gated on any accepted read must fail master_bursts, which shows
       # that the gates reach the proof as enables
-      mutant_work="$work/gate"
-      if MIE_EQUIV_MUTANT=gate MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" master_bursts > /dev/null; then
-        echo "FAIL  $proof: master_bursts passed on the mutant"
-        status=1
-      elif grep -q 'failed assertion mie_axi_master.resign_beats_in_order ' "$mutant_work/master_bursts.log"; then
-        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/master_bursts.log" | sed 's/.*summary: *//')"
-      else
-        echo "FAIL  $proof: no failure of resign_beats_in_order, see $mutant_work/master_bursts.log"
-        status=1
-      fi
+      mutant_fails gate gate master_bursts mie_axi_master.resign_beats_in_order || status=1
       continue
       ;;
     flush_cursor)
@@ -161,16 +157,7 @@ for proof in "${proofs[@]}"; do
       ;;
     flush_cursor_unloaded)
       # A walker that starts a flush without loading the cursor must fail flush_cursor
-      mutant_work="$work/unloaded"
-      if MIE_EQUIV_MUTANT=unloaded MIE_EQUIV_BUILD="$mutant_work" bash "$here/run.sh" flush_cursor > /dev/null; then
-        echo "FAIL  $proof: flush_cursor passed on the mutant"
-        status=1
-      elif grep -q 'failed assertion mie_walker.flush_cursor_loaded_first ' "$mutant_work/flush_cursor.log"; then
-        echo "PASS  $proof: $(grep -m1 'failed assertion' "$mutant_work/flush_cursor.log" | sed 's/.*summary: *//')"
-      else
-        echo "FAIL  $proof: no failure of flush_cursor_loaded_first, see $mutant_work/flush_cursor.log"
-        status=1
-      fi
+      mutant_fails unloaded unloaded flush_cursor mie_walker.flush_cursor_loaded_first || status=1
       continue
       ;;
     *)
