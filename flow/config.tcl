@@ -109,6 +109,8 @@ set place_padding 1
 
 # PLACEMENT REPAIR
 set max_fanout 24
+# An input port's first cell stands at most this far from its pin (um); see flow/cts.tcl.
+set port_buffer_reach 50.0
 set tie_padding 1
 set repair_design_options {}
 

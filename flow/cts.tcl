@@ -76,6 +76,50 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
+# PORT BUFFERS AT THE PINS
+# Timing-driven global placement buffers some input ports with one cell next to their far flops,
+# and buffer_ports (flow/place.tcl) leaves a port whose only load is a buffer as it is. Such a
+# port drives the whole wire to that buffer: a heavy pin load for the chip (up to 0.18 pF at
+# flash_rsp_data[14] in r18) that the block's timing model lumps into the pin, up to 91 ps off the
+# routed slack at ss. A buffer that an input port drives alone, farther than port_buffer_reach from the
+# pin, is removed first, so that buffer_ports puts the port's buffer at its pin and repair buffers
+# the wire behind it. This runs after the tree is built, so that the tree stays as the placement
+# gave it: done before the tree, the same change moved the tree's latest leaf 0.14 ns later.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set far_buffers {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+        expr {[string match *diode* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm }
+    }]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {sky130_fd_sc_hd__*buf_*} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set reach [microns [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2)
+                              + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2)}]]
+    if {$reach > $port_buffer_reach} {
+        puts [format "far port buffer %s %s %.0f um" [$bterm getName] [$inst getName] $reach]
+        lappend far_buffers [get_cells [$inst getName]]
+    }
+}
+puts "far port buffers [llength $far_buffers]"
+if {[llength $far_buffers]} {
+    remove_buffers $far_buffers
+}
+buffer_ports -inputs
+estimate_parasitics -placement
+
 # REPAIR
 # The tree leaves some clock gate enables over the slew limit, so the limits are repaired again.
 repair_limits {*}$repair_design_options
