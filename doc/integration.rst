@@ -555,9 +555,29 @@ compares:
   of the mode's own SDC within 1 ps,
 - each model, through a wrapper that instantiates it and with the chip's
   derates given under derates above, against the routed block with the SDC
-  and its derates: the setup and hold slack of one input and the late and
-  early slack of one output of each interface (crossbar, DRAM, flash and
-  AHB), within 20 ps.
+  and its derates: the setup and hold slack of every input and the late and
+  early slack of every output, within 20 ps. One input and one output of
+  each interface (crossbar, DRAM, flash and AHB) get a line each, every other
+  port a line only where it fails, and each corner a line with the count of
+  arcs compared and the worst difference. An input that loads nothing in the
+  routed netlist (unused address and ID bits) must have no arc in the model.
+  Five ports are not compared: ``clk`` and ``hclk``, which start no data arc,
+  and ``rst_n``, ``brownout_warn`` and ``hresetn``, which the functional SDC
+  bounds by ``set_max_delay -ignore_clock_latency``. The standalone SDC
+  carries that bound and the sdc item above checks it; the model turns it
+  into a setup arc against its clock pin, latency included, and so reads
+  0.3 to 3.4 ns apart from the routed block (r18, ss_100C_1v60). A chip
+  that times these three inputs must take them from the standalone SDC.
+
+Every data input drives one buffer at its pin, so the model's input pin
+loads are those of a buffer. Timing-driven global placement buffers some
+inputs with a single cell beside their far flops, and the placement's port
+buffering leaves such an input as it is; the flow removes that cell after
+the clock tree is built and puts the port's buffer at its pin
+(``flow/cts.tcl``, ``port_buffer_reach``). Until r18, 24 inputs (22 of the
+flash port's responses and two crossbar write data bits) drove 0.1 to
+0.18 pF of wire straight from the pin, and the model of
+``flash_rsp_data[14]`` was 91 ps off the routed setup slack at ss.
 
 A view that is missing or can't be read, a timer session that ends early and
 a line of the port slacks that can't be parsed each fail the check.
@@ -577,6 +597,10 @@ same items must pass on the views as built.
      - model with the setup arc of ``s_axi_wdata[0]`` 0.3 ns late
        (``tests/cases/views_late_setup_arc.py``)
      - liberty, that arc
+   * - ``arc_any``
+     - model with the setup arc of ``m_axi_rdata[5]``, which has no line of
+       its own, 0.3 ns late
+     - liberty, that arc, and the corner's ``all_arcs`` line naming the port
    * - ``budget``
      - functional SDC with the late output delay of ``s_axi_rdata[0]``
        0.2 ns larger (``tests/cases/views_changed_budget.py``)

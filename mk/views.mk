@@ -89,7 +89,7 @@ check-views: views
 # built.
 VIEWS_FAILS := $(VIEWS_OUT)/fails
 VIEWS_SLOW := ss_100C_1v60
-VIEWS_FAILS_CASES := arc budget pin missing unmatched
+VIEWS_FAILS_CASES := arc arc_any budget pin missing unmatched
 
 .PHONY: $(addprefix views-fails-,good $(VIEWS_FAILS_CASES))
 
@@ -110,6 +110,7 @@ views-fails-good: views
 	$(call views_copy,$(VIEWS_FAILS)/good)
 	$(call views_check_slow,$(VIEWS_FAILS)/good,--only liberty --only sdc --only layout --only spef)
 	grep '^PASS liberty $(VIEWS_SLOW) s_axi_wdata\[0\] setup' $(VIEWS_FAILS)/good/check/check_views.txt
+	grep '^PASS liberty $(VIEWS_SLOW) all_arcs' $(VIEWS_FAILS)/good/check/check_views.txt
 	grep '^PASS sdc func_$(VIEWS_SLOW)_ports' $(VIEWS_FAILS)/good/check/check_views.txt
 	grep '^PASS sdc func_$(VIEWS_SLOW)_read' $(VIEWS_FAILS)/good/check/check_views.txt
 	grep '^PASS layout lef_pins' $(VIEWS_FAILS)/good/check/check_views.txt
@@ -123,6 +124,17 @@ views-fails-arc: views
 	    $(VIEWS_OUT)/mie_$(VIEWS_SLOW).lib $(VIEWS_FAILS)/arc/mie_$(VIEWS_SLOW).lib
 	! $(call views_check_slow,$(VIEWS_FAILS)/arc,--only liberty)
 	grep '^FAIL liberty $(VIEWS_SLOW) s_axi_wdata\[0\] setup' $(VIEWS_FAILS)/arc/check/check_views.txt
+
+# Model with the setup arc of an input outside the listed ones 0.3 ns late: the check compares
+# every port, and the corner's all_arcs item names it
+views-fails-arc_any: views
+	$(call views_copy,$(VIEWS_FAILS)/arc_any)
+	rm $(VIEWS_FAILS)/arc_any/mie_$(VIEWS_SLOW).lib
+	$(PYTHON) tests/cases/views_late_setup_arc.py --pin 'm_axi_rdata[5]' --add 0.3 \
+	    $(VIEWS_OUT)/mie_$(VIEWS_SLOW).lib $(VIEWS_FAILS)/arc_any/mie_$(VIEWS_SLOW).lib
+	! $(call views_check_slow,$(VIEWS_FAILS)/arc_any,--only liberty)
+	grep '^FAIL liberty $(VIEWS_SLOW) m_axi_rdata\[5\] setup' $(VIEWS_FAILS)/arc_any/check/check_views.txt
+	grep "^FAIL liberty $(VIEWS_SLOW) all_arcs .*'m_axi_rdata\[5\]'" $(VIEWS_FAILS)/arc_any/check/check_views.txt
 
 # Standalone SDC with the output budget of one port 0.2 ns larger
 views-fails-budget: views

@@ -16,9 +16,17 @@ SUPPLIES = {"vccd1": "POWER", "vssd1": "GROUND"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 
 # Port arcs compared between each model, derated as the chip derates it, and the routed block with
-# its own derates: one input and one output of each interface. Slacks are in ns.
+# its own derates. Slacks are in ns. Every port is compared; the ports below get a line each, the
+# others one only where they fail, and each corner a line with the count and the worst difference.
 ARC_INPUTS = ["s_axi_wdata[0]", "m_axi_rdata[0]", "flash_rsp_data[0]", "ahb_hwdata[0]"]
 ARC_OUTPUTS = ["s_axi_rdata[0]", "m_axi_wdata[0]", "flash_req_data[0]", "ahb_hrdata[0]"]
+# Not compared, each with its reason. The clock pins start no data arc of the model. The functional
+# constraints bound the resets and the supply monitor's warning by set_max_delay
+# -ignore_clock_latency, which the standalone SDC carries and the sdc group checks; the model's arc
+# for them is a setup against its clock pin, latency and all, so the two read tenths of a nanosecond
+# to several nanoseconds apart by construction (r18: up to 3.36 ns at ss on rst_n).
+ARC_NOT_COMPARED = {"clk": "clock", "hclk": "clock", "rst_n": "max_delay", "brownout_warn": "max_delay",
+                    "hresetn": "max_delay"}
 ARC_TOLERANCE = 0.020
 CHIP_DERATE = 0.05
 SDC_TOLERANCE = 0.001
@@ -173,6 +181,20 @@ foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
 }
 """
 
+# Inputs that load nothing in the routed netlist (unused address and ID bits) have no arc in the
+# model, while the timer gives them the negative slack of an arrival with no end. A port's net has
+# the port's name in the written netlist; a port whose net is named otherwise counts no loads, and
+# then fails unless the model has no arc for it either.
+LOADS_REPORT = """
+foreach object [get_ports * -filter "direction == input"] {
+    set loads 0
+    foreach net [get_nets -quiet [get_full_name $object]] {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
+    puts "port_loads [get_full_name $object] $loads"
+}
+"""
+
 # The chip derates the model's delay arcs and its own nets, and adds no check derate, because the
 # model's setup and hold arcs already hold the block's own.
 CHIP_DERATES = "\n".join(
@@ -205,9 +227,23 @@ def flat_session(views, macro_libs, corner, mode, out):
         "close $file",
         f"read_sdc {sdc}",
         PORT_REPORT,
+        LOADS_REPORT,
     ])
     text = run_sta(script, out / f"flat_{mode}_{corner}.tcl", out / f"flat_{mode}_{corner}.log")
     return ("flat", mode, corner, text)
+
+
+def port_directions(views):
+    declarations = re.findall(r"^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([\w$]+)\s*;",
+                              (views / f"{TOP}.v").read_text()[:400000], re.M)
+    directions = {}
+    for way, width, high, low, name in declarations:
+        if not width:
+            directions[name] = way
+            continue
+        for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+            directions[f"{name}[{index}]"] = way
+    return directions
 
 
 def wrapper_netlist(views, out):
@@ -392,18 +428,66 @@ def main():
                         f"{len(warnings)} warnings on reading the SDC with the model {warnings[:2]}")
             flat_slacks = port_slacks(flat)
             model_slacks = port_slacks(model)
-            for port in ARC_INPUTS + ARC_OUTPUTS:
-                names = ("setup", "hold") if port in ARC_INPUTS else ("output_late", "output_early")
+            try:
+                directions = port_directions(views)
+            except OSError as error:
+                results.add(False, "liberty", f"{corner} arcs", f"no port directions: {error}")
+                continue
+            unknown = sorted(set(ARC_NOT_COMPARED) - set(directions))
+            results.add(not unknown, "liberty", f"{corner} not_compared",
+                        f"{len(ARC_NOT_COMPARED)} ports not compared {sorted(ARC_NOT_COMPARED.items())}; "
+                        f"not in the netlist {unknown}")
+            loads = {port: int(count) for port, count in re.findall(r"^port_loads (\S+) (\d+)$", flat, re.M)}
+            compared = 0
+            unloaded = 0
+            worst = (0.0, "none")
+            failing = []
+            for port in sorted(set(ports or []) | set(ARC_INPUTS + ARC_OUTPUTS)):
+                if port in ARC_NOT_COMPARED:
+                    continue
+                listed = port in ARC_INPUTS + ARC_OUTPUTS
+                direction = directions.get(port)
+                if direction not in ("input", "output"):
+                    results.add(False, "liberty", f"{corner} {port}", f"direction {direction}")
+                    failing.append(port)
+                    continue
+                if direction == "input" and port not in loads:
+                    results.add(False, "liberty", f"{corner} {port}", "no load count")
+                    failing.append(port)
+                    continue
+                if direction == "input" and loads[port] == 0 and not listed:
+                    unloaded += 1
+                    if model_slacks.get(port, (0.0, 0.0)) != (math.inf, math.inf):
+                        results.add(False, "liberty", f"{corner} {port}",
+                                    f"loads nothing, model slacks {model_slacks.get(port)}")
+                        failing.append(port)
+                    continue
+                names = ("setup", "hold") if direction == "input" else ("output_late", "output_early")
                 for index, name in enumerate(names):
                     if port not in flat_slacks or port not in model_slacks:
                         results.add(False, "liberty", f"{corner} {port} {name}", "no slack")
+                        failing.append(port)
                         continue
                     routed = flat_slacks[port][index]
                     modelled = model_slacks[port][index]
-                    results.add(abs(routed) < 1e20 and same(routed, modelled, ARC_TOLERANCE), "liberty",
-                                f"{corner} {port} {name}",
-                                f"slack routed {routed:.4f} model {modelled:.4f} ns "
-                                f"({(modelled - routed) * 1000:+.1f} ps, within {ARC_TOLERANCE * 1000:.0f})")
+                    # A port whose arc is untimed in both (INF) has nothing to compare; untimed in
+                    # one only is a fault.
+                    if abs(routed) > 1e20 and abs(modelled) > 1e20 and not listed:
+                        continue
+                    compared += 1
+                    passed = abs(routed) < 1e20 and same(routed, modelled, ARC_TOLERANCE)
+                    if passed and abs(modelled - routed) > worst[0]:
+                        worst = (abs(modelled - routed), f"{port} {name}")
+                    if not passed:
+                        failing.append(port)
+                    if listed or not passed:
+                        results.add(passed, "liberty", f"{corner} {port} {name}",
+                                    f"slack routed {routed:.4f} model {modelled:.4f} ns "
+                                    f"({(modelled - routed) * 1000:+.1f} ps, within {ARC_TOLERANCE * 1000:.0f})")
+            results.add(compared > 0 and not failing, "liberty", f"{corner} all_arcs",
+                        f"{compared} arcs compared, {unloaded} inputs that load nothing and have no arc, "
+                        f"worst passing {worst[0] * 1000:.1f} ps ({worst[1]}), "
+                        f"{len(set(failing))} ports failing {sorted(set(failing))[:6]}")
 
     report = out / "check_views.txt"
     report.write_text("\n".join(results.lines) + "\n")
