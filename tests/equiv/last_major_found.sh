@@ -46,7 +46,8 @@ for variant in design mutant gate; do
 done
 
 # RUN THE TASKS
-# prove stops after 20 minutes, and a proof stopped there is undecided, so it fails. found_again proves the
+# prove runs k-induction to depth 4, since pdr had not settled no_block_held_twice after 20 minutes. It
+# stops after 20 minutes, and a proof stopped there is undecided, so it fails. found_again proves the
 # found-again assertions without no_block_held_twice, which pdr settles in seconds on its own.
 status=0
 for task in "${tasks[@]}"; do
