@@ -65,7 +65,7 @@ for task in "${tasks[@]}"; do
     grep -q "failed assertion .*\.$name " "$log" || missing+=" $name"
   done
   if [ $verdict -eq 0 ] && [ -z "$missing" ]; then
-    echo "PASS  $task: $(grep -m1 'DONE' "$log")${failing:+, failed:$(grep 'failed assertion' "$log" | sed 's/.*assertion [^ ]*\.\([^ .]*\) at .*step/ \1 step/' | tr '\n' ',' | sed 's/,$//')}"
+    echo "PASS  $task: $(grep -m1 'DONE' "$log")${failing:+, failed:$(grep 'failed assertion .* step' "$log" | sed 's/.*assertion [^ ]*\.\([^ .]*\) at .*step/ \1 step/' | tr '\n' ',' | sed 's/,$//')}"
   elif grep -q 'DONE (TIMEOUT' "$log"; then
     echo "FAIL  $task: undecided, stopped at the time limit, see $log"
     status=1
