@@ -69,8 +69,10 @@ ECO_BUILD ?= $(BUILD)_eco
 ECO_NETLIST := $(ECO)/synth/$(TOP).v
 ECO_SLOW_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_LEFS := $(foreach sram,$(SRAMS),--lef $(BUILD)/views/$(sram).lef)
-ECO_STAGE = MIE_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl \
-            ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(ECO_BUILD)/logs/$(2).log)
+# Runs one ECO stage; $(1) is the script, $(2) the log's name and $(3) the build folder, which is
+# ECO_BUILD unless given.
+ECO_STAGE = MIE_BUILD=$(or $(3),$(ECO_BUILD)) ECO_BASE=$(BUILD) ECO_PATCH=$(or $(3),$(ECO_BUILD))/patch.tcl \
+            ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(or $(3),$(ECO_BUILD))/logs/$(2).log)
 
 .PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
         eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit eco-xcheck \
