@@ -74,9 +74,9 @@ ECO_LEFS := $(foreach sram,$(SRAMS),--lef $(BUILD)/views/$(sram).lef)
 ECO_STAGE = MIE_BUILD=$(or $(3),$(ECO_BUILD)) ECO_BASE=$(BUILD) ECO_PATCH=$(or $(3),$(ECO_BUILD))/patch.tcl \
             ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(or $(3),$(ECO_BUILD))/logs/$(2).log)
 
-.PHONY: eco-layout eco-final eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails \
-        eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit eco-xcheck \
-        eco-check-floorplan eco-loops \
+.PHONY: eco-layout eco-final eco-count eco-count-fails eco-gated-leaf-fails eco-netlist-check \
+        eco-netlist-check-fails eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks \
+        eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops \
         eco-signoff
 
 # The synthesis of the copy runs in a make of its own, whose input sums decide whether it is redone.
@@ -146,6 +146,20 @@ eco-count-fails:
 	    --limit 2 > $(ECO_BUILD)/reports/eco_count_fails.txt
 	grep -q 'eco count: FAIL (3 cells over the limit of 2)' $(ECO_BUILD)/reports/eco_count_fails.txt
 
+# The patch stage on the base with a clock gate in front of the clk tree must stop at the first new
+# flop, which has no free-running leaf left. It runs in a folder of its own beside the ECO build.
+ECO_GATED_LEAF ?= $(ECO_BUILD)_gated_leaf
+
+eco-gated-leaf-fails: $(ECO_BUILD)/patch.tcl $(BUILD)/11_detail_route.odb $(VIEWS)
+	rm -rf $(ECO_GATED_LEAF)
+	mkdir -p $(ECO_GATED_LEAF)/views $(ECO_GATED_LEAF)/logs $(ECO_GATED_LEAF)/reports
+	cp $(VIEWS) $(ECO_GATED_LEAF)/views/
+	ln -s $(abspath $(BUILD)/11_detail_route.odb) $(ECO_GATED_LEAF)/eco_0_base.odb
+	cat $(ECO_BUILD)/patch.tcl tests/cases/eco_clock_root_gated.tcl > $(ECO_GATED_LEAF)/patch.tcl
+	! $(call ECO_STAGE,flow/eco_patch.tcl,eco_patch,$(ECO_GATED_LEAF)) > /dev/null
+	grep -E '^ERROR: ECO register g_engine\[0\]\.u_engine\.nb_epoch_q[^ ]*: (no free-running leaf of g_engine\[0\]|clock leaf [^ ]* is behind a clock gate)$$' \
+	    $(ECO_GATED_LEAF)/logs/eco_patch.log
+
 # The routed ECO netlist against the revised synthesis, by simulation of every register input.
 eco-netlist-check: $(ECO_BUILD)/final.v $(ECO_NETLIST)
 	$(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(ECO_BUILD)/final.v \
@@ -201,8 +215,9 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 # ECO_SIGNOFF_OUT is where the ECO's sign-off run writes (mk/signoff.mk runs it). eco-signoff runs it
 # and the ECO's own checks alone, on a base that is already signed off.
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mie_eco
-ECO_CHECK_STEPS := eco-count eco-count-fails eco-netlist-check eco-netlist-check-fails eco-netlist-check-copy-fails \
-                   eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops
+ECO_CHECK_STEPS := eco-count eco-count-fails eco-gated-leaf-fails eco-netlist-check eco-netlist-check-fails \
+                   eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit \
+                   eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff:
 	$(call run_steps,signoff-run-mie_eco $(ECO_CHECK_STEPS),$(SIGNOFF_OUT))
