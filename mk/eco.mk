@@ -179,6 +179,27 @@ eco-netlist-check-copy-fails: $(ECO_BUILD)/final.v $(ECO_NETLIST)
 	    > $(ECO_BUILD)/reports/eco_netlist_check_copy_fails.txt
 	grep -q 'u_cell_[0-9]* GATE: differs from register .*u_cell GATE' $(ECO_BUILD)/reports/eco_netlist_check_copy_fails.txt
 
+# A node job written to idle engine 0 in the cycle that hold_nodes rises must wait until the hold
+# drops. Both targets read the routed netlist as it stands and never make it, so that they cannot
+# start the ECO layout again, and the script fails where the netlist is missing.
+ECO_EPOCH_HOLD = tools/epoch_hold.sh --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) --out $(ECO_BUILD)/checks/epoch_hold
+ECO_GATED_CLOCK := $(ECO_BUILD)/checks/epoch_hold/gated_clock
+
+.PHONY: eco-epoch-hold eco-epoch-hold-fails
+
+eco-epoch-hold:
+	$(ECO_EPOCH_HOLD) --netlist $(ECO_BUILD)/final.v
+
+# With nb_epoch_q clocked by the engine's state gate, the epoch is lost and the job loads one cycle
+# into the hold.
+eco-epoch-hold-fails:
+	@mkdir -p $(dir $(ECO_GATED_CLOCK))
+	$(PYTHON) tests/cases/eco_epoch_gated_clock.py $(ECO_BUILD)/final.v $(ECO_GATED_CLOCK).v
+	! $(ECO_EPOCH_HOLD) --netlist $(ECO_GATED_CLOCK).v --name gated_clock
+	grep -q '^EPOCH HOLD FAIL: nb_epoch_q did not take the written epoch 1 in hold cycle 0 ' $(ECO_GATED_CLOCK).log
+	grep -q '^EPOCH HOLD FAIL: job was not held in hold cycle 1 ' $(ECO_GATED_CLOCK).log
+	! grep -q '^EPOCH HOLD FAIL: job was not held in hold cycle 0 ' $(ECO_GATED_CLOCK).log
+
 # The own checks of the ECO layout write under the ECO build, beside the base's under CHECKS.
 eco-scan-sim: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_BUILD)/final.def \
