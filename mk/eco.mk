@@ -197,8 +197,8 @@ eco-epoch-hold-fails:
 	$(PYTHON) tests/cases/eco_epoch_gated_clock.py $(ECO_BUILD)/final.v $(ECO_GATED_CLOCK).v
 	! $(ECO_EPOCH_HOLD) --netlist $(ECO_GATED_CLOCK).v --name gated_clock
 	grep -q '^EPOCH HOLD FAIL: nb_epoch_q did not take the written epoch 1 in hold cycle 0 ' $(ECO_GATED_CLOCK).log
-	grep -q '^EPOCH HOLD FAIL: job was not held in hold cycle 1 ' $(ECO_GATED_CLOCK).log
-	! grep -q '^EPOCH HOLD FAIL: job was not held in hold cycle 0 ' $(ECO_GATED_CLOCK).log
+	grep -q '^EPOCH HOLD FAIL: job of epoch 1 was not held in hold cycle 1 ' $(ECO_GATED_CLOCK).log
+	! grep -q '^EPOCH HOLD FAIL: job of epoch 1 was not held in hold cycle 0 ' $(ECO_GATED_CLOCK).log
 
 # The own checks of the ECO layout write under the ECO build, beside the base's under CHECKS.
 eco-scan-sim: $(ECO_BUILD)/final.def

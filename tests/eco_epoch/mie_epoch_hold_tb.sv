@@ -8,7 +8,7 @@ module mie_epoch_hold_tb;
   localparam int SETTLE_CYCLES = 20;
   localparam int HOLD_CYCLES = 16;
   localparam int BLOCK_CYCLES = 11;
-  localparam int REPORT_LIMIT = 10;
+  localparam int REPORT_LIMIT = 20;
 
   // CLOCKS
   logic clk = 1'b0;
@@ -193,13 +193,52 @@ module mie_epoch_hold_tb;
     end
   endtask
 
+  // HELD JOB
+  bit epoch_missed;
+  bit job_started;
+
+  // The job's epoch is the active one and nb_epoch_q holds the other value beforehand, so a missed
+  // load shows. The active epoch alternates from one commit to the next, so both values are run.
+  task automatic held_job(input logic epoch);
+    hold_epoch = epoch;
+    nb_epoch = epoch;
+    expect_that(nb_valid === 1'b0 && load_q === 1'b0 && round === 4'd0 && nb_epoch_q === !epoch,
+                $sformatf("engine 0 is not idle with nb_epoch_q %b before the write", !epoch));
+    hold_nodes = 1'b1;
+    nb_write = 1'b1;
+    @(negedge clk);
+    nb_write = 1'b0;
+    // Each kind of miss is reported at its first cycle only.
+    epoch_missed = 1'b0;
+    job_started = 1'b0;
+    for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
+      if (!epoch_missed && nb_epoch_q !== epoch) begin
+        expect_that(1'b0, $sformatf("nb_epoch_q did not take the written epoch %b in hold cycle %0d", epoch, cycle));
+        epoch_missed = 1'b1;
+      end
+      if (!job_started && !(nb_valid === 1'b1 && load_q === 1'b0 && round === 4'd0)) begin
+        expect_that(1'b0, $sformatf("job of epoch %b was not held in hold cycle %0d", epoch, cycle));
+        job_started = 1'b1;
+      end
+      @(negedge clk);
+    end
+
+    hold_nodes = 1'b0;
+    @(negedge clk);
+    expect_that(load_q === 1'b1 && nb_valid === 1'b0,
+                $sformatf("job of epoch %b did not load in the cycle after hold_nodes fell", epoch));
+    @(negedge clk);
+    expect_that(round === 4'd1, $sformatf("job of epoch %b did not reach round 1", epoch));
+    repeat (BLOCK_CYCLES + 2) @(negedge clk);
+  endtask
+
   // SEQUENCE
   initial begin
     nb_write = 1'b0;
     nb_node = 1'b1;
-    nb_epoch = 1'b1;
+    nb_epoch = 1'b0;
     hold_nodes = 1'b0;
-    hold_epoch = 1'b1;
+    hold_epoch = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     #(RESET_NS);
@@ -208,48 +247,29 @@ module mie_epoch_hold_tb;
     hresetn = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
 
-    // IDLE ENGINE
     force_engine_inputs;
     repeat (4) @(negedge clk);
-    expect_that(nb_valid === 1'b0 && load_q === 1'b0 && round === 4'd0 && nb_epoch_q === 1'b0,
-                "engine 0 is not idle with nb_epoch_q 0 before the write");
-
-    // ACTIVE EPOCH
-    // The job's epoch is the one held and not the reset value of nb_epoch_q, so a missed load shows.
-    hold_nodes = 1'b1;
-    nb_write = 1'b1;
-    @(negedge clk);
-    nb_write = 1'b0;
-    for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
-      expect_that(nb_epoch_q === 1'b1, $sformatf("nb_epoch_q did not take the written epoch 1 in hold cycle %0d", cycle));
-      expect_that(nb_valid === 1'b1 && load_q === 1'b0 && round === 4'd0,
-                  $sformatf("job was not held in hold cycle %0d", cycle));
-      @(negedge clk);
-    end
-
-    // RELEASE
-    hold_nodes = 1'b0;
-    @(negedge clk);
-    expect_that(load_q === 1'b1 && nb_valid === 1'b0, "job did not load in the cycle after hold_nodes fell");
-    @(negedge clk);
-    expect_that(round === 4'd1, "job did not reach round 1");
-    repeat (BLOCK_CYCLES + 2) @(negedge clk);
-    expect_that(nb_valid === 1'b0 && load_q === 1'b0 && round === 4'd0, "engine 0 is not idle after the block");
+    held_job(1'b1);
+    held_job(1'b0);
 
     // CLOSED EPOCH
+    expect_that(nb_valid === 1'b0 && load_q === 1'b0 && round === 4'd0 && nb_epoch_q === 1'b0,
+                "engine 0 is not idle with nb_epoch_q 0 before the closed-epoch write");
     hold_nodes = 1'b1;
-    nb_epoch = 1'b0;
+    nb_epoch = 1'b1;
     nb_write = 1'b1;
     @(negedge clk);
     nb_write = 1'b0;
     expect_that(load_q === 1'b1 && nb_valid === 1'b0, "job of the closed epoch waited for the hold");
-    expect_that(nb_epoch_q === 1'b0, "nb_epoch_q did not take the written epoch 0");
+    expect_that(nb_epoch_q === 1'b1, "nb_epoch_q did not take the closed epoch 1");
     hold_nodes = 1'b0;
     repeat (BLOCK_CYCLES + 2) @(negedge clk);
+    expect_that(nb_valid === 1'b0 && load_q === 1'b0 && round === 4'd0, "engine 0 is not idle at the end");
 
     if (errors == 0) begin
-      $display("EPOCH HOLD PASS: a node job written to idle engine 0 as hold_nodes rose waited %0d cycles %s",
-               HOLD_CYCLES, "and loaded in the cycle after the drop, and a closed-epoch job loaded at once");
+      $display("EPOCH HOLD PASS: node jobs of either active epoch written to idle engine 0 as hold_nodes rose %s",
+               $sformatf("waited %0d cycles and loaded in the cycle after the drop, and a closed-epoch job loaded at once",
+                         HOLD_CYCLES));
     end else begin
       $display("EPOCH HOLD FAIL: %0d checks wrong", errors);
     end
@@ -257,7 +277,7 @@ module mie_epoch_hold_tb;
   end
 
   initial begin
-    #(RESET_NS + 100 * CORE_PERIOD);
+    #(RESET_NS + 200 * CORE_PERIOD);
     $display("EPOCH HOLD FAIL: time-out");
     $finish;
   end
