@@ -352,9 +352,8 @@ reviewer who had no part in it and was given the requirements and the plan.
 The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
 recomputed. G1 to G6 are its findings. G7 to G9 were found while the units
-were gated and laid out (r17), and G10 in the first sign-off of the late
-change (r18). The directed tests planned for G2 and G4 have not been
-written.
+were gated and laid out (r17), G10 in the first sign-off of the late
+change and G11 in the hand-off view check (r18).
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +393,14 @@ written.
        miss, a probe miss and a held increment.
      - run: ``tests/cases/last_node_found_enable.sby`` fails at step 3
        (smtbmc z3), and the proof of G1 passes on the gated walker (r17) and
-       fails with the enable on ``found`` alone. Not written: a test with two
-       blocks within four of the major limit and a line write under the first
+       fails with the enable on ``found`` alone. ``tests/bench/run.sh`` adds
+       a directed test to the locked bench at build time: a level-2 block at
+       2^32 - 4 and then a level-1 block at 2^32 - 2 are installed, both
+       walker entries are read to hold them, and a write under the first is
+       refused with its DRAM line unchanged. ``tests/bench/mutants.sh`` kills
+       the enable on ``found`` alone and entry 0 without its valid test. Both
+       blocks are found by installs, and the third-block arm is not reached
+       there
    * - G3
      - ``error_count`` shares the ``ev_integrity`` gate with
        ``error_index`` but holds at 32'hFFFF_FFFF. Without its select the
@@ -417,13 +422,24 @@ written.
      - serious
      - The fallback accepts only a register whose clock net is reached from
        ``clk`` through buffers alone, and the flow stops otherwise.
-       ``eco_registers.txt`` lists the driver chain of each new flop's leaf.
+       ``eco_registers.txt`` lists the leaf driver of each new flop.
      - run r17: ``flow/eco_patch.tcl`` traces each candidate leaf to its
        root and takes only free-running ones, and stops on a gated leaf; both
        new flops landed on free-running leaves. The sign-off equiv check
-       compares each register's clock with the revised synthesis. Not done:
-       a bad input that forces a spare onto a gated net, and an ECO netlist
-       test of a node job written to an idle engine as ``hold_nodes`` rises
+       compares each register's clock with the revised synthesis. ``make
+       eco-gated-leaf-fails`` puts a clock gate in front of the ``clk`` tree
+       (``tests/cases/eco_clock_root_gated.tcl``) and the patch stage stops
+       at ``nb_epoch_q`` with no free-running leaf of engine 0; with the
+       leaf trace disabled the same input ran through and put both new flops
+       behind the gate (scratch copy of the flow, not committed). The other
+       form of the stop, a chosen leaf behind a gate, no input reaches under
+       the present rule. ``make eco-epoch-hold`` simulates the routed ECO
+       netlist with engine 0's job and hold inputs forced (found by
+       structure): a node job of either active epoch written to the idle
+       engine as ``hold_nodes`` rises waits the 16 cycles of the hold, and
+       ``make eco-epoch-hold-fails`` sees the epoch lost and the job load in
+       the first hold cycle once ``nb_epoch_q`` is moved onto the engine's
+       state gate. Dispatch and the sealer are cut away there
    * - G5
      - ``nb_write``, the enable of the planned ``nb_data_q`` gate, carries
        the late change's new hold logic, and the 1.0 ns reserve is measured
@@ -485,6 +501,22 @@ written.
        margin on slew and capacitance, with every base net held.
      - run r18: the flow's routed limit report is empty, and the ECO
        sign-off run on the fixed flow
+   * - G11
+     - Timing-driven global placement buffers 24 inputs (20 flash response data
+       bits, ``flash_rsp_error``, two crossbar write data bits and ``rst_n``) with one
+       cell beside their far flops, and the port buffering leaves an input
+       whose only load is a buffer alone. The pin then drives up to 0.18 pF
+       of wire, which the hand-off timing model lumps into its pin: the model
+       of ``flash_rsp_data[14]`` read 91 ps off the routed setup slack at ss.
+       The view check compared one bit of each interface and failed only on
+       ``flash_rsp_data[0]`` (36 ps).
+     - serious
+     - After the clock tree is built, a buffer that an input drives alone
+       more than 50 um from the pin is removed and the input's buffer goes at
+       its pin (``flow/cts.tcl``). The view check compares every port.
+     - run r19: every model arc within 11 ps of the routed block at all three
+       corners in both revisions, and ``make check-views-fails`` fails on a
+       spoiled arc of a port that has no line of its own
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the

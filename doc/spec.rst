@@ -1550,9 +1550,11 @@ checked as follows:
 - The port trace of the sustained run must equal that of the unrestructured
   RTL cycle for cycle, and the locked testbench runs unchanged.
 - Directed tests reach the rare arms: two blocks within four of the major
-  limit and then a line write under the first, an error count forced to
-  32'hFFFF_FFFE and then two integrity events, and on the ECO netlist a node
-  job written to an idle engine in the cycle that ``hold_nodes`` rises.
+  limit and then a line write under the first (``tests/bench/run.sh``), an
+  error count forced to 32'hFFFF_FFFE and then two integrity events (the
+  register-path unit bench), and on the ECO netlist a node job written to an
+  idle engine in the cycle that ``hold_nodes`` rises (``make
+  eco-epoch-hold``). Each is seen failing on a mutant or a moved clock.
 - No gated register is a crossing endpoint. The core registers load from
   ``c_wdata``, which is a ``clk`` register of the crossing.
 - The mutant draw changes with the new enables, and a survivor gets a better
