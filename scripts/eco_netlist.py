@@ -415,15 +415,6 @@ def family(master):
     return re.sub(r"_\d+$", "", master)
 
 
-def layout_instances(path):
-    """Instance names and cell families of a netlist written from the layout."""
-    found = {}
-    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-    for match in pattern.finditer(open(path).read()):
-        found[plain(match.group(2))] = family(match.group(1))
-    return found
-
-
 class Patcher:
     def __init__(self, base, eco, seed, layout=None):
         self.base = base
@@ -432,6 +423,8 @@ class Patcher:
         self.layout = layout
         self.base_values = simulate(base, seed)
         self.eco_values = simulate(eco, seed)
+        self.layout_values = simulate(layout, seed) if layout is not None else None
+        self.unpatched_values = dict(self.base_values)
         self.base_points, self.eco_points, self.changed, self.removed = compare_endpoints(
             base, self.base_values, eco, self.eco_values)
         self.base_by_value = defaultdict(list)
@@ -442,10 +435,14 @@ class Patcher:
         self.eco_by_value = set(self.eco_values.values())
 
     # A base net can be used only where the layout still has its driver, passed back through
-    # buffers, with the same function.
+    # buffers, with the same function. Repair keeps a driver's name while it rebuilds the logic
+    # around it, so the function is checked by simulation of the layout's netlist: in r19 an
+    # inverter kept its name and output net but took the inverted copy of its input, and a patch
+    # that named it was wrong in one register.
     def in_layout(self, net):
         if self.layout is None:
             return True
+        bits = self.value(self.base, self.unpatched_values, net)
         for _ in range(64):
             driver = self.base.driver.get(net)
             if driver is None:
@@ -458,7 +455,10 @@ class Patcher:
             if cell.compiled and cell.functions.get(pin, "").strip("() ") in cell.compiled_inputs:
                 net = pins[cell.functions[pin].strip("() ")]
                 continue
-            return self.layout.get(name) == family(master)
+            placed = self.layout.instances.get(name)
+            if placed is None or family(placed[0]) != family(master) or pin not in placed[1]:
+                return False
+            return self.value(self.layout, self.layout_values, placed[1][pin]) == bits
         return False
 
     def value(self, netlist, values, net):
@@ -607,8 +607,14 @@ class Patcher:
         self.rewired = self.mismatches(self.base_values)
 
     def layout_driver(self, net):
-        name = self.base.driver[net][0]
-        return self.layout is None or self.layout.get(name) == family(self.base.instances[name][0])
+        if self.layout is None:
+            return True
+        name, pin = self.base.driver[net]
+        placed = self.layout.instances.get(name)
+        if placed is None or family(placed[0]) != family(self.base.instances[name][0]) or pin not in placed[1]:
+            return False
+        return (self.value(self.layout, self.layout_values, placed[1][pin])
+                == self.value(self.base, self.unpatched_values, net))
 
     def endpoints_of(self, gates):
         found = set()
@@ -976,8 +982,9 @@ def check(arguments):
 
 
 def patch(arguments):
-    base, eco = load([arguments.base, arguments.revised], arguments.liberty, arguments.lef)
-    layout = layout_instances(arguments.layout) if arguments.layout else None
+    paths = [arguments.base, arguments.revised] + ([arguments.layout] if arguments.layout else [])
+    base, eco, *layout = load(paths, arguments.liberty, arguments.lef)
+    layout = layout[0] if layout else None
     patcher = Patcher(base, eco, arguments.seed, layout)
     patcher.rectify()
     patcher.build()
