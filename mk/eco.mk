@@ -237,8 +237,8 @@ eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
 # and the ECO's own checks alone, on a base that is already signed off.
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mie_eco
 ECO_CHECK_STEPS := eco-count eco-count-fails eco-gated-leaf-fails eco-netlist-check eco-netlist-check-fails \
-                   eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks eco-power-by-unit \
-                   eco-xcheck eco-check-floorplan eco-loops
+                   eco-netlist-check-copy-fails eco-epoch-hold eco-epoch-hold-fails eco-scan-sim eco-clock-report \
+                   eco-gating-checks eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops
 
 eco-signoff:
 	$(call run_steps,signoff-run-mie_eco $(ECO_CHECK_STEPS),$(SIGNOFF_OUT))
