@@ -353,7 +353,8 @@ The cases were worked against the RTL, the late-change patch, the clock tree
 and ECO scripts and the Liberty figures, and the power figures were
 recomputed. G1 to G6 are its findings. G7 to G9 were found while the units
 were gated and laid out (r17), G10 in the first sign-off of the late
-change and G11 in the hand-off view check (r18).
+change, G11 in the hand-off view check (r18) and G12 in the late
+change's sign-off on the rebuilt base (r19).
 
 .. list-table::
    :header-rows: 1
@@ -502,10 +503,10 @@ change and G11 in the hand-off view check (r18).
      - run r18: the flow's routed limit report is empty, and the ECO
        sign-off run on the fixed flow
    * - G11
-     - Timing-driven global placement buffers 24 inputs (20 flash response data
-       bits, ``flash_rsp_error``, two crossbar write data bits and ``rst_n``) with one
-       cell beside their far flops, and the port buffering leaves an input
-       whose only load is a buffer alone. The pin then drives up to 0.18 pF
+     - Timing-driven global placement buffers 24 inputs (20 flash response
+       data bits, ``flash_rsp_error``, two crossbar write data bits and
+       ``rst_n``) with one cell beside their far flops, and the port
+       buffering leaves an input whose only load is a buffer alone. The pin then drives up to 0.18 pF
        of wire, which the hand-off timing model lumps into its pin: the model
        of ``flash_rsp_data[14]`` read 91 ps off the routed setup slack at ss.
        The view check compared one bit of each interface and failed only on
@@ -514,9 +515,23 @@ change and G11 in the hand-off view check (r18).
      - After the clock tree is built, a buffer that an input drives alone
        more than 50 um from the pin is removed and the input's buffer goes at
        its pin (``flow/cts.tcl``). The view check compares every port.
-     - run r19: every model arc within 11 ps of the routed block at all three
-       corners in both revisions, and ``make check-views-fails`` fails on a
-       spoiled arc of a port that has no line of its own
+     - run r19: on views built from the working tree of 17a538b, every
+       model arc within 11 ps of the routed block at all three corners in
+       both revisions, and ``make check-views-fails`` fails on a spoiled arc
+       of a port that has no line of its own
+   * - G12
+     - The ECO patch names base nets by their driver and took any base net
+       whose driver name and cell family the routed base still had. Repair
+       on the r19 base kept the inverter ``u_walker._10536_`` and its output
+       net but fed it the inverted copy of its input, so the net carried the
+       complement, and the patch gave ``small_epoch`` the wrong next state.
+     - serious
+     - A base net is taken only where the routed base's driver of that name
+       gives the same function, by simulation of the routed netlist with the
+       same register and port values.
+     - run r19: the sign-off equiv check and ``make eco-netlist-check`` both
+       failed on ``u_dispatch.small_epoch`` with the old patch and the
+       netlist check passes with the new one; the ECO sign-off is in r20
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the

@@ -219,3 +219,14 @@ the flow reaches the stage that measures them.
      - 78,008 / 78,053
      - 3109.6 x 2075.4
      - 47.7%
+   * - :doc:`r19_port_buffers`
+     - 17a538b
+     - make signoff: base SIGNOFF PASS, late change stopped after its equiv check failed
+     - +1.461
+     - 0
+     - +0.083
+     - none
+     - 0
+     - 77,931
+     - 3109.6 x 2075.4
+     - 47.7%
