@@ -574,10 +574,10 @@ loads are those of a buffer. Timing-driven global placement buffers some
 inputs with a single cell beside their far flops, and the placement's port
 buffering leaves such an input as it is; the flow removes that cell after
 the clock tree is built and puts the port's buffer at its pin
-(``flow/cts.tcl``, ``port_buffer_reach``). Until r18, 24 inputs (22 of the
-flash port's responses and two crossbar write data bits) drove 0.1 to
-0.18 pF of wire straight from the pin, and the model of
-``flash_rsp_data[14]`` was 91 ps off the routed setup slack at ss.
+(``flow/cts.tcl``, ``port_buffer_reach``). Until r18, 21 flash response inputs
+and two crossbar write data bits drove 0.1 to 0.18 pF of wire straight from
+the pin (``rst_n`` 150 um), and the model of ``flash_rsp_data[14]`` was
+91 ps off the routed setup slack at ss.
 
 A view that is missing or can't be read, a timer session that ends early and
 a line of the port slacks that can't be parsed each fail the check.

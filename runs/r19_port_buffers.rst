@@ -94,7 +94,8 @@ same function, by simulation of the routed netlist with the same random
 register and port values (4e14b6c). On the same base the patch rebuilds that
 cone from other nets (29 new gates instead of 27), the ECO adds, takes over
 and moves 54 cells, and ``make eco-netlist-check`` passes on 22,884
-endpoints and 2,670 gate copies.
+endpoints and 2,670 gate copies. On the r18 base the new generator writes
+the same patch as before, byte for byte.
 
 Not run from 17a538b: the late change's sign-off and own checks, the views
 of both revisions within ``make signoff``, and ``make release``. The next

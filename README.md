@@ -246,7 +246,8 @@ Other targets:
 - `make views check-views` (and with `VIEWS_REV=eco
   VIEWS_DB=build/mie_eco/eco_4_detail_route.odb` for the ECO) write and read
   back the GDS, LEF, Liberty at three corners, netlists, SPEF and
-  standalone SDC; `make check-views-fails` shows the check failing on five
+  standalone SDC, and compare the timing model with the routed block at
+  every port; `make check-views-fails` shows the check failing on six
   spoiled views.
 - `make eco-bench-patched`, `make eco-bench-fails-on-base` and `make
   eco-trace-compare` run the ECO's bench, show its commit-hold check failing
@@ -267,6 +268,16 @@ Other targets:
   power by unit.
 - `tests/unit/core/mutants.sh`, `tests/unit/sealer/mutants.sh` and
   `tests/unit/*/run.sh` run the unit benches and their mutants.
+  `tests/bench/run.sh` builds the locked bench with one more test added at
+  build time (two blocks on their last majors, then a write under the
+  first), and `tests/bench/mutants.sh` shows it killing two mutants of the
+  walker's entry enables.
+- `make eco-epoch-hold` simulates the routed ECO netlist with a node job
+  written to an idle engine as `hold_nodes` rises, `make
+  eco-epoch-hold-fails` shows it failing with `nb_epoch_q` on the engine's
+  gated clock, and `make eco-gated-leaf-fails` shows the ECO flow stopping
+  when a new flop would have only gated leaves. The three run among the late
+  change's own checks in `make signoff`.
 - `make place` (synthesis to detailed placement), `make model` (the Murphi
   models, outside CI), `make equiv-fails`, `make ci-flow-fails`, `make
   check-floorplan-fails` and `make eco-count-fails` (each check seen failing
