@@ -1669,6 +1669,11 @@ Late change in the layout
 - The base RTL and scripts stay as they are, and the ECO's RTL change is a
   patch applied to a copy. ``mie_eco`` signs off with the same limits and a
   table of what is frozen.
+- The netlist patch is the difference between the base and the revised
+  synthesis. It reuses a base net only where the routed base still has the
+  net's driver under its name and with the same function, checked by
+  simulating the routed netlist, because repair may keep a cell's name while
+  it rebuilds the logic around it (design review G12).
 - The ECO RTL is synthesized and timed against the base before RTL freeze.
   The base must keep 1.0 ns of setup slack on the load-select control path
   and 0.5 ns on the engine loop for it.
