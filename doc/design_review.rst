@@ -518,7 +518,8 @@ change's sign-off on the rebuilt base (r19).
      - run r19: on views built from the working tree of 17a538b, every
        model arc within 11 ps of the routed block at all three corners in
        both revisions, and ``make check-views-fails`` fails on a spoiled arc
-       of a port that has no line of its own
+       of a port that has no line of its own. Run r20: the same in ``make
+       signoff`` for both revisions, 115 of 115 items each
    * - G12
      - The ECO patch names base nets by their driver and took any base net
        whose driver name and cell family the routed base still had. Repair
@@ -531,7 +532,8 @@ change's sign-off on the rebuilt base (r19).
        same register and port values.
      - run r19: the sign-off equiv check and ``make eco-netlist-check`` both
        failed on ``u_dispatch.small_epoch`` with the old patch and the
-       netlist check passes with the new one; the ECO sign-off is in r20
+       netlist check passes with the new one. Run r20: the late change's
+       equiv check and netlist check pass in ``make signoff``
 
 The review found no fault in the enables of the other groups, in reset
 (every enable is held low through a reset flop), brownout, scan, the

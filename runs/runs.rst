@@ -230,3 +230,14 @@ the flow reaches the stage that measures them.
      - 77,931
      - 3109.6 x 2075.4
      - 47.7%
+   * - :doc:`r20_signoff_11`
+     - 866ae76
+     - make signoff of both revisions, SIGNOFF PASS for each
+     - +1.461 / +1.256
+     - 0
+     - +0.083 / +0.072
+     - none
+     - 0
+     - 77,931 / 77,982
+     - 3109.6 x 2075.4
+     - 47.7%

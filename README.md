@@ -29,62 +29,61 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 Release 1.1 is the design of release 1.0.1 with the registers that hold their
 value most cycles behind clock gates, signed off again for both revisions
 with the power limit of 108 mW (`signoff/mie_power.limits.toml`, included by
-both configurations). It is not declared yet (see Status). Its figures come
-from r18, in a clean clone with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--record` of 01d3ac0 for the base, and `make eco-signoff
-SIGNOFF_FLAGS=--record` of cfebfc9, whose ECO flow mends the slew fault that
-the first ECO run found, for the late change on that same base build. The
-1.0.1 figures come from r12 (43f3818). Timing is at ss_100C_1v60 for setup
-and ff_n40C_1v95 for hold, with 5% OCV and the uncertainties of the limits.
-Paths through the SRAMs rest on their typical-only view, so those slacks,
-power and IR drop are estimates.
+both configurations). It is not declared yet, because `make release` has not
+run on its build (see Status). Its figures come from r20: `make signoff
+SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone with an empty build
+folder, base and late change in one run. The 1.0.1 figures come from r12
+(43f3818). Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+with 5% OCV and the uncertainties of the limits. Paths through the SRAMs
+rest on their typical-only view, so those slacks, power and IR drop are
+estimates.
 
-| Target | Limit | 1.1 base (r18) | 1.1 ECO (r18) | 1.0.1 base / ECO (r12) |
+| Target | Limit | 1.1 base (r20) | 1.1 ECO (r20) | 1.0.1 base / ECO (r12) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release not run | PASS, 30 checks; release not run | PASS, 29 / 30 checks; release PASS, 30 / 31 |
-| Power at the sustained workload | <= 108 mW (from 1.1) | 92.65 mW (estimate) | 92.66 mW (estimate) | 120.11 / 120.12 mW |
-| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.433 ns | +1.307 ns | +1.076 / +1.077 ns |
-| Hold at ff | slack >= 0 | +0.090 ns | +0.015 ns | +0.080 / +0.080 ns |
-| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.737 / +0.412 ns, 2,853 gate cells | +1.737 / +0.412 ns, 2,853 gate cells | not measured |
-| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.434 ns most, 3.216 ns mean | 3.434 ns most, 3.217 ns mean | 3.004 / 3.005 ns most |
-| Port skew at the registers | 2% of the period or 300 ps | 0.207 ns (sign-off clocks) | 0.207 ns | 0.105 / 0.105 ns |
+| Power at the sustained workload | <= 108 mW (from 1.1) | 92.57 mW (estimate) | 92.59 mW (estimate) | 120.11 / 120.12 mW |
+| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.461 ns | +1.256 ns | +1.076 / +1.077 ns |
+| Hold at ff | slack >= 0 | +0.083 ns | +0.072 ns | +0.080 / +0.080 ns |
+| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.789 / +0.426 ns, 2,853 gate cells | +1.778 / +0.423 ns, 2,853 gate cells | not measured |
+| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.446 ns most, 3.215 ns mean | 3.446 ns most, 3.216 ns mean | 3.004 / 3.005 ns most |
+| Port skew at the registers | 2% of the period or 300 ps | 0.216 ns (sign-off clocks) | 0.216 ns | 0.105 / 0.105 ns |
 | Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% / 0.05% (estimate) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
 | DRC and LVS | clean | clean (density is the chip's check) | clean | clean / clean |
-| Engine state loop | one cycle | slack +1.672 ns at ss, routed | +1.667 ns | +1.289 / +1.288 ns |
-| Load-select control reserve | >= 1.0 ns | 2.980 ns | 2.596 ns | 2.825 / 2.334 ns |
-| Counter loop | 7 ns | slack +3.574 ns | +3.576 ns | +3.497 / +3.500 ns |
+| Engine state loop | one cycle | slack +1.599 ns at ss, routed | +1.599 ns | +1.289 / +1.288 ns |
+| Load-select control reserve | >= 1.0 ns | 2.942 ns | 2.525 ns | 2.825 / 2.334 ns |
+| Counter loop | 7 ns | slack +3.361 ns | +3.362 ns | +3.497 / +3.500 ns |
 | Verdict latency, uncontended | <= 59 cycles | 56 cycles | 56 cycles | 56 / 56 cycles |
 | Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.65 (design built for 55) | 54.65 | 54.65 / 54.65 |
 | Die area | <= 6,700,000 um2 | 3130.06 x 2098.08 um, 6,567,116 um2 | the same (frozen) | 6,698,779 um2 |
-| Cells placed | | 78,008 (56,635 at synthesis) | 78,053 (56,445 at synthesis) | 83,785 / 83,820 |
-| Cell area | | 918,639 um2 | 918,929 um2 | 945,755 um2 (base) |
-| Wire length | | 5.815 m | 5.822 m | 5.985 m (base) |
-| Clock tree | | 3,244 buffers, 2,670 gate copies, 9 to 13 levels | frozen | 2,735 buffers, 1,022 gate copies, 9 to 10 levels |
-| Congestion at global route | no overflow | 11,824 gcell edges over the adjusted capacity by 17,240 tracks, all with free tracks | | 11,053 edges by 13,363 tracks |
-| ECO cells added and moved | <= 300 | | 50 (45 added, 2 spares taken over, 3 moved; 15 resized) | 40 |
+| Cells placed | | 77,931 (56,635 at synthesis) | 77,982 (56,445 at synthesis) | 83,785 / 83,820 |
+| Cell area | | 917,277 um2 | 917,640 um2 | 945,755 um2 (base) |
+| Wire length | | 5.805 m | 5.812 m | 5.985 m (base) |
+| Clock tree | | that of r18: 2,670 gate copies, 9 to 13 levels | frozen | 2,735 buffers, 1,022 gate copies, 9 to 10 levels |
+| Congestion at global route | no overflow | 15,131 gcell edges over the adjusted capacity by 19,707 tracks, all with free tracks | | 11,053 edges by 13,363 tracks |
+| ECO cells added and moved | <= 300 | | 54 (51 added, 2 spares taken over, 1 moved; 12 resized) | 40 |
 | Mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 97.9% and 96.1% | 97.9% and 96.1% | 97.6% and 96.0% |
-| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes (`make eco-trace-compare`) | equal / equal |
-| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 27.6 GiB, 57 min | 27.9 GiB, 60 min | 26.3 GiB, 44 min / 31.6 GiB, 45 min |
+| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes (`make eco-trace-compare`, r18; RTL and patch unchanged since) | equal / equal |
+| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 24.7 GiB, 66 min | 25.9 GiB, 64 min | 26.3 GiB, 44 min / 31.6 GiB, 45 min |
 
-Power by unit before and after, at the typical corner (`make power-by-unit`,
-mW; the clock network is traced from the clock ports, so the tree's buffers
-count as clock):
+Power by unit before and after, at the typical corner (`make power-by-unit`
+of the base in r20 and r12, mW; the clock network is traced from the clock
+ports, so the tree's buffers count as clock):
 
 | Unit | Flops 1.0.1 | Flops 1.1 | Clock 1.0.1 | Clock 1.1 | Total 1.0.1 | Total 1.1 |
 |---|---|---|---|---|---|---|
 | tree walker | 13.21 | 0.73 | 9.14 | 3.71 | 23.08 | 4.92 |
-| DRAM master | 5.95 | 0.93 | 4.17 | 2.27 | 10.51 | 3.52 |
+| DRAM master | 5.95 | 0.93 | 4.17 | 2.26 | 10.51 | 3.51 |
 | dispatch | 3.04 | 0.51 | 2.45 | 3.38 | 6.15 | 4.55 |
-| root sealer | 2.79 | 0.68 | 1.51 | 0.95 | 8.64 | 5.98 |
+| root sealer | 2.79 | 0.68 | 1.51 | 0.96 | 8.64 | 5.98 |
 | counter unit | 2.65 | 2.26 | 1.55 | 2.26 | 4.31 | 4.63 |
 | node cache (macros 11.70) | 1.55 | 0.62 | 1.03 | 0.68 | 14.46 | 13.15 |
-| core registers | 1.26 | 0.18 | 1.01 | 0.35 | 2.27 | 0.54 |
-| engine | 1.88 | 1.93 | 1.00 | 1.23 | 8.62 | 8.50 |
+| core registers | 1.26 | 0.18 | 1.01 | 0.35 | 2.27 | 0.53 |
+| engine | 1.88 | 1.92 | 1.00 | 1.23 | 8.62 | 8.45 |
 | crossbar slave | 2.55 | 2.55 | 4.31 | 7.65 | 7.14 | 10.46 |
-| key store | 0.03 | 0.03 | 0.81 | 2.10 | 1.87 | 3.26 |
-| all cells and macros | 35.57 | 11.06 | 27.29 | 25.04 | 88.11 | 60.65 |
+| key store | 0.03 | 0.03 | 0.81 | 2.10 | 1.87 | 3.25 |
+| all cells and macros | 35.57 | 11.05 | 27.29 | 25.02 | 88.11 | 60.57 |
 
 `power_mw` adds 4 mW for each of the eight SRAMs to the last row. The clock
 of the crossbar slave and the key store rose because their gates of release
@@ -92,57 +91,62 @@ of the crossbar slave and the key store rose because their gates of release
 
 ## Status
 
-Release 1.1 is **not declared**. Both revisions meet the power limit and
-are signed off, from two commits on one build, and every own check passes but
-the hand-off view check. `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of 01d3ac0 gave SIGNOFF PASS for `mie` (29 checks) and passed every own
-check of the base layout that runs before the late change. The late change's
-run in that `make signoff` failed the electrical check (a new net at 1.025 ns
-of slew against 1.0 ns) and was stopped. With the ECO flow mended (cfebfc9;
-the base layout does not change), `make eco-signoff SIGNOFF_FLAGS=--record`
-on the same build gave SIGNOFF PASS for `mie_eco` (30 checks), and every own
-check of the ECO layout passed. The hand-off view check then failed on both
-revisions, on one input: the Liberty model's setup slack of
-`flash_rsp_data[0]` is 36 ps off the routed figure at ss, against the check's
-20 ps. `make release` was not run (runs/r18). What 1.1 still needs is the
-view check, one `make signoff` of both revisions from one commit, and `make
-release`. Release 1.0.1 still builds from 114f7bf and release 1.0 from
-5c79db5.
+Release 1.1 is **not declared**. One `make signoff SIGNOFF_FLAGS=--record`
+of 866ae76 in a clean clone (r20) gave SIGNOFF PASS for `mie` (29 checks)
+and for `mie_eco` (30 checks), and every own check of both layouts passed.
+The hand-off view check of both passed too (115 of 115 items each, every
+port's model arc within 11 ps of the routed block), and so did its six
+spoiled-view cases. The whole run took 3 hours 1 minute. `make release` has
+not run on that build, and 1.1 is declared only once it passes there.
+Release 1.0.1 still builds from 114f7bf and release 1.0 from 5c79db5.
 
 Landed for 1.1:
 
-- `power_mw` is 92.65 mW in the base and 92.66 mW in the late change,
+- `power_mw` is 92.57 mW in the base and 92.59 mW in the late change,
   against 108 mW (estimates on the typical-only SRAM model), from 120.11 and
   120.12 mW. 124 new clock gates (183 in all) hold 7,457 flops on their
   exact 1.0 load conditions, behind `mie_clock_gate` with the test enable on
-  `scan_en`. The flops draw 11.06 mW instead of 35.57, and the clock network
-  25.04 mW instead of 27.29 (runs/r17, r18).
+  `scan_en`. The flops draw 11.05 mW instead of 35.57, and the clock network
+  25.02 mW instead of 27.29 (runs/r17, r20).
 - The plan is in the specification's Clocking section (Clock gating of held
   registers), with the groups as built. Its one-reviewer design review and
-  four faults found while gating, laying out and signing off (G1 to G10 in
-  doc/design_review.rst) give the test or run that covers each. The error
-  count's saturation behind its gate (G3) has a directed test in the
-  register-path unit bench, which fails on two mutants of it.
+  the faults found while gating, laying out and signing off (G1 to G12 in
+  doc/design_review.rst) give the test or run that covers each. The
+  directed tests of the review stand outside the locked bench: the error
+  count's saturation (G3) in the register-path unit bench, two blocks on
+  their last majors and a write under the first (G2) in `tests/bench/run.sh`,
+  and a node job written to an idle engine as `hold_nodes` rises (G4) on the
+  routed ECO netlist (`make eco-epoch-hold`). Each fails on its mutant or
+  moved clock.
 - `make gating-proof` proves the 1.1 RTL equal to the 1.0 RTL register by
   register, each gate taken as the enable of its flops, in both revisions
   with `scan_en` low and free. `make gating-proof-fails` shows it failing on
   three bad enables. The locked bench passes unchanged, the sustained run's
   port trace equals the unrestructured RTL's for the base (CI) and the late
   change (`make eco-trace-compare`), and every proof under tests/equiv takes
-  the gates as enables.
+  the gates as enables. The last-major proof now passes by k-induction (it
+  was undecided with pdr).
 - `make gating-checks` times the enable of every one of the 2,853 gate cells
   at ss and ff in both modes on the routed layouts (with a bad-input case):
-  worst setup +1.737 ns at ss and worst hold +0.412 ns at ff in the base,
-  the same in the late change. The test enables are held by case analysis
-  in both modes and are not timed.
+  worst setup +1.789 ns at ss and worst hold +0.426 ns at ff in the base,
+  +1.778 ns and +0.423 ns in the late change. The test enables are held by case
+  analysis in both modes and are not timed.
 - Each gate copy clocks at most 16 registers within 120 um. With copies of 32
   over 200 um the tree was 15 levels deep and 4.1 ns long with only the
-  master gated (runs/r17). Insertion is 3.434 ns at ss (own clock report)
+  master gated (runs/r17). Insertion is 3.446 ns at ss (own clock report)
   against 3.5 ns.
-- The late change's patch is rebased on the gated RTL, and the ECO on the new
-  base adds, takes over and moves 50 cells. Its new flops take only
-  free-running leaves: the flow traces each candidate leaf to the clock port
-  and stops on a gated one.
+- Every data input drives one buffer at its pin. Timing-driven placement had
+  left 24 inputs driving up to 0.18 pF of wire to a buffer beside their far
+  flops, which the hand-off timing model lumps into the pin (G11, runs/r19).
+  The view check now compares the model with the routed block at every port
+  and passes on both revisions in r20, within 11.0 ps at ss, 6.4 ps at tt and 2.6 ps at ff.
+- The late change's patch is rebased on the gated RTL. The patch generator
+  takes a base net only where the routed base's driver of that name has the
+  same function by simulation, since repair on the rebuilt base had kept an
+  inverter's name while inverting its input (G12, runs/r19). The ECO adds,
+  takes over and moves 54 cells. Its new flops take only
+  free-running leaves, and `make eco-gated-leaf-fails` shows the flow
+  stopping when a new flop would have only gated ones.
 - Two registers that reset to a value other than zero (`next_value_q`,
   `flash_timeout`) stay free-running, because the bench starts in reset and a
   closed gate never applies an asynchronous reset in simulation (G7).
@@ -155,45 +159,34 @@ Landed for 1.1:
 
 Open:
 
-- Release 1.1 is not declared: its two revisions were signed off from two
-  commits on one build (01d3ac0 for the base, cfebfc9 for the late change),
-  not from one `make signoff`, and `make release` has not run.
-- The hand-off view check fails on the base: the Liberty model of the input
-  `flash_rsp_data[0]` (into the free-running `response_data_q`) is 36 ps off
-  the routed setup slack at ss, 32 ps off its hold slack, and 22 ps off at
-  tt, against 20 ps; the other 106 items pass. It passed in 1.0.1. The views
-  of the late change fail the same three items, and the spoiled-view cases
-  ran on neither revision, because their good case fails first. The cause
-  has not been traced; the gated tree's wider skew (0.63 ns at ss against
-  0.37 ns) is one candidate.
-- The `[[retimed]]` entry now lists the walker's `last_node` beside
+- `make release` has not run on the build of r20, so release 1.1 is not
+  declared. It takes about 111 minutes after `make signoff`.
+- The `[[retimed]]` entry lists the walker's `last_node` beside
   `last_valid`. Both stand in for faults of the sign-off command's register
   comparison, which pairs an ascending unpacked array's elements crosswise
   (`last_valid`, runs/r11) and reads the gated `last_node` as a flat 40-bit
   vector (runs/r17). The gating proof compares all 40 `last_node` flops with
   release 1.0, and our own proof and one-clock run (runs/r11) stand in for
   the two `last_valid` flops.
-- The directed tests that the gating review planned for G2 and G4 are not
-  written: two blocks within four of the major limit and then a line write
-  under the first (G2), a bad input that forces a spare flop onto a gated
-  leaf and an ECO netlist run of a node job written to an idle engine as
-  `hold_nodes` rises (G4). The gating proof covers the enables of G2 in full.
-- The insertion delay is 3.434 ns at ss against 3.5 ns, and the port skew
-  0.207 ns against 0.256 ns: balancing the gated branches costs 0.43 ns of
+- The insertion delay is 3.446 ns at ss against 3.5 ns, and the port skew
+  0.216 ns against 0.256 ns: balancing the gated branches costs 0.44 ns of
   insertion over release 1.0. The gate copies draw 6.1 mW.
-- The late change holds by only +0.015 ns at ff, on the input
-  `m_axi_rlast` into `u_axi_master.r_last_in`, against +0.090 ns in the
-  base. The ECO's hold repair did not see it (the flow read +0.052 ns), and
-  the cause has not been traced.
+- Many port registers are not next to their pins, against the floorplan's
+  rule: in r20, 221 of the 486 inputs reach their first register more than
+  100 um from the pin (111 DRAM read data bits, 46 crossbar write data bits,
+  all 32 flash response data bits and seven scan inputs among them), up to
+  794 um for the flash port's responses, whose registers sit in the sealer
+  by the macros, and 828 um for crossbar write data. The port budgets and
+  the port skew pass all the same. Found in r19 and not yet traced to the
+  placement.
+- `scan_en` still meets two inverters 288 um from its pin (46 fF), which the
+  input-buffer rule leaves because they are not buffers.
 - In the sign-off draw four mutants over all modules and one in control
   logic survive (bars met). Two are release 1.0's survivors, which the
   dispatch and walker proofs cover; the counter's `r_dirtied` term, the node
   cache's lost LRU touch and `flush_cursor` without reset are answered by
   the counter unit bench and the SBY proof `flush_cursor`, outside the
-  locked bench. The walker's `found_known` survivor of 1.0 fails the
-  `found_again` task of `tests/equiv/last_major_found.sh`, which proves its
-  three assertions on the gated walker, but the task `prove`, which adds
-  `no_block_held_twice`, stops undecided after 20 minutes.
+  locked bench.
 - The seal proof finds no case for the wait on an empty log FIFO in the core
   (it fails without that wait only through a write that the crossbar slave
   never passes after writes close), and it cuts the log counts, so the
@@ -207,6 +200,9 @@ Open:
 - The placement packs the logic west of the macros at a target density of
   0.60; the counter unit and walker are not beside the data macros as
   planned (runs/r09). DRC density is the chip's check after its own fill.
+- The G2 test finds both blocks by installs and does not reach the third
+  block's arm, and the G4 test forces engine 0's job and hold inputs, so
+  dispatch's issue of that write and the sealer's commit are cut away there.
 
 The design is one flat level, so there is no hierarchy to time flat.
 
@@ -236,9 +232,10 @@ Other targets:
   with the check's spoiled-view cases. The two sign-off runs go one after
   the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
   It ends with a summary of every step's result and time, each run's verdict
-  line and peak memory, and fails if any is not a pass. In r18 the base's
-  part took 71 minutes on this machine (15 cores, 47 GB), the late change's
-  run and checks 69 (`make eco-signoff`), and the hand-off views about 8 minutes a revision.
+  line and peak memory, and fails if any is not a pass. In r20 the base's
+  part took 82 minutes on this machine (15 cores, 47 GB), the late change's
+  run and checks 74, and the hand-off views with their spoiled cases 25,
+  3 hours 1 minute in all.
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
