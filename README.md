@@ -64,7 +64,7 @@ estimates.
 | ECO cells added and moved | <= 300 | | 54 (51 added, 2 spares taken over, 1 moved; 12 resized) | 40 |
 | Mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 97.9% and 96.1% | 97.9% and 96.1% | 97.6% and 96.0% |
-| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes (`make eco-trace-compare`, r18; RTL and patch unchanged since) | equal / equal |
+| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes, against the same change on the unrestructured RTL and against the base (`make eco-trace-compare`, rerun on 31278a6) | equal / equal |
 | Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 24.7 GiB, 66 min | 25.9 GiB, 64 min | 26.3 GiB, 44 min / 31.6 GiB, 45 min |
 
 Power by unit before and after, at the typical corner (`make power-by-unit`
