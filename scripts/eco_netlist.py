@@ -455,11 +455,14 @@ class Patcher:
             if cell.compiled and cell.functions.get(pin, "").strip("() ") in cell.compiled_inputs:
                 net = pins[cell.functions[pin].strip("() ")]
                 continue
-            placed = self.layout.instances.get(name)
-            if placed is None or family(placed[0]) != family(master) or pin not in placed[1]:
-                return False
-            return self.value(self.layout, self.layout_values, placed[1][pin]) == bits
+            return self.same_in_layout(name, pin, bits)
         return False
+
+    def same_in_layout(self, name, pin, bits):
+        placed = self.layout.instances.get(name)
+        if placed is None or family(placed[0]) != family(self.base.instances[name][0]) or pin not in placed[1]:
+            return False
+        return self.value(self.layout, self.layout_values, placed[1][pin]) == bits
 
     def value(self, netlist, values, net):
         if net not in values:
@@ -610,11 +613,7 @@ class Patcher:
         if self.layout is None:
             return True
         name, pin = self.base.driver[net]
-        placed = self.layout.instances.get(name)
-        if placed is None or family(placed[0]) != family(self.base.instances[name][0]) or pin not in placed[1]:
-            return False
-        return (self.value(self.layout, self.layout_values, placed[1][pin])
-                == self.value(self.base, self.unpatched_values, net))
+        return self.same_in_layout(name, pin, self.value(self.base, self.unpatched_values, net))
 
     def endpoints_of(self, gates):
         found = set()
