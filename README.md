@@ -172,13 +172,22 @@ Open:
   0.216 ns against 0.256 ns: balancing the gated branches costs 0.44 ns of
   insertion over release 1.0. The gate copies draw 6.1 mW.
 - Many port registers are not next to their pins, against the floorplan's
-  rule: in r20, 221 of the 486 inputs reach their first register more than
-  100 um from the pin (111 DRAM read data bits, 46 crossbar write data bits,
-  all 32 flash response data bits and seven scan inputs among them), up to
-  794 um for the flash port's responses, whose registers sit in the sealer
-  by the macros, and 828 um for crossbar write data. The port budgets and
-  the port skew pass all the same. Found in r19 and not yet traced to the
-  placement.
+  rule. `scripts/port_reach.py` follows each input of r20's final DEF
+  through buffers, inverters and delay cells to its first register: 212 of
+  the 430 inputs that meet one there reach it more than 100 um from the pin
+  (Manhattan distance), among them 112 DRAM read data bits (median 182 um,
+  most 400), 47 crossbar write data bits (median 784 um, most 1,501), all
+  32 flash response data bits (median 763 um, whose registers sit in the
+  sealer by the macros) and eight scan inputs. The port budgets and the
+  port skew pass all the same. The registers are as far at global placement
+  (5_global_place.def: write data median 786 um, flash responses 762, read
+  data 181), and each far flop sits by its loads (for the farthest bit
+  of each bus, one to five loads whose centroid is within 61 um of the flop,
+  72 um for the brownout synchronizer). The global placer draws
+  a port flop to its loads, since its pin side is one two-pin net, and the
+  flow fixes no port register at its pin and fences none. Holding port
+  registers at their pins before global placement is a layout change for a
+  later release.
 - `scan_en` still meets two inverters 288 um from its pin (46 fF), which the
   input-buffer rule leaves because they are not buffers.
 - In the sign-off draw four mutants over all modules and one in control
