@@ -241,3 +241,14 @@ the flow reaches the stage that measures them.
      - 77,931 / 77,982
      - 3109.6 x 2075.4
      - 47.7%
+   * - :doc:`r21_release_11`
+     - 866ae76
+     - make release on r20's build, SIGNOFF PASS for each with the release bars
+     - +1.461 / +1.256
+     - 0
+     - +0.083 / +0.072
+     - none
+     - 0
+     - 77,931 / 77,982
+     - 3109.6 x 2075.4
+     - 47.7%

@@ -29,10 +29,10 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 Release 1.1 is the design of release 1.0.1 with the registers that hold their
 value most cycles behind clock gates, signed off again for both revisions
 with the power limit of 108 mW (`signoff/mie_power.limits.toml`, included by
-both configurations). It is not declared yet, because `make release` has not
-run on its build (see Status). Its figures come from r20: `make signoff
-SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone with an empty build
-folder, base and late change in one run. The 1.0.1 figures come from r12
+both configurations). It is declared at 866ae76. Its figures come from
+r20, `make signoff SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone with
+an empty build folder, base and late change in one run, and `make release`
+passed on the same build (r21). The 1.0.1 figures come from r12
 (43f3818). Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
 with 5% OCV and the uncertainties of the limits. Paths through the SRAMs
 rest on their typical-only view, so those slacks, power and IR drop are
@@ -40,7 +40,7 @@ estimates.
 
 | Target | Limit | 1.1 base (r20) | 1.1 ECO (r20) | 1.0.1 base / ECO (r12) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release not run | PASS, 30 checks; release not run | PASS, 29 / 30 checks; release PASS, 30 / 31 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 (r21) | PASS, 30 checks; release PASS, 31 (r21) | PASS, 29 / 30 checks; release PASS, 30 / 31 |
 | Power at the sustained workload | <= 108 mW (from 1.1) | 92.57 mW (estimate) | 92.59 mW (estimate) | 120.11 / 120.12 mW |
 | Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.461 ns | +1.256 ns | +1.076 / +1.077 ns |
 | Hold at ff | slack >= 0 | +0.083 ns | +0.072 ns | +0.080 / +0.080 ns |
@@ -91,13 +91,19 @@ of the crossbar slave and the key store rose because their gates of release
 
 ## Status
 
-Release 1.1 is **not declared**. One `make signoff SIGNOFF_FLAGS=--record`
-of 866ae76 in a clean clone (r20) gave SIGNOFF PASS for `mie` (29 checks)
-and for `mie_eco` (30 checks), and every own check of both layouts passed.
-The hand-off view check of both passed too (115 of 115 items each, every
-port's model arc within 11 ps of the routed block), and so did its six
-spoiled-view cases. The whole run took 3 hours 1 minute. `make release` has
-not run on that build, and 1.1 is declared only once it passes there.
+Release 1.1 is **declared** at 866ae76. One `make signoff
+SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone (r20) gave SIGNOFF PASS
+for `mie` (29 checks) and for `mie_eco` (30 checks), and every own check of
+both layouts passed. The hand-off view check of both passed too (115 of 115
+items each, every port's model arc within 11 ps of the routed block), and
+so did its six spoiled-view cases. The whole run took 3 hours 1 minute.
+`make release` then ran on the same build (r21) and gave SIGNOFF PASS with
+the release bars for `mie` (30 checks) and `mie_eco` (31 checks), with
+every recorded figure equal to r20's, in 2 hours 22 minutes. Later commits
+change the documents, the layout pictures, the run records (among them
+runs/signoff.csv as r20 wrote it) and an analysis script only, apart from
+8ba135b, which makes scripts/eco_netlist.py check a base driver in one
+method and writes r20's patch byte for byte as before.
 Release 1.0.1 still builds from 114f7bf and release 1.0 from 5c79db5.
 
 Landed for 1.1:
@@ -159,8 +165,6 @@ Landed for 1.1:
 
 Open:
 
-- `make release` has not run on the build of r20, so release 1.1 is not
-  declared. It takes about 111 minutes after `make signoff`.
 - The `[[retimed]]` entry lists the walker's `last_node` beside
   `last_valid`. Both stand in for faults of the sign-off command's register
   comparison, which pairs an ascending unpacked array's elements crosswise
@@ -248,7 +252,7 @@ Other targets:
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
-  release 1.0.1 in r12; not yet run for 1.1).
+  release 1.0.1 in r12, 142 minutes for 1.1 in r21).
 - `make views check-views` (and with `VIEWS_REV=eco
   VIEWS_DB=build/mie_eco/eco_4_detail_route.odb` for the ECO) write and read
   back the GDS, LEF, Liberty at three corners, netlists, SPEF and
