@@ -202,4 +202,5 @@ spoiled-view cases fail on their items for both revisions, and the same
 items pass on the views as built. The whole ``make signoff`` took 3 hours
 1 minute.
 
-Not run: ``make release``, which follows ``make signoff`` on the same build.
+``make release`` did not run in this run; it ran afterwards on this build as
+r21 and passed for both revisions.
