@@ -48,6 +48,32 @@ The release took 2 hours 22 minutes (142 minutes of make; 111 for release
 of a run's process tree 29.6 GiB, an upper bound since shared pages count
 once for each process.
 
+The register comparison tried again
+-----------------------------------
+
+The ``[[retimed]]`` entry stands in for a fault of the sign-off command's
+register comparison (runs/r11, r17). After the release, the rtl check alone
+ran again on the same build with the entry taken out of a copy of the base's
+configuration::
+
+   sed '/^# The register comparison pairs/,/^reason = /d' signoff/mie.toml > /tmp/mie_noretimed.toml
+   signoff run /tmp/mie_noretimed.toml --only rtl -j 4 --out build/signoff-retimed
+
+It failed as before, in 10.5 minutes at 2.0 GiB::
+
+   FAIL  rtl          5 of 6 items passed, 618 s
+         fail registers: 6 of 18127 registers' next states differ from the RTL: u_reg_cdc.c_ack_rdata[7],
+         u_walker.last_valid[0], u_walker.last_valid[1], u_counter.s1_kind[0], u_counter.s1_kind[1] and 1 more
+         note: 40 registers of the RTL have no partner: u_walker.last_node[0], u_walker.last_node[38], ...
+         note: 40 registers of the final netlist have no partner: u_walker.last_node[0][0], ...
+
+Its ``points.txt`` lists ``last_valid[0]``, ``last_valid[1]`` and
+``c_ack_rdata[7]`` as differing and ``s1_kind[0]``, ``s1_kind[1]`` and
+``last_all`` as unmatched: the crosswise pairing of ``last_valid`` and its
+readers (r11), and the gated ``last_node`` read as a flat vector on the RTL
+side with no partner among the netlist's ``last_node[e][k]`` (r17). The
+entry stays, and the item stays open.
+
 What it decided
 ---------------
 

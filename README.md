@@ -171,7 +171,9 @@ Open:
   (`last_valid`, runs/r11) and reads the gated `last_node` as a flat 40-bit
   vector (runs/r17). The gating proof compares all 40 `last_node` flops with
   release 1.0, and our own proof and one-clock run (runs/r11) stand in for
-  the two `last_valid` flops.
+  the two `last_valid` flops. Tried again after the release on r20's build
+  with the entry taken out, the rtl check fails on the same registers
+  (runs/r21).
 - The insertion delay is 3.446 ns at ss against 3.5 ns, and the port skew
   0.216 ns against 0.256 ns: balancing the gated branches costs 0.44 ns of
   insertion over release 1.0. The gate copies draw 6.1 mW.
