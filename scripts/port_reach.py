@@ -3,59 +3,42 @@
 
 Usage: scripts/port_reach.py LAYOUT.def [--far UM] [--show N]
 
-From each input pin the net is followed through buffers, inverters and delay cells to the first
-other cells, leaving clock, gate and scan-enable pins out; a port register is a flop or latch among them. For every input whose nearest such
-register lies more than --far um from the pin (Manhattan distance between the pin and the cell's
-origin), the port's bus is counted, and for the --show farthest of a bus the flop's place is given
+The DEF is read with the floorplan check's reader. From each input pin the net is followed
+through buffers, inverters and delay cells to the first other cells, leaving clock, gate and
+scan-enable pins out; a port register is a flop or latch among them. For every input whose
+nearest such register lies more than --far um from the pin (Manhattan distance between the pin
+and the cell's origin), the port's bus is counted, and for the --show farthest of a bus the flop's place is given
 with the number and centroid of its output's loads. Inputs whose first cells hold no register
-(decoders, enable multiplexers) are counted apart. A line that the parser can't read stops it."""
+(decoders, enable multiplexers) are counted apart. A cell or input without a place stops it."""
 import argparse
 import collections
+import os
 import re
 import sys
 
-SEQUENTIAL = re.compile(r"__(s?dfx|s?dfr|s?dfs|sdf|df|s?edf|dl[xr])")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_def  # noqa: E402  the floorplan check's DEF reader
+
+SEQUENTIAL = re.compile(r"__(s?e?df|dl[xr])")
 PASS_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdly)")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N"}
 # A clock, gate or scan-enable pin is not a port register's data input, so the trace stops there.
 CONTROL_PINS = {"CLK", "GATE", "GATE_N", "SCE", "DE"}
-PLACE = re.compile(r"\+ (?:PLACED|FIXED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \)")
-
-
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        sys.exit(f"port_reach: no {name} section")
-    return [entry for entry in match.group(1).split(";") if entry.strip()]
 
 
 def parse(path):
-    text = open(path).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not units:
-        sys.exit("port_reach: no UNITS line")
-    scale = float(units.group(1))
-    comps, pins, nets = {}, {}, {}
-    for entry in section(text, "COMPONENTS"):
-        fields = entry.split()
-        if fields[0] != "-":
-            sys.exit(f"port_reach: unread component {entry.strip()[:80]}")
-        place = PLACE.search(entry)
-        comps[fields[1]] = (fields[2], (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None)
-    for entry in section(text, "PINS"):
-        fields = entry.split()
-        if fields[0] != "-":
-            sys.exit(f"port_reach: unread pin {entry.strip()[:80]}")
-        place = PLACE.search(entry)
-        direction = re.search(r"\+ DIRECTION (\w+)", entry)
-        pins[fields[1]] = ((int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
-                           direction.group(1) if direction else None)
-    for entry in section(text, "NETS"):
-        fields = entry.split()
-        if fields[0] != "-":
-            sys.exit(f"port_reach: unread net {entry.strip()[:80]}")
-        nets[fields[1]] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+ ROUTED")[0])
-    return comps, pins, nets
+    """Components as (master, place in um), pins as (place in um, direction), nets as their
+    connections. A component or input pin without a place stops the script."""
+    design = read_def(path)
+    scale = design["units"]
+    comps, pins = {}, {}
+    for name, comp in design["components"].items():
+        at = comp["at"]
+        comps[name] = (comp["master"], (at[0] / scale, at[1] / scale) if at else None)
+    for name, pin in design["pins"].items():
+        at = pin["at"]
+        pins[name] = ((at[0] / scale, at[1] / scale) if at else None, pin["direction"])
+    return comps, pins, design["nets"]
 
 
 def main():
@@ -81,8 +64,8 @@ def main():
         while front:
             following = []
             for each in front:
-                for inst, pin in loads(each):
-                    if pin in CONTROL_PINS:
+                for inst, load_pin in loads(each):
+                    if load_pin in CONTROL_PINS:
                         continue
                     if PASS_THROUGH.search(comps[inst][0]):
                         for pin, out in inst_nets[inst]:
@@ -95,10 +78,15 @@ def main():
         return found
 
     def distance(inst, at):
+        if comps[inst][1] is None:
+            sys.exit(f"port_reach: {inst} has no place")
         x, y = comps[inst][1]
         return abs(x - at[0]) + abs(y - at[1])
 
-    inputs = [name for name, (at, direction) in pins.items() if direction == "INPUT" and name in pin_net and at]
+    inputs = [name for name, (at, direction) in pins.items() if direction == "INPUT" and name in pin_net]
+    for name in inputs:
+        if pins[name][0] is None:
+            sys.exit(f"port_reach: input {name} has no place")
     far, no_register = [], 0
     for name in inputs:
         registers = [inst for inst in first_cells(pin_net[name]) if SEQUENTIAL.search(comps[inst][0])]
