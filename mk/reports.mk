@@ -107,3 +107,51 @@ gating-checks-fails:
 	! $(MAKE) --no-print-directory gating-checks GATING_MIN_SLACK=20 GATING_CHECK_OUT=$(CHECKS)/gating_checks_fails \
 	    GATING_CHECK_MODES=func GATING_CHECK_CORNERS=ss_100C_1v60 > /dev/null 2>&1
 	grep -q '^gating func ss_100C_1v60 GATE setup FAIL' $(CHECKS)/gating_checks_fails/gating_checks.txt
+
+# Bits between units, macros and port groups, clock sinks and sizes by unit, from the synthesized netlist.
+.PHONY: data-flow data-flow-test data-flow-fails
+DATA_FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
+DATA_FLOW_SOURCE ?= $(DATA_FLOW_NETLIST)
+DATA_FLOW_LEFS ?= $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
+DATA_FLOW_SCRIPT ?= scripts/data_flow.py
+DATA_FLOW_OUT ?= $(CHECKS)/data_flow
+
+data-flow:
+	@mkdir -p $(DATA_FLOW_OUT)
+	$(PYTHON) $(DATA_FLOW_SCRIPT) --netlist $(DATA_FLOW_NETLIST) --source '$(DATA_FLOW_SOURCE)' --lef $(DATA_FLOW_LEFS) \
+	    > $(DATA_FLOW_OUT)/data_flow.txt
+	$(PYTHON) $(DATA_FLOW_SCRIPT) --netlist $(DATA_FLOW_NETLIST) --source '$(DATA_FLOW_SOURCE)' --lef $(DATA_FLOW_LEFS) \
+	    --rst > $(DATA_FLOW_OUT)/data_flow.rst
+	@cat $(DATA_FLOW_OUT)/data_flow.txt
+
+# The small case's counts were worked out by hand from its netlist.
+DATA_FLOW_CASE_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+                       $(foreach sram,$(SRAMS),$(PDK_REF)/sky130_sram_macros/lef/$(sram).lef)
+DATA_FLOW_CASE ?= tests/cases/data_flow_small.v
+
+data-flow-test:
+	@mkdir -p $(DATA_FLOW_OUT)
+	$(PYTHON) $(DATA_FLOW_SCRIPT) --netlist $(DATA_FLOW_CASE) --lef $(DATA_FLOW_CASE_LEFS) --list \
+	    > $(DATA_FLOW_OUT)/small_counts.txt
+	LC_ALL=C sort tests/cases/data_flow_small_counts.txt > $(DATA_FLOW_OUT)/small_expected.txt
+	LC_ALL=C sort $(DATA_FLOW_OUT)/small_counts.txt | diff $(DATA_FLOW_OUT)/small_expected.txt -
+	@echo "data flow: small case counts as expected"
+
+# A script that counts every reading pin instead of every reading unit must fail the small case, and a
+# net that lost its driver must stop the script.
+DATA_FLOW_FAILS := $(DATA_FLOW_OUT)/fails
+
+data-flow-fails:
+	@rm -rf $(DATA_FLOW_FAILS)
+	@mkdir -p $(DATA_FLOW_FAILS)/pins
+	cp scripts/unit_sizes.py $(DATA_FLOW_FAILS)/pins/
+	sed 's/for row in readers - {source}:/for row in [design.row[cell] for cell, _ in design.loads[bit]\
+	    if design.row[cell] != source]:/' scripts/data_flow.py > $(DATA_FLOW_FAILS)/pins/data_flow.py
+	! cmp -s scripts/data_flow.py $(DATA_FLOW_FAILS)/pins/data_flow.py
+	! $(MAKE) --no-print-directory data-flow-test DATA_FLOW_SCRIPT=$(DATA_FLOW_FAILS)/pins/data_flow.py \
+	    DATA_FLOW_OUT=$(DATA_FLOW_FAILS)/pins > $(DATA_FLOW_FAILS)/pins.log 2>&1
+	grep -q '^> bits slave master 4$$' $(DATA_FLOW_FAILS)/pins.log
+	sed '/\.Y(\\u_axi_slave\.w )/d' $(DATA_FLOW_CASE) > $(DATA_FLOW_FAILS)/undriven.v
+	! $(PYTHON) scripts/data_flow.py --netlist $(DATA_FLOW_FAILS)/undriven.v --lef $(DATA_FLOW_CASE_LEFS) --list \
+	    > $(DATA_FLOW_FAILS)/undriven.log 2>&1
+	grep -q '^data flow: net u_axi_slave.w is read but has no driver$$' $(DATA_FLOW_FAILS)/undriven.log
