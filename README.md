@@ -290,6 +290,14 @@ Other targets:
   gated clock, and `make eco-gated-leaf-fails` shows the ECO flow stopping
   when a new flop would have only gated leaves. The three run among the late
   change's own checks in `make signoff`.
+- `make data-flow` counts from the synthesized netlist the bits between every
+  pair of units (with the eight macros as rows of their own), between units
+  and port groups, and the clock sinks of each unit, beside the unit sizes,
+  as text and as list-tables (r20's in `runs/data_flow_r20.txt`). `make
+  data-flow-test` checks it on a small netlist with hand-counted figures, and
+  `make data-flow-fails` shows that test failing on a script that counts
+  reading pins instead of reading units, and the script stopping on an
+  undriven net.
 - `make place` (synthesis to detailed placement), `make model` (the Murphi
   models, outside CI), `make equiv-fails`, `make ci-flow-fails`, `make
   check-floorplan-fails` and `make eco-count-fails` (each check seen failing
