@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import re
 import sys
@@ -42,6 +43,57 @@ def expand(value, settings):
 
 def words(value):
     return [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", value)]
+
+
+def tcl_list(value):
+    """The elements of a Tcl list as Tcl splits it: a braced element as it stands without its outer
+    braces, a bare one with its backslashes resolved. An unbalanced brace raises ValueError."""
+    elements = []
+    position = 0
+    while True:
+        while position < len(value) and value[position].isspace():
+            position += 1
+        if position == len(value):
+            return elements
+        if value[position] == "{":
+            depth = 0
+            end = position
+            while end < len(value):
+                if value[end] == "\\":
+                    end += 2
+                    continue
+                depth += {"{": 1, "}": -1}.get(value[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            if depth:
+                raise ValueError(f"unbalanced braces in {value.strip()[:60]}")
+            elements.append(value[position + 1:end])
+            position = end + 1
+        else:
+            element = ""
+            end = position
+            while end < len(value) and not value[end].isspace():
+                if value[end] in "{}":
+                    raise ValueError(f"brace inside the word {value[position:end + 1]}")
+                if value[end] == "\\" and end + 1 < len(value):
+                    end += 1
+                element += value[end]
+                end += 1
+            elements.append(element)
+            position = end
+
+
+@functools.lru_cache(maxsize=None)
+def name_pattern(pattern):
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern), re.S)
+
+
+def name_match(pattern, name):
+    """A pattern takes * and ? as wildcards, and every other character as it stands, so that a DEF
+    name is matched with its escaped brackets. A pattern also matches the name without escapes."""
+    regex = name_pattern(pattern)
+    return regex.fullmatch(name) is not None or ("\\" in name and regex.fullmatch(name.replace("\\", "")) is not None)
 
 
 def number(settings, name):
@@ -89,6 +141,7 @@ def read_def(path):
                 design["rows"].append(fields)
             elif fields[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
                 section = fields[0]
+                design.setdefault("declared", {})[section] = int(fields[1]) if len(fields) > 1 and fields[1].isdigit() else None
             continue
         if stripped.startswith("END " + section):
             section = None
@@ -113,13 +166,15 @@ def parse_statement(design, section, statement):
         }
     elif section == "PINS":
         layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)(?: (\w+))?", statement)
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
         use = re.search(r"\+ USE (\w+)", statement)
         design["pins"][fields[1]] = {
             "net": fields[4] if len(fields) > 4 and fields[3] == "NET" else None,
             "layer": layer.group(1) if layer else None,
+            "rect": tuple(float(layer.group(index)) for index in range(2, 6)) if layer else None,
             "at": (float(place.group(2)), float(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
             "direction": direction.group(1) if direction else None,
             "use": use.group(1) if use else "SIGNAL",
         }
