@@ -49,6 +49,36 @@ set test_band {0.42 0.58}
 set control_band {0.60 0.78}
 set clock_height 0.50
 
+# PORT REGISTERS
+# Manhattan distance in microns from a pin's centre to the centre of its first or last register.
+set port_register_reach 100.0
+# The buffer tree of these inputs starts at the pin, so their first cell is held to the reach instead.
+set port_tree_inputs {scan_en test_mode rst_n hresetn}
+# Ports that meet no register, as lists of patterns, each with its reason. The patterns take * and ?
+# as wildcards only, so brackets stand for themselves.
+set unregistered_ports {
+    {clk hclk}
+    {Clocks, which end at clock pins, clock gates and the SRAM clocks.}
+    {ahb_hsel ahb_hready ahb_htrans[1]}
+    {Decoded with the state into the select of an address phase.}
+    {ahb_hsize[*] ahb_haddr[0] ahb_haddr[1]}
+    {Checked for an aligned word access, which decides between the data and error states.}
+    {ahb_haddr[8] ahb_haddr[9] ahb_haddr[1?] ahb_haddr[2?] ahb_haddr[3?] ahb_htrans[0]}
+    {Not used, because the registers decode the byte offset and htrans[1] alone marks a transfer.}
+    {m_axi_bid[2] m_axi_bid[3] m_axi_rid[2] m_axi_rid[3]}
+    {Not used, because IDs carry the slot in bits 1:0 and bits 3:2 are always zero.}
+    {m_axi_rresp[0]}
+    {Not used, because a read error is taken from bit 1 alone.}
+    {m_axi_arready m_axi_awready m_axi_wready flash_req_ready}
+    {Ready inputs, which decide in logic whether the held request is taken and the next one loads.}
+    {s_axi_bready s_axi_rready}
+    {Ready inputs, which decide in logic whether the next response loads.}
+    {m_axi_arvalid m_axi_awvalid m_axi_wvalid flash_req_valid}
+    {Valid outputs, which test_mode holds low behind their registers.}
+    {m_axi_arsize[*] m_axi_awsize[*] m_axi_arburst[*] m_axi_awburst[*]}
+    {Constant, since every burst is incrementing with 16-byte beats.}
+}
+
 # TAPS
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
