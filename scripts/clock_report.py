@@ -28,8 +28,10 @@ def parse_args():
                         help="a mode and its SDC files")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--max-latency", type=float, default=3.5,
-                        help="insertion delay limit at the slow corner, ns")
-    parser.add_argument("--max-skew", type=float, help="optional skew limit, ns")
+                        help="insertion delay limit at every corner, ns")
+    parser.add_argument("--max-latency-slow", type=float, help="optional insertion delay limit at the slow corner, ns")
+    parser.add_argument("--max-skew", type=float, help="optional skew limit at every corner, ns")
+    parser.add_argument("--max-skew-slow", type=float, help="optional skew limit at the slow corner, ns")
     parser.add_argument("--max-slew", type=float,
                         help="clock-path slew limit, ns; tightens the SDC's where both are given")
     parser.add_argument("--out", default="build/checks/clock_report")
@@ -137,11 +139,13 @@ def main():
             limit = entry["limit"]
             if args.max_slew is not None:
                 limit = args.max_slew if limit is None else min(limit, args.max_slew)
-            verdicts = []
-            if corner == SLOW_CORNER and latency["max"] > args.max_latency:
-                verdicts.append(f"latency {latency['max']:.3f} > {args.max_latency}")
-            if args.max_skew is not None and skew > args.max_skew:
-                verdicts.append(f"skew {skew:.3f} > {args.max_skew}")
+            # Latency and skew are judged as the table prints them, to the picosecond, so that a bound
+            # taken from an earlier report holds that report's figure.
+            bounds = [("latency", latency["max"], args.max_latency), ("skew", skew, args.max_skew)]
+            if corner == SLOW_CORNER:
+                bounds += [("latency", latency["max"], args.max_latency_slow), ("skew", skew, args.max_skew_slow)]
+            verdicts = [f"{figure} {value:.3f} > {bound}" for figure, value, bound in bounds
+                        if bound is not None and round(value, 3) > bound]
             if limit is not None:
                 over = [(pin, slew) for pin, slew in entry["pins"] if slew > limit]
                 if over:
