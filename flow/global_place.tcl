@@ -1,9 +1,76 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 4_scan_swap
 
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# PORT REGISTERS
+set port_flops [place_at_pins [port_registers] $port_register_rows $port_register_padding]
+
+# UNIT REGIONS
+# Each unit's cells are held to its boxes while they are spread. The placer keeps cells of no region
+# out of every region, so the top level's few cells join the region of the unit they connect to most.
+set regions [dict create]
+set unit_of [dict create]
+foreach {unit patterns boxes} $unit_regions {
+    set region [odb::dbRegion_create [block] $unit]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    dict set regions $unit $region
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set unit_of [$inst getName] $unit
+                break
+            }
+        }
+    }
+}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $unit_of [$inst getName]]} continue
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[dict exists $unit_of $name]} {
+                dict incr votes [dict get $unit_of $name]
+            }
+        }
+    }
+    if {[dict size $votes]} {
+        set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        dict set unit_of [$inst getName] $unit
+    }
+}
+set members [dict create]
+foreach inst [[block] getInsts] {
+    if {[dict exists $unit_of [$inst getName]]} {
+        set unit [dict get $unit_of [$inst getName]]
+        [dict get $regions $unit] addInst $inst
+        dict incr members $unit
+    }
+}
+dict for {unit region} $regions {
+    if {![dict exists $members $unit]} {
+        stop_flow "region $unit: no cell matches its patterns"
+    }
+    puts "region $unit: [dict get $members $unit] cells"
+}
+
 # GLOBAL PLACEMENT
+# The netlist is left as it is here, since the placer's buffers would belong to no region.
 set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+foreach inst $port_flops {
+    $inst setPlacementStatus PLACED
+}
+dict for {unit region} $regions {
+    odb::dbRegion_destroy $region
+}
 
 # MACROS
 # Every macro stays where the floorplan put it: placed, fixed, on the site and manufacturing grids,
