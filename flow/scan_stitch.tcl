@@ -72,9 +72,62 @@ foreach inst [[block] getInsts] {
     dict lappend registers $domain $inst
 }
 
+# CHAIN ENDS AT THE PINS
+# Each chain starts at the register of its clock nearest its scan input and ends at the one nearest
+# its scan output, so that both port registers sit by their pins. The last register needs a reset,
+# so that the scan output is known after reset, and is no first synchronizer stage. A register
+# that stands farther than the reach is moved next to the pin; detailed placement makes it legal.
+proc pin_centre {name} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        stop_flow "no port $name"
+    }
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc reach {inst point} {
+    set box [$inst getBBox]
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+}
+
+proc chain_end {members point domain last} {
+    set best NULL
+    foreach inst $members {
+        if {$last && ([$inst findITerm RESET_B] eq "NULL" || [first_stage $inst $domain])} continue
+        if {$best eq "NULL" || [reach $inst $point] < [reach $best $point]} {
+            set best $inst
+        }
+    }
+    if {$best eq "NULL"} {
+        stop_flow "no register of $domain can end a chain"
+    }
+    if {[reach $best $point] > [dbu $::port_register_reach]} {
+        set core [[block] getCoreArea]
+        set x [expr {min(max([lindex $point 0], [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 25.0])}]
+        set y [expr {min(max([lindex $point 1], [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
+        puts [format "scan register %s moved %.0f um to its pin" [$best getName] [microns [reach $best $point]]]
+        $best setLocation $x $y
+    }
+    return $best
+}
+
+set ends [dict create]
+dict for {domain chain_numbers} $scan_chains {
+    set members [dict get $registers $domain]
+    foreach number $chain_numbers {
+        set head [chain_end $members [pin_centre ${scan_inputs}\[$number\]] $domain 0]
+        set members [lsearch -all -inline -not -exact $members $head]
+        set tail [chain_end $members [pin_centre ${scan_outputs}\[$number\]] $domain 1]
+        set members [lsearch -all -inline -not -exact $members $tail]
+        dict set ends $number [list $head $tail]
+    }
+    dict set registers $domain $members
+}
+
 # ORDER BY LOCATION
-# A clock's registers are cut into vertical strips of equal count, one a chain, and each strip is
-# walked in bands from south to north, turning at each band.
+# A clock's other registers are cut into vertical strips of equal count, one a chain, and each strip
+# is walked in bands from south to north, turning at each band.
 set band [dbu 40.0]
 set chains [dict create]
 dict for {domain chain_numbers} $scan_chains {
@@ -90,29 +143,10 @@ dict for {domain chain_numbers} $scan_chains {
             set row [expr {$y / $band}]
             list $row [expr {$row % 2 ? -$x : $x}] $inst
         }]
-        set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-
-        # No chain may end on a first synchronizer stage: move the last other register to the end.
-        if {[first_stage [lindex $ordered end] $domain]} {
-            for {set at [expr {[llength $ordered] - 2}]} {$at >= 0} {incr at -1} {
-                if {![first_stage [lindex $ordered $at] $domain]} {
-                    set last [lindex $ordered $at]
-                    set ordered [concat [lreplace $ordered $at $at] [list $last]]
-                    break
-                }
-            }
-        }
-        # A chain ends on a register with a reset, so that the scan output is known after reset.
-        if {[[lindex $ordered end] findITerm RESET_B] eq "NULL"} {
-            for {set at [expr {[llength $ordered] - 2}]} {$at >= 0} {incr at -1} {
-                set candidate [lindex $ordered $at]
-                if {[$candidate findITerm RESET_B] ne "NULL" && ![first_stage $candidate $domain]} {
-                    set ordered [concat [lreplace $ordered $at $at] [list $candidate]]
-                    break
-                }
-            }
-        }
-        dict set chains [lindex $chain_numbers $part] [list $domain $ordered]
+        set number [lindex $chain_numbers $part]
+        lassign [dict get $ends $number] head tail
+        set ordered [concat [list $head] [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }] [list $tail]]
+        dict set chains $number [list $domain $ordered]
     }
 }
 
