@@ -52,6 +52,10 @@ set clock_height 0.50
 # PORT REGISTERS
 # Manhattan distance in microns from a pin's centre to the centre of its first or last register.
 set port_register_reach 100.0
+# Before global placement each port register is fixed at the free site nearest its pin, searched
+# over this many rows each way, with this many sites kept free beside it.
+set port_register_rows 30
+set port_register_padding 2
 # The buffer tree of these inputs starts at the pin, so their first cell is held to the reach instead.
 set port_tree_inputs {scan_en test_mode rst_n hresetn}
 # Ports that meet no register, as lists of patterns, each with its reason. The patterns take * and ?
@@ -132,6 +136,33 @@ set spare_cells {
 }
 set spare_tie sky130_fd_sc_hd__conb_1
 set spare_spread 30.0
+
+# SPARE GROUPS
+# Spare groups over every unit's region, about this share of the unit cells, each with the gates that a
+# late logic fix needs and two scan flops.
+set spare_share 0.01
+set spare_group_cells {
+    sky130_fd_sc_hd__nand2_2 3 sky130_fd_sc_hd__nor2_2 3 sky130_fd_sc_hd__a21oi_2 2
+    sky130_fd_sc_hd__o21ai_2 2 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__inv_4 2 sky130_fd_sc_hd__buf_2 2 sky130_fd_sc_hd__buf_4 2
+    sky130_fd_sc_hd__sdfrtp_1 2
+}
+
+# UNIT REGIONS
+# Die coordinates in microns: each unit's instance patterns, then its boxes (x0 y0 x1 y1).
+set unit_regions {
+    slave {u_axi_slave.*} {{10 1450 945 2089}}
+    master {u_axi_master.*} {{10 10 945 520} {950 437 1640 650}}
+    control {u_ahb_regs.* u_reg_cdc.* u_core_regs.* u_core_reset.* u_fabric_reset.* u_brownout_sync.*} {{10 860 250 1450}}
+    sealer {u_sealer.*} {{10 520 250 860} {950 1450 2000 1660}}
+    key_store {u_key_store.*} {{250 520 600 1450}}
+    engine {g_engine*} {{600 520 945 1450}}
+    dispatch {u_dispatch.*} {{950 650 1400 1450}}
+    walker {u_walker.*} {{1400 650 1950 1450} {1640 437 1950 650}}
+    counter {u_counter.*} {{1950 600 2280 1500}}
+    node_cache {u_node_cache.*} {{2280 437 2630 1660} {2630 971 3120 1123}}
+}
+set unit_region_share 0.90
 
 # GLOBAL PLACEMENT
 set place_density 0.60
