@@ -4,8 +4,9 @@
 # and checks the hand-off views of both. Every step runs, and the target fails if any step failed
 # or a sign-off run gave a verdict other than SIGNOFF PASS.
 SIGNOFF_STEPS := signoff-run-mie scan-sim-final clock-report xcheck-final check-floorplan-final hold-report gating-checks \
-                 gating-checks-fails power-by-unit unit-sizes \
-                 signoff-run-mie_eco $(ECO_CHECK_STEPS) handoff-base views-fails-base handoff-eco views-fails-eco
+                 gating-checks-fails power-by-unit unit-sizes $(PLACEMENT_CHECK_STEPS) $(GOAL_CHECK_STEPS) \
+                 signoff-run-mie_eco $(ECO_CHECK_STEPS) $(ECO_PLACEMENT_CHECK_STEPS) $(ECO_GOAL_CHECK_STEPS) \
+                 handoff-base views-fails-base handoff-eco views-fails-eco
 RELEASE_STEPS := signoff-run-mie signoff-run-mie_eco
 
 .PHONY: signoff release signoff-run-mie signoff-run-mie_eco scan-sim-final xcheck-final check-floorplan-final \
