@@ -14,22 +14,20 @@ proc net_driver {net} {
     return NULL
 }
 
-# A mux2 in front of a flop whose output returns to the mux is the flop's load enable.
-proc enable_mux_register {mux} {
-    if {![string match *__mux2_* [[$mux getMaster] getName]]} {
+# A multiplexer or and-or gate in front of a flop whose output returns to the gate is the flop's
+# load enable.
+proc enable_mux_register {gate} {
+    if {![regexp {__(mux2i?|a2\d*oi?|o2\d*ai?)_\d+$} [[$gate getMaster] getName]]} {
         return NULL
     }
-    set out [[$mux findITerm X] getNet]
-    if {$out eq "NULL"} {
-        return NULL
-    }
-    foreach iterm [$out getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $mux || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
-        set q [$inst findITerm Q]
-        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
-        foreach pin {A0 A1} {
-            if {[[$mux findITerm $pin] getNet] eq [$q getNet]} {
+    set inputs [lmap iterm [$gate getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+    foreach out [$gate getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $gate || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
+            set q [$inst findITerm Q]
+            if {$q ne "NULL" && [$q getNet] ne "NULL" && [$q getNet] in $inputs} {
                 return $inst
             }
         }
