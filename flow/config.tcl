@@ -170,6 +170,7 @@ set place_padding 1
 
 # PLACEMENT REPAIR
 set max_fanout 24
+set tree_input_buffer sky130_fd_sc_hd__buf_8
 # An input port's first cell stands at most this far from its pin (um); see flow/cts.tcl.
 set port_buffer_reach 50.0
 set tie_padding 1
@@ -177,6 +178,7 @@ set repair_design_options {}
 
 # CLOCK TREE
 set clock_max_skew 0.20
+set region_clock_driver sky130_fd_sc_hd__clkbuf_16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 # Registers clocked by one copy of a clock gate, and the width plus height in microns that they may
 # span. The crossbar's beat registers behind one gate lie over a millimetre apart, and a copy for 32

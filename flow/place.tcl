@@ -8,6 +8,31 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # Sign-off wants a buffer at every port that switches; placement repair leaves some ports on logic.
 buffer_ports
 
+# PIN BUFFERS OF THE TEST AND RESET INPUTS
+# Scan enable, test mode and the resets drive their whole load from one buffer at the pin, so that
+# the tree that repair builds under it starts at the pin.
+set core [[block] getCoreArea]
+foreach port $port_tree_inputs {
+    set bterm [[block] findBTerm $port]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_input_buffer] ${port}_pin_buffer]
+    set tree [odb::dbNet_create [block] ${port}_tree]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tree
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tree
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 10.0])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "pin buffer of $port for [llength $loads] loads"
+}
+global_connect
+
 # PLACEMENT REPAIR
 # High-fanout nets (scan enable, resets) get buffer trees under this limit.
 set_max_fanout $max_fanout [current_design]
