@@ -65,6 +65,63 @@ puts "clock gate copies: $copies"
 global_connect
 detailed_placement
 
+# REGION CLOCK DRIVERS
+# Every clock sink of clk, gate copies, macro clock pins and spare flops included, is driven from a
+# clkbuf_16 at the centre of the sinks of its region box, the box that holds it or else the nearest.
+# The tree builder then reaches a few drivers across the die and builds a tree under each, where a
+# tree over all sinks from the pin spent eight levels of long inverter stages on its trunk. Drivers
+# for smaller groups of sinks lengthened the tree and its wires (runs/r23).
+set clock_net [[[block] findBTerm clk] getNet]
+set boxes {}
+foreach {unit patterns unit_boxes} $unit_regions {
+    set index 0
+    foreach box $unit_boxes {
+        lappend boxes [list ${unit}_$index {*}$box]
+        incr index
+    }
+}
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set nearest ""
+    set nearest_distance 1e9
+    foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        set distance [expr {max(0, [dbu $x0] - $x, $x - [dbu $x1]) + max(0, [dbu $y0] - $y, $y - [dbu $y1])}]
+        if {$distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    dict lappend groups $nearest [list $iterm $x $y]
+}
+set driver_master [[ord::get_db] findMaster $region_clock_driver]
+dict for {name sinks} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+    set driver [odb::dbInst_create [block] $driver_master clock_region_$name]
+    set net [odb::dbNet_create [block] clock_region_${name}_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $clock_net
+    [$driver findITerm X] connect $net
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $driver setLocation [expr {round($x)}] [expr {round($y)}]
+    $driver setPlacementStatus PLACED
+    puts [format "region clock driver %s at %.0f %.0f for %d sinks" $name [microns $x] [microns $y] [llength $sinks]]
+}
+global_connect
+detailed_placement
+
 # CLOCK TREE
 # One tree a clock over the register and macro clock pins. The skew bound keeps the tree from
 # spending skew on data paths, since the port budgets count from the mean arrival.
