@@ -897,6 +897,73 @@ Microarchitecture), so the release layout (r09, 6406567) has a core of
 3,143.64 x 2,094.40 um (die 3,164.10 x 2,117.12 um, within the locked
 6,700,000 um2) at 47.2%. The macros take 32% of that core.
 
+Data flow
+~~~~~~~~~
+
+The floorplan of release 1.2 is planned from the data flow of the synthesized
+netlist of release 1.1 (``make data-flow``, runs/data_flow_r20.txt). A bit is
+a net driven in one unit and read in another, counted once for each reading
+unit.
+
+.. list-table:: Traffic between units, both directions (bits)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Unit
+     - Unit
+     - Bits
+   * - tree walker
+     - dispatch
+     - 1,080
+   * - counter unit
+     - node cache
+     - 410
+   * - DRAM master
+     - tree walker
+     - 389
+   * - counter unit
+     - tree walker
+     - 379
+   * - dispatch
+     - root sealer
+     - 292
+   * - counter unit
+     - root sealer
+     - 288
+   * - node cache
+     - tree walker
+     - 277
+   * - crossbar slave
+     - dispatch
+     - 267
+   * - CMAC engine
+     - dispatch
+     - 262
+   * - CMAC engine
+     - key store
+     - 260
+   * - key store
+     - dispatch
+     - 258
+   * - crossbar slave
+     - DRAM master (write data through the top level's zero-line mux, read fill)
+     - 275
+
+Only the node cache reaches the data and tag macros (75 bits each), and only
+the sealer the log macros (51 each). The crossbar pins meet the slave
+(394 bits), the DRAM pins the master (379), the flash port the sealer (70) and
+the AHB pins the control registers (82). Of the 18,092 clock sinks, 14,932
+flops sit behind the 183 clock gates. The slave (4,890), walker (4,059),
+dispatch (2,502), master (1,829) and key store (1,684) hold most of them.
+
+The flow reads west to east. The slave and master hold the two AXI ports at
+the north-west and south-west corners. The key store feeds the engine, the
+engine and the slave's write buffers feed dispatch, dispatch and the walker
+exchange most of all, the walker feeds the counter unit, and the counter unit
+works on the node cache, whose macros stand at the east end. The sealer talks
+to dispatch, the counter unit and the walker about equally and to its two log
+macros at the west end of the macro rows.
+
 Placement
 ~~~~~~~~~
 
@@ -904,42 +971,123 @@ Placement
 
     north: crossbar pins (x < 780)      | L0 | D0 | D1 |   port-0 edge faces south
     west:  flash, AHB, clk  +-----------+----+----+----+
-                            | slave  key|  sealer    T0 |
-                            | engines   |  walker  cache|
-                            | master    |  counter   T1 |
+                            |   slave   |   sealer     |
+                            |ctl key eng| disp walker count cache  T0
+                            |   master  | master walker     cache  T1
                             +-----------+----+----+----+
     south: DRAM pins (x < 780)          | L1 | D2 | D3 |   port-0 edge faces north
 
-- The north row (L0, D0, D1, 512x32, R0) is flush with the north edge and the
-  east edge, with 60 um between macros. It spans 3 x 683.1 + 2 x 60 =
-  2,169.3 um, so in the core as built it starts 971.1 um from the west edge.
-  The south row (L1,
-  D2, D3) mirrors it, flush with the south edge.
-- The middle band is 2,094.40 - 2 x 416.54 = 1,261.3 um high. T0 and T1
-  (256x32) stand at its east end, flush with the east edge, with their pin
-  edges facing each other across a 150 um channel that holds the tag compare.
-  They take 2 x 397.5 + 150 = 945 um, leaving about 158 um above and below.
-- The west band, 971 um wide (2.03 mm2), holds the crossbar slave under the
-  north pins, the DRAM master over the south pins, the AHB registers and
-  flash port on the west edge, and the key store beside the engines. The
-  engines sit at the west end of the middle band. The counter unit, cache
-  controller and walker sit east of them by the data macros, and the sealer
-  by L0 and L1.
-- Every macro has a 10 um halo. The channels between macros in a row get a
-  soft blockage. The tag channel does not, because it holds the compare.
-- Only port 0 of each macro is used, so every pin in use lies on the macro's
-  bottom edge and lower left side, which face the core.
+The macros keep their places of release 1.1. The north row (L0, D0, D1,
+R0) is flush with the north and east edges with 60 um between macros, the
+south row (L1, D2, D3) mirrors it, and T0 and T1 stand at the east end of the
+middle band with their pin edges facing each other across the 150 um tag
+channel. Port 0 of each macro has its data pins on the edge that faces the
+middle band, between 80 and 520 um from the macro's west end, and its
+address, select and clock pins on its west side near that edge. Every macro
+has a 10 um halo and the channels between macros in a row get a soft
+blockage.
 
-The placement follows this plan only in the west band. Global placement
-spreads the cells just until no bin is over its target density of 0.60, so
-they fill 22% of the area outside the macros on average but pack at 47% (at
-most 54% in a 100 um bin) into a region from the west band to the west end
-of D0 and D2. The engine sits beside the key store, and the slave and master
-under their pins. The counter unit and the walker sit in the middle band
-about 430 to 650 um from the data macros and over 1,000 um from the tags,
-and the tag channel holds only 181 cells. Figures are from the closure
-layout (r08, the same as r09's), and runs/r09 gives the measurement and why
-the density stays at 0.60.
+Each unit's cells are held to a region of boxes while global placement
+spreads them (``unit_regions`` in flow/config.tcl, die coordinates in um).
+The few cells of the top level join the region of the unit that they connect
+to most. The regions are taken off after global placement, so that repair,
+the clock tree and legalization work as before, and the check below holds
+the final layout to them.
+
+.. list-table:: Unit regions
+   :header-rows: 1
+   :widths: 18 42 14 14 12
+
+   * - Unit
+     - Boxes (x0 y0 x1 y1, um)
+     - Box area (mm2)
+     - Cells (um2, scan flops in)
+     - Fill
+   * - crossbar slave
+     - 10 1450 945 2089
+     - 0.597
+     - 168,700
+     - 28%
+   * - DRAM master
+     - 10 10 945 520, 950 437 1640 650
+     - 0.624
+     - 72,200
+     - 12%
+   * - control
+     - 10 860 250 1450
+     - 0.142
+     - 23,200
+     - 16%
+   * - root sealer
+     - 10 520 250 860, 950 1450 2000 1660
+     - 0.302
+     - 40,700
+     - 13%
+   * - key store
+     - 250 520 600 1450
+     - 0.326
+     - 61,000
+     - 19%
+   * - CMAC engine
+     - 600 520 945 1450
+     - 0.321
+     - 53,200
+     - 17%
+   * - dispatch
+     - 950 650 1400 1450
+     - 0.360
+     - 95,800
+     - 27%
+   * - tree walker
+     - 1400 650 1950 1450, 1640 437 1950 650
+     - 0.506
+     - 171,700
+     - 34%
+   * - counter unit
+     - 1950 600 2280 1500
+     - 0.297
+     - 31,800
+     - 11%
+   * - node cache
+     - 2280 437 2630 1660, 2630 971 3120 1123
+     - 0.502
+     - 22,300
+     - 4%
+
+Cell areas are those placed in trial t7 before repair (runs/r23). The target
+density stays 0.60, so each unit packs at that density at the side of its
+region that its traffic pulls to, and the rest of a large region is left for
+repair, the clock tree and routes. At least 90% of each unit's cell area
+must lie in its region in the final layout (``make unit-regions``). The
+slave's region lies under the crossbar pins, the master's over the DRAM pins
+with a strip above L1 toward the walker, and the sealer's holds the flash
+pins and the strip under L0 and D0, beside dispatch, the walker and the
+counter unit. The counter unit and the node cache lie between the data
+macros of the two rows, whose pins face each other 1,240 um apart, so the
+cache registers reach each macro over about 620 um whatever the
+arrangement. ``make unit-picture`` draws the layout with each unit in its own
+colour.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The first register of every input and the last register of every output lie
+within 100 um (Manhattan, pin centre to cell centre) of the pin. A port
+register is the first flop past buffers, inverters and load-enable gates (a
+multiplexer or and-or gate whose other input is the flop's own output) on an
+input, and the flop that drives an output through buffers and inverters.
+Before global placement every port register is fixed at the free site nearest
+its pin, two sites apart from the next, and freed again after it. The 394
+crossbar and 394 DRAM pins span 770 um each, so their 790 registers fill
+about a fifth of the rows within 70 um of the edge. Each scan chain starts at
+the register of its clock nearest its scan input and ends at the register with
+a reset nearest its scan output, moved next to the pin where it lies farther
+away. Scan enable, test mode and both resets drive their loads from one
+buffer at the pin, and repair builds their trees under it. Ports that meet
+no register (ready inputs and valid outputs decided in logic, constants,
+unused inputs, the AHB address-phase decode, clocks) are listed with their
+reasons in ``unregistered_ports``. ``make port-registers`` checks the final
+layout.
 
 Pins
 ~~~~
@@ -973,7 +1121,59 @@ Pins
      - west
      - ``clk`` mid-west
 
-Each port has its flop next to its pin.
+Each port has its register next to its pin (Port registers).
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells for a later change in metal alone stand in every unit's region,
+1% of the unit cells in groups of 22: three each of nand2_2 and nor2_2, two
+each of a21oi_2, o21ai_2, mux2_2, inv_2, inv_4, buf_2 and buf_4, and two
+sdfrtp_1, around a conb_1 that ties the gate inputs low and the flop resets
+high. The gates are kept as they are. The flops are clocked from ``clk``, so
+the tree gives them a free-running leaf, and the scan stitch puts them in the
+chain of their clock. The groups are shared out by cell count and spread on a
+grid over each unit's largest box (flow/spares.tcl):
+
+.. list-table:: Spare groups (centres in um, trial t7)
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Unit
+     - Groups
+     - Centres
+   * - crossbar slave
+     - 5
+     - (166, 1610), (478, 1610), (789, 1610), (166, 1929), (478, 1929)
+   * - DRAM master
+     - 2
+     - (244, 265), (711, 265)
+   * - control
+     - 1
+     - (130, 1155)
+   * - root sealer
+     - 2
+     - (1125, 1555), (1475, 1555)
+   * - key store
+     - 2
+     - (425, 753), (425, 1218)
+   * - CMAC engine
+     - 4
+     - (773, 636), (773, 869), (773, 1101), (773, 1334)
+   * - dispatch
+     - 3
+     - (1175, 783), (1175, 1050), (1175, 1317)
+   * - tree walker
+     - 6
+     - (1538, 783), (1813, 783), (1538, 1050), (1813, 1050), (1538, 1317), (1813, 1317)
+   * - counter unit
+     - 1
+     - (2115, 1050)
+   * - node cache
+     - 1
+     - (2455, 1049)
+
+The late change's two islands at dispatch and engine 0 stay as they are.
 
 Power
 ~~~~~
@@ -994,7 +1194,9 @@ crossing, which run on ``hclk``. The two are asynchronous.
 - ``clk`` enters mid-west and ``hclk`` by the AHB pins. Each tree is balanced
   over its flops and the macro clock pins, with insertion of at most 3.5 ns at
   the slow corner, matching the crossbar and DRAM controller it exchanges data
-  with. Port budgets count from the mean clock arrival for that reason.
+  with. Port budgets count from the mean clock arrival for that reason. From
+  release 1.2 the tree of ``clk`` hangs from drivers in the unit regions
+  (Clock structure), and insertion is held to 3.35 ns at ss as a goal.
 - Clock gates (sdlclkp through ``mie_clock_gate``) serve the key store, the
   line buffers, the engine state and the sealer's log interface. ``scan_en``
   drives every gate's test enable.
@@ -1009,6 +1211,39 @@ crossing, which run on ``hclk``. The two are asynchronous.
   the ``clk`` flops, balanced, and chain 7 the ``hclk`` flops.
   ``test_mode`` bypasses the reset synchronizers and holds the flash and DRAM
   valid outputs low.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+With the units in their regions the sinks of ``clk`` spread over the whole
+core, 2,400 um east of the pin at the node cache. Built over all sinks from
+the pin, the tree spent eight levels of long inverter stages on its trunk,
+0.3 to 0.4 ns each at ss, and reached 3.44 ns at the clock tree stage and
+more at global route (trial t3, runs/r23). The plan builds the tree in two
+parts:
+
+- Each region box gets a clkbuf_16 at the centre of its clock sinks, which
+  takes every ``clk`` sink in the box: flops, the gate copies of release 1.1
+  (at most 16 registers within 120 um each), the macro clock pins and the
+  spare flops. The tree builder then reaches these 14 drivers from the pin and
+  builds a tree under each, with the gate copies on its leaves, within the
+  0.20 ns skew bound.
+- ``clk`` stays at the middle of the west edge, which is within 1,450 um of
+  the slave, master, key store, engine and control drivers and 2,400 um of
+  the node cache's. A buffered trunk of that length costs about 1.2 ns at ss
+  (clkbuf_16 every 400 um, 0.2 ns a stage), a driver 0.3 ns, a tree of three
+  levels under it 0.8 ns and a gate copy 0.4 ns, so the latest sink should
+  see about 2.9 ns, and the balanced tree the same.
+
+In trial t7 the tree reaches 3.26 ns at the clock tree stage and 3.79 ns at
+global route. The tree under the slave's driver, over 1,691 sinks, takes
+2.2 ns and sets the latest arrival, and the tree builder pads every other
+driver to it with slow buffer stages. Drivers for smaller groups of sinks
+(34 by 350 um tile, 57 by count) made the tree longer still. The insertion
+limit of 3.5 ns at ss is not met by this structure yet, and the goal of
+3.35 ns even less. The next step is a trunk of clkbuf_16 built by the flow
+from the pin to the drivers, with the tree builder working only under the
+drivers and the slave's sinks split over several drivers.
 
 Timing budgets
 ~~~~~~~~~~~~~~
