@@ -159,7 +159,7 @@ set unit_regions {
     engine {g_engine*} {{600 520 945 1450}}
     dispatch {u_dispatch.*} {{950 650 1400 1450}}
     walker {u_walker.*} {{1400 650 1950 1450} {1640 437 1950 650}}
-    counter {u_counter.*} {{1950 600 2280 1500}}
+    counter {u_counter.*} {{1950 600 2280 1450}}
     node_cache {u_node_cache.*} {{2280 437 2630 1660} {2630 971 3120 1123}}
 }
 set unit_region_share 0.90

@@ -14,6 +14,23 @@ proc net_driver {net} {
     return NULL
 }
 
+# A net and the nets that buffers and inverters drive from it.
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![pass_through [$inst getMaster]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $nets} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 # A multiplexer or and-or gate in front of a flop whose output returns to the gate is the flop's
 # load enable.
 proc enable_mux_register {gate} {
@@ -27,8 +44,11 @@ proc enable_mux_register {gate} {
             set inst [$iterm getInst]
             if {$inst eq $gate || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
             set q [$inst findITerm Q]
-            if {$q ne "NULL" && [$q getNet] ne "NULL" && [$q getNet] in $inputs} {
-                return $inst
+            if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+            foreach net [buffered_nets [$q getNet]] {
+                if {$net in $inputs} {
+                    return $inst
+                }
             }
         }
     }
