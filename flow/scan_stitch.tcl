@@ -91,9 +91,17 @@ proc reach {inst point} {
     return [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
 }
 
+# Port registers stay at their own pins.
+source [file join [file dirname [info script]] port_registers.tcl]
+set ::port_flops [dict create]
+foreach pair [port_registers] {
+    dict set ::port_flops [[lindex $pair 0] getName] 1
+}
+
 proc chain_end {members point domain last} {
     set best NULL
     foreach inst $members {
+        if {[dict exists $::port_flops [$inst getName]]} continue
         if {$last && ([$inst findITerm RESET_B] eq "NULL" || [first_stage $inst $domain])} continue
         if {$best eq "NULL" || [reach $inst $point] < [reach $best $point]} {
             set best $inst
