@@ -152,13 +152,13 @@ set spare_group_cells {
 # Die coordinates in microns: each unit's instance patterns, then its boxes (x0 y0 x1 y1).
 set unit_regions {
     slave {u_axi_slave.*} {{10 1450 945 2089}}
-    master {u_axi_master.*} {{10 10 945 520} {950 437 1640 650}}
+    master {u_axi_master.*} {{10 10 945 520} {950 437 1400 650}}
     control {u_ahb_regs.* u_reg_cdc.* u_core_regs.* u_core_reset.* u_fabric_reset.* u_brownout_sync.*} {{10 860 250 1450}}
-    sealer {u_sealer.*} {{10 520 250 860} {950 1450 2000 1660}}
+    sealer {u_sealer.*} {{10 450 60 900} {950 1450 2000 1660}}
     key_store {u_key_store.*} {{250 520 600 1450}}
     engine {g_engine*} {{600 520 945 1450}}
     dispatch {u_dispatch.*} {{950 650 1400 1450}}
-    walker {u_walker.*} {{1400 650 1950 1450} {1640 437 1950 650}}
+    walker {u_walker.*} {{1400 437 1950 1450}}
     counter {u_counter.*} {{1950 600 2280 1450}}
     node_cache {u_node_cache.*} {{2280 437 2630 1660} {2630 971 3120 1123}}
 }

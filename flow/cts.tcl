@@ -67,16 +67,19 @@ detailed_placement
 
 # REGION CLOCK DRIVERS
 # Every clock sink of clk, gate copies, macro clock pins and spare flops included, is driven from a
-# clkbuf_16 at the centre of the sinks of its region box, the box that holds it or else the nearest.
+# clkbuf_16 at the centre of the sinks of its region box: the nearest box of its own unit, or for a
+# spare flop the nearest box of any unit.
 # The tree builder then reaches a few drivers across the die and builds a tree under each, where a
 # tree over all sinks from the pin spent eight levels of long inverter stages on its trunk. Drivers
 # for smaller groups of sinks lengthened the tree and its wires (runs/r23).
 set clock_net [[[block] findBTerm clk] getNet]
 set boxes {}
+set unit_boxes_of [dict create]
 foreach {unit patterns unit_boxes} $unit_regions {
     set index 0
     foreach box $unit_boxes {
         lappend boxes [list ${unit}_$index {*}$box]
+        dict lappend unit_boxes_of $unit [list ${unit}_$index {*}$box]
         incr index
     }
 }
@@ -89,9 +92,18 @@ foreach iterm [$clock_net getITerms] {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set candidates $boxes
+    foreach {unit patterns unit_boxes} $unit_regions {
+        foreach pattern $patterns {
+            if {[string match $pattern [[$iterm getInst] getName]]} {
+                set candidates [dict get $unit_boxes_of $unit]
+                break
+            }
+        }
+    }
     set nearest ""
     set nearest_distance 1e9
-    foreach box $boxes {
+    foreach box $candidates {
         lassign $box name x0 y0 x1 y1
         set distance [expr {max(0, [dbu $x0] - $x, $x - [dbu $x1]) + max(0, [dbu $y0] - $y, $y - [dbu $y1])}]
         if {$distance < $nearest_distance} {

@@ -149,8 +149,9 @@ set pin_end [expr {min($pin_span, $row_west - $macro_halo)}]
 set north_pins [ports_matching {s_axi_*}]
 set south_pins [ports_matching {m_axi_*}]
 set flash_pins [ports_matching {flash_*}]
-set control_pins [ports_matching {ahb_* hclk hresetn}]
-set test_pins [ports_matching {rst_n brownout_warn test_mode scan_*}]
+# Chain 7 holds the hclk registers, so its scan pins stand with the AHB pins.
+set control_pins [ports_matching [list ahb_* hclk hresetn ${scan_inputs}\\\[7\\\] ${scan_outputs}\\\[7\\\]]]
+set test_pins [lmap name [ports_matching {rst_n brownout_warn test_mode scan_*}] { expr {$name in $control_pins ? [continue] : $name} }]
 set clock_pin [ports_matching {clk}]
 
 set grouped [concat $north_pins $south_pins $flash_pins $control_pins $test_pins $clock_pin]
