@@ -549,3 +549,104 @@ transition into capture, how the tree builder balances the gated branches
 (insertion delay, port-register skew, the area and IR drop of the buffers
 below the copies), or whether the late-change patch still applies to the 1.1
 RTL.
+
+Floorplan of release 1.2
+------------------------
+
+The floorplan and clock plan of release 1.2 (the specification's Floorplan
+and Clocking sections) were reviewed by a reviewer who had no part in them,
+given the requirements, the specification and the flow scripts, with trials
+t7 and t8 (runs/r23) to measure. P1 to P9 are its findings. The late change
+was not rebuilt, and its patch was replayed on t7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Insertion over the limit: t8 reaches 3.700 ns at ss routed and
+       4.125 ns at global route, t7 3.467 ns, for the same plan. The trunk to
+       the slave's driver takes 1.14 ns over 1,309 um and the tree under it
+       1.89 ns, against 0.65 and 1.2 ns in the plan's estimate.
+     - serious
+     - Open. Region clock drivers are in (4.24 to 3.79 ns at global route);
+       a trunk built by the flow and the slave's sinks over several drivers
+       come next (Clock structure).
+     - run r23 (trials v0 to v13, t7 to t10); ``make goal-insertion`` and
+       ``make clock-report`` in ``make signoff``
+   * - P2
+     - The next step builds the trees only under the drivers, whose subtrees
+       take 0.93 to 1.89 ns, at 183 to 2,677 um from the pin. Without
+       balancing, branch arrivals spread by about 1.5 ns, on every port
+       budget and on key store to engine and slave to dispatch.
+     - moderate
+     - Open. Each trunk branch is to be delayed to end with the latest
+       branch (Clock structure).
+     - not yet run
+   * - P3
+     - All three routing goals fail in t7: wire 7.419 m, busiest met4 bin
+       107.0% at (1310, 1311), 12,551 edges over capacity (17,211 in t8).
+       The sealer's two boxes lay 1,290 um apart, with 292 loads between
+       them at about 1.8 mm.
+     - serious
+     - The sealer keeps one strip and a thin box at the flash pins. t10:
+       7.354 m, 98.9%, 13,797 edges, still over the goals.
+     - run r23; ``make goal-route-use`` and ``make goal-congestion`` in
+       ``make signoff``
+   * - P4
+     - The scan stitch took ``u_ahb_regs.h_wdata[14]`` and ``[13]`` as chain
+       ends and moved them 395 and 234 um off their pins (t7).
+     - moderate
+     - Chain ends are taken among registers that are no port's own, and
+       chain 7's scan pins stand with the AHB pins.
+     - ``make port-registers`` on t10: no port over 100 um (run r23)
+   * - P5
+     - The late change's ``small_epoch`` takes ``spare_dispatch_29``, whose
+       leaf holds only four spare flops, so the ECO moves it to another leaf
+       112 um away, against the frozen tree's rule as release 1.1 kept it.
+       18 of the 36 leaves with spares hold nothing else.
+     - moderate
+     - Open. The dispatch island is to be centred on dispatch's
+       free-running flops, or spare flops put on the nearest unit register's
+       leaf before the tree.
+     - the late change's rebuild and its frozen table (``make eco-final``),
+       not yet run
+   * - P6
+     - Repair upsized six spare flops to sdfrtp_2, which the ECO, searching
+       for sdfrtp_1, does not see.
+     - minor
+     - Open. The ECO is to take any sdfrtp.
+     - the late change's rebuild, not yet run
+   * - P7
+     - Macro clock pins hung from other units' drivers (L0 on the slave's,
+       D0 on the sealer's); the walker's second box held only D2's clock pin.
+     - minor
+     - Each unit's sinks hang from its own boxes' drivers, and the walker has
+       one box.
+     - run r23, t10
+   * - P8
+     - At ff the crossbar input registers at the pins are clocked up to
+       0.093 ns after the mean arrival, and t7 had 424 hold violators before
+       repair at the clock tree stage.
+     - minor
+     - Hold repair pads them; t10 routed holds +0.076 ns.
+     - run r23 (router's extraction); the sign-off timing, not yet run
+   * - P9
+     - The plan's clock estimate added to 2.7 ns and was written 2.9 ns, the
+       node cache's drivers lie 2,460 to 2,680 um from the pin, not 2,400,
+       765 port registers sit at the AXI pins, not 790, and the trial record
+       was missing.
+     - minor
+     - Corrected; runs/r23 records the trials.
+     - run r23
+
+The review found every region large enough (the walker fullest at 41% with
+the buffers of repair, against the target of 0.60), 912 port registers fixed
+within 67 um of their pins, chains of 2,542 or 2,543 registers with hold in
+shift mode at +0.099 ns at ff in t7, and the late change's ``nb_epoch_q`` on
+a spare 41 um from its logic with a leaf of 13 engine registers.

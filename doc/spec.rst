@@ -1078,7 +1078,7 @@ multiplexer or and-or gate whose other input is the flop's own output) on an
 input, and the flop that drives an output through buffers and inverters.
 Before global placement every port register is fixed at the free site nearest
 its pin, two sites apart from the next, and freed again after it. The 394
-crossbar and 394 DRAM pins span 770 um each, so their 790 registers fill
+crossbar and 394 DRAM pins span 770 um each, so their 765 registers fill
 about a fifth of the rows within 70 um of the edge. Each scan chain starts at
 the register of its clock nearest its scan input and ends at the register with
 a reset nearest its scan output, moved next to the pin where it lies farther
@@ -1216,7 +1216,7 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 With the units in their regions the sinks of ``clk`` spread over the whole
-core, 2,400 um east of the pin at the node cache. Built over all sinks from
+core, up to 2,680 um from the pin at the node cache. Built over all sinks from
 the pin, the tree spent eight levels of long inverter stages on its trunk,
 0.3 to 0.4 ns each at ss, and reached 3.44 ns at the clock tree stage and
 more at global route (trial t3, runs/r23). The plan builds the tree in two
@@ -1229,21 +1229,26 @@ parts:
   builds a tree under each, with the gate copies on its leaves, within the
   0.20 ns skew bound.
 - ``clk`` stays at the middle of the west edge, which is within 1,450 um of
-  the slave, master, key store, engine and control drivers and 2,400 um of
-  the node cache's. A buffered trunk of that length costs about 1.2 ns at ss
+  the slave, master, key store, engine and control drivers and 2,460 to
+  2,680 um of the node cache's. A buffered trunk of that length costs about 1.2 ns at ss
   (clkbuf_16 every 400 um, 0.2 ns a stage), a driver 0.3 ns, a tree of three
   levels under it 0.8 ns and a gate copy 0.4 ns, so the latest sink should
-  see about 2.9 ns, and the balanced tree the same.
+  see about 2.7 ns, and the balanced tree the same.
 
 In trial t7 the tree reaches 3.26 ns at the clock tree stage and 3.79 ns at
-global route. The tree under the slave's driver, over 1,691 sinks, takes
-2.2 ns and sets the latest arrival, and the tree builder pads every other
+global route. The trunk to the slave's driver takes 1.14 ns over 1,309 um,
+twice the planned rate, and the tree under that driver, over 1,691 sinks,
+takes 1.89 ns and sets the latest arrival, and the tree builder pads every other
 driver to it with slow buffer stages. Drivers for smaller groups of sinks
 (34 by 350 um tile, 57 by count) made the tree longer still. The insertion
 limit of 3.5 ns at ss is not met by this structure yet, and the goal of
 3.35 ns even less. The next step is a trunk of clkbuf_16 built by the flow
 from the pin to the drivers, with the tree builder working only under the
-drivers and the slave's sinks split over several drivers.
+drivers and the slave's sinks split over several drivers. The subtrees under
+the drivers of t7 take 0.93 ns (control) to 1.89 ns (slave), so each trunk
+branch must then be delayed to end with the latest branch, or the skew on
+the port budgets, which count from the mean arrival, would reach about
+1.5 ns.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -1,0 +1,208 @@
+r23: floorplan trials for release 1.2
+=====================================
+
+The floorplan of release 1.2 holds each unit's cells to a region, fixes the
+port registers at their pins before global placement and spreads spare
+groups over every region (the specification's Floorplan section). These
+trials took the synthesized netlist of 866ae76 (the RTL of release 1.1)
+through the flow of the commits named below, eight threads, in one build
+folder. Each was judged at the clock tree stage and at global route before
+it was routed. Nothing was signed off: the figures are the flow's own
+estimates (placement or global-route parasitics, and the router's
+extraction after detailed route), not the sign-off command's, and SRAM paths
+rest on the typical-only model. The whole flow from the floorplan to the
+routed layout takes about five minutes.
+
+Placement
+---------
+
+A first trial held the units to their regions with the placer's timing
+repair on. The placer keeps cells of no region out of every region, so the
+buffers that its repair added went outside the regions, and the wire
+estimate rose to 23.9 m with setup at -43.7 ns. Since then the placer leaves
+the netlist alone while the regions stand (the repair after it adds the same
+buffers), the top level's 192 cells join the region of the unit that they
+connect to most, and the regions are taken off after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - setup at the tree (ns)
+     - worst paths
+   * - t2
+     - regions from the first plan: dispatch west of the sealer, sealer by L0 and L1
+     - +0.493
+     - walker to the master's read addresses
+   * - t3
+     - master strip above L1, sealer under L0 and D0, walker beside dispatch
+     - +1.500
+     - none under +1.5 ns
+
+At the routed layout of t10 every port register lies within 72 um of its pin
+and every unit has at least 94.7% of its cell area in its region
+(``make port-registers``, ``make unit-regions`` on its final DEF)::
+
+   group              direction ports measured median um  most um  over no register
+   s_axi              input       248      246        38       72     0           2
+   s_axi              output      146      146        41       68     0           0
+   m_axi              input       146      138        42       65     0           8
+   m_axi              output      248      235        34       66     0          13
+   flash              input        36       35        35       51     0           1
+   flash              output       34       33        25       40     0           1
+   ahb                input        72       39        32       45     0          33
+   scan               input        10       10        34       90     0           0
+   scan               output        8        8        23       53     0           0
+   unit regions: PASS (slave 99.9%, walker 99.8%, sealer 94.7%, node cache 95.7%)
+
+In t7 and t8 the scan stitch had taken two AHB write data registers as chain
+ends and moved them 380 um off their pins to the scan pins; chain ends are
+now taken among registers that are no port's own (f497d40).
+
+Clock tree
+----------
+
+Built over every sink from the pin in the middle of the west edge, the tree
+spent eight levels of inverters on its trunk, each driving 0.2 to 0.33 pF of
+wire at 0.3 to 0.4 ns, and reached 4.24 ns at global route (v0). Hanging each
+region box's sinks from a clkbuf_16 at their centre cut that to 3.79 ns in
+t7, and the sign of every other change below was judged against it. The
+v trials rebuild only the tree and global route on t7's placement (v0 to v11)
+or t10's (v12, v13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree
+     - insertion at the tree (ns)
+     - at global route (ns)
+     - edges over capacity
+   * - v0
+     - no drivers, as in release 1.1
+     - 3.568
+     - 4.235
+     - 19,583
+   * - A
+     - one driver a unit, spare flops left on the root
+     - 3.220
+     - 4.076
+     - 19,053
+   * - t7
+     - one driver a region box, spares included
+     - 3.264
+     - 3.793
+     - 12,551
+   * - t5
+     - one driver a 350 um tile (34)
+     - 4.035
+     - 4.941
+     - 18,914
+   * - t6
+     - region boxes split to 400 sinks within 600 um (57 drivers)
+     - 3.434
+     - 4.102
+     - 19,536
+   * - v1, v3
+     - sink clusters of 30 within 150 um, of 16 within 80 um
+     - 3.728, 3.804
+     - 4.492, 4.520
+     - 18,172, 13,564
+   * - v2
+     - every gate and gate copy sdlclkp_4
+     - 3.215
+     - 3.747
+     - 14,522
+   * - v6, v7
+     - v2 with a leaf slew of 0.30, 0.45 ns
+     - 4.087, 3.932
+     - 4.766, 4.781
+     - 14,327, 14,064
+   * - v9, v10, v11
+     - at most 400, 250, 600 um between tree cells
+     - 3.855, 5.729, 4.286
+     - 4.504, 6.740, 5.148
+     - 18,050, 18,258, 18,946
+   * - t8
+     - t7 with the counter unit's box 50 um shorter
+     - not read
+     - 4.125
+     - 17,211
+   * - t10
+     - sealer in one strip and a thin box at the flash pins, macro clocks on their own unit's drivers
+     - 3.624
+     - 4.219
+     - 13,797
+
+t7 and t8 differ only by the counter unit's box and two more port registers
+found, and their trees differ by 0.33 ns at global route and their
+congestion by 4,660 edges. One draw decides nothing at this size, so the
+driver structure is kept because no tree without drivers came under 4.0 ns
+at global route, and the options of the tree builder are left as they were
+because every one of them made the tree longer. Smaller driver groups made
+the tree above the drivers deeper and its wire longer.
+
+In t7 the tree under the crossbar slave's driver, over 1,691 sinks, took
+1.89 ns and the trunk to that driver 1.14 ns over 1,309 um, and the tree
+builder padded every other driver up to that branch with buf_2 and buf_4
+stages. The tree in the plan (about 2.7 ns) needs the trunk at half that
+rate and the slave's tree split. Routed, t7 reached 3.467 ns, t8 3.700 ns,
+t9 4.186 ns and t10 3.766 ns in the router's extraction, where release 1.1
+read 3.265 ns against 3.446 ns in the own clock report. Every trial after t7
+is over the 3.5 ns limit.
+
+Routing
+-------
+
+.. list-table:: Routed trials (router's extraction, ss)
+   :header-rows: 1
+
+   * - trial
+     - setup (ns)
+     - hold (ns)
+     - insertion (ns)
+     - wire (m)
+     - busiest met4 bin
+     - DRC
+   * - release 1.1 (r20)
+     - +1.409
+     - +0.093
+     - 3.265
+     - 5.805
+     - 70.2%
+     - 0
+   * - t7
+     - +0.698
+     - +0.095
+     - 3.467
+     - 7.419
+     - 107.0% at (1310, 1311)
+     - 0
+   * - t10
+     - +0.850
+     - +0.076
+     - 3.766
+     - 7.354
+     - 98.9% at (1310, 1311)
+     - 0
+
+The wire grows by 1.5 m against release 1.1. Most of it was the sealer's two
+boxes 1,290 um apart in t7 (292 loads crossing between them at about 1.8 mm),
+then the master's traffic with the walker and dispatch, the walker's own
+nets and the slave's write data to the master and dispatch. The busiest met4
+bin lies on the boundary of dispatch and the walker, which exchange 1,080
+bits. t10 gave the sealer one strip and a thin box at the flash pins.
+
+Not done
+--------
+
+- No trial was signed off or checked with the own clock report, which needs
+  the sign-off extraction. The insertion limit of 3.5 ns, the goal of
+  3.35 ns, the congestion goal of 11,053 edges, the met4 goal of 85% and the
+  wire goal of 5.805 m are all missed by the routed trials.
+- The late change was not rebuilt on any trial. The design review (R1.2-5)
+  found that it would move a spare flop off its leaf in t7.
+- No placement density other than 0.60 inside the regions was tried.
+- A trunk of clkbuf_16 built by the flow from the pin to the drivers, with
+  the tree builder only under them, was not tried.
