@@ -113,6 +113,17 @@ foreach iterm [$clock_net getITerms] {
     }
     dict lappend groups $nearest [list $iterm $x $y]
 }
+if {$clock_driver_sinks} {
+    set split [dict create]
+    dict for {name sinks} $groups {
+        set part 0
+        foreach group [register_groups $sinks $clock_driver_sinks 100000] {
+            dict set split ${name}_$part $group
+            incr part
+        }
+    }
+    set groups $split
+}
 set driver_master [[ord::get_db] findMaster $region_clock_driver]
 dict for {name sinks} $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]

@@ -64,7 +64,7 @@ dict for {unit region} $regions {
 # GLOBAL PLACEMENT
 # The netlist is left as it is here, since the placer's buffers would belong to no region.
 set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -random_seed $place_seed
 foreach inst $port_flops {
     $inst setPlacementStatus PLACED
 }

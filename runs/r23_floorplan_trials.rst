@@ -109,6 +109,11 @@ or t10's (v12, v13).
      - 3.728, 3.804
      - 4.492, 4.520
      - 18,172, 13,564
+   * - v12, v13
+     - on t10: drivers of at most 600 sinks, and with sdlclkp_4 gates
+     - 3.356, 3.561
+     - 3.900, 4.105
+     - 12,827, 13,716
    * - v2
      - every gate and gate copy sdlclkp_4
      - 3.215
@@ -134,6 +139,28 @@ or t10's (v12, v13).
      - 3.624
      - 4.219
      - 13,797
+
+Three placement draws (``MIE_PLACE_SEED`` 1 to 3 on the flow of t10) with one
+driver a region box and with each box's sinks split over drivers of at most
+600 sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - insertion at global route, seeds 1, 2, 3 (ns)
+     - mean
+     - edges over capacity, seeds 1, 2, 3
+   * - one a region box
+     - 4.219, 4.211, 3.823
+     - 4.08
+     - 13,797, 16,859, 16,549
+   * - at most 600 sinks each
+     - 3.900, 4.968, 3.989
+     - 4.29
+     - 12,827, 18,847, 18,767
+
+The split is left off. Seed 1 with the split (v12) reached 3.506 ns routed.
 
 t7 and t8 differ only by the counter unit's box and two more port registers
 found, and their trees differ by 0.33 ns at global route and their
