@@ -6,17 +6,19 @@ name=
 golden=
 synth=
 scan=low
+rename=
 while [ $# -gt 0 ]; do
   case "$1" in
     --name) name=$2; shift 2 ;;
     --golden) golden=$2; shift 2 ;;
     --synth) synth=$2; shift 2 ;;
     --scan-free) scan=free; shift ;;
-    *) echo "usage: tools/gating_proof.sh --name NAME --golden DIR --synth DIR [--scan-free]"; exit 1 ;;
+    --rename) rename=$2; shift 2 ;;
+    *) echo "usage: tools/gating_proof.sh --name NAME --golden DIR --synth DIR [--scan-free] [--rename MAP]"; exit 1 ;;
   esac
 done
 [ -n "$name" ] && [ -n "$golden" ] && [ -n "$synth" ] \
-  || { echo "usage: tools/gating_proof.sh --name NAME --golden DIR --synth DIR [--scan-free]"; exit 1; }
+  || { echo "usage: tools/gating_proof.sh --name NAME --golden DIR --synth DIR [--scan-free] [--rename MAP]"; exit 1; }
 build=${MIE_BUILD:-build/mie}
 gating=${MIE_GATING:-$(dirname "$build")/gating}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
@@ -44,10 +46,10 @@ for sram in $srams; do
   liberty="$liberty, '$views/$sram.lib'"
 done
 
-# RELEASE 1.0 REFERENCE
+# REFERENCE
 SLOW_LIB=$slow_lib MACRO_LIBS=$macro_libs TOP=$top RTL_FILES=$rtl OUT=$work/golden.v \
   gatesyn tools/gating_reference.tcl > "$work/golden.log" 2>&1 \
-  || { tail -20 "$work/golden.log"; echo "gating $name: FAIL, release 1.0 was not read"; exit 1; }
+  || { tail -20 "$work/golden.log"; echo "gating $name: FAIL, the reference RTL was not read"; exit 1; }
 libs="--lib $slow_lib"
 for lib in $macro_libs; do
   libs="$libs --lib $lib"
@@ -55,6 +57,12 @@ done
 gatesyn ref --top "$top" $libs --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" "$work/golden.v" \
   > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; echo "gating $name: FAIL, the reference was not written"; exit 1; }
+
+# The reference's registers that the work tree renamed take their new names, each of which must be found.
+if [ -n "$rename" ]; then
+  python3 scripts/rename_registers.py --map "$rename" "$work/inputs/reference.v" > "$work/rename.log" 2>&1 \
+    || { cat "$work/rename.log"; echo "gating $name: FAIL, the registers were not renamed"; exit 1; }
+fi
 
 # CANDIDATE
 cp "$synth/mie.v" "$work/inputs/netlist.v"
@@ -82,12 +90,16 @@ grep -h 'Verdict:' "$work/eqcheck.log" "$work/eqcheck.out" 2>/dev/null | tail -1
 if [ "$status" -ne 0 ]; then
   grep -h 'diagnosis:' "$work/eqcheck.log" 2>/dev/null | sed 's/^.*\] //' | head -8 || true
   # The candidate's registers whose next state differs, and those that pair with no register of
-  # release 1.0 for another reason than being a clock gate, as the report names them
-  python3 - "$work/report.json" <<'PY' || true
+  # the reference for another reason than being a clock gate, as the report names them. Where the
+  # proof ends on unpaired registers, the report gives a differing point by the reference's cell
+  # name, which is looked up in the reference netlist.
+  python3 - "$work/report.json" "$work/inputs/reference.v" <<'PY' || true
 import json
+import re
 import sys
 
-diagnosis = json.load(open(sys.argv[1])).get("diagnosis", {})
+report = json.load(open(sys.argv[1]))
+diagnosis = report.get("diagnosis", {})
 differ = sorted({item["candidate"].split("$")[0] for item in diagnosis.get("failing", [])})
 alone = sorted({item["register"].split("$")[0] for item in diagnosis.get("unmatched", [])
                 if item["design"] == "candidate" and not item["cause"].startswith("gate")})
@@ -95,6 +107,20 @@ if differ:
     print("gating registers that differ: " + " ".join(differ))
 if alone:
     print("gating registers without partner: " + " ".join(alone))
+
+reference = open(sys.argv[2]).read()
+points = sorted(set(re.findall(r"(_\d+_)\[(\d+)\]:data differs", report.get("why", ""))))
+named = []
+for cell, bit in points:
+    found = re.search(r"\) " + re.escape(cell) + r" \((.*?)\);", reference, re.S)
+    output = found and re.search(r"\.Q\(\\?(\S+)\s*\)", found.group(1))
+    if not output:
+        named.append(f"{cell}[{bit}]")
+        continue
+    wide = re.search(r"wire\s+\[\d+:\d+\]\s+\\?" + re.escape(output.group(1)) + r"\s*;", reference)
+    named.append(output.group(1) + (f"[{bit}]" if wide else ""))
+if named:
+    print("gating reference registers that differ: " + " ".join(named))
 PY
   echo "gating $name: FAIL (exit $status after $seconds s, log $work/eqcheck.log)"
   exit 1
