@@ -7,6 +7,8 @@ GATING_SRC := $(GATING)/src
 GATING_RELEASE := 5c79db5
 GATING_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GATING_PROOF := MIE_GATING=$(GATING) tools/gating_proof.sh
+# The walker's last-major entries were renamed after release 1.1, and both releases' names map to the new ones.
+GATING_RENAMED := scripts/renamed_registers.txt
 
 .PHONY: gating-proof gating-proof-fails
 
@@ -34,10 +36,12 @@ gating-proof: $(VIEWS)
 	$(call gating_copy,eco,,eco/late_change.patch)
 	$(call gating_synth,base)
 	$(call gating_synth,eco)
-	$(GATING_PROOF) --name base --golden $(GATING_SRC)/release --synth $(GATING)/base/synth
-	$(GATING_PROOF) --name base_scan_free --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --scan-free
-	$(GATING_PROOF) --name eco --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth
-	$(GATING_PROOF) --name eco_scan_free --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --scan-free
+	$(GATING_PROOF) --name base --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name base_scan_free --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --scan-free \
+	    --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name eco --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name eco_scan_free --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --scan-free \
+	    --rename $(GATING_RENAMED)
 
 # The walker with last_node gated on found alone, and the master with each write slot gated on any
 # accepted write, must fail at those registers. A master register that also loads on scan_en must pass
@@ -52,16 +56,17 @@ gating-proof-fails: $(VIEWS)
 	$(call gating_synth,master_write_slot)
 	$(call gating_synth,master_scan_path)
 	! $(GATING_PROOF) --name walker_found --golden $(GATING_SRC)/release --synth $(GATING)/walker_found/synth \
-	    > $(GATING)/walker_found.txt
-	grep -q '^gating registers without partner: .*u_walker\.last_node\[0\].*u_walker\.last_node\[1\]' \
+	    --rename $(GATING_RENAMED) > $(GATING)/walker_found.txt
+	grep -q '^gating registers without partner: .*u_walker\.last_node0\[.*u_walker\.last_node1\[' \
 	    $(GATING)/walker_found.txt
 	! $(GATING_PROOF) --name master_write_slot --golden $(GATING_SRC)/release --synth $(GATING)/master_write_slot/synth \
-	    > $(GATING)/master_write_slot.txt
+	    --rename $(GATING_RENAMED) > $(GATING)/master_write_slot.txt
 	grep -q '^gating registers that differ: .*u_axi_master\.write_\(kind\|tag\|buffer\|address\)\[' \
 	    $(GATING)/master_write_slot.txt
-	$(GATING_PROOF) --name master_scan_path_low --golden $(GATING_SRC)/release --synth $(GATING)/master_scan_path/synth
+	$(GATING_PROOF) --name master_scan_path_low --golden $(GATING_SRC)/release --synth $(GATING)/master_scan_path/synth \
+	    --rename $(GATING_RENAMED)
 	! $(GATING_PROOF) --name master_scan_path --golden $(GATING_SRC)/release --synth $(GATING)/master_scan_path/synth \
-	    --scan-free > $(GATING)/master_scan_path.txt
+	    --scan-free --rename $(GATING_RENAMED) > $(GATING)/master_scan_path.txt
 	grep -q '^gating registers that differ: .*u_axi_master\.new_read_slot\[' $(GATING)/master_scan_path.txt
 	rm -rf $(GATING)/last_node_found_enable
 	mkdir -p $(GATING)/last_node_found_enable

@@ -2427,9 +2427,13 @@ module mie_walker #(
   // this session, so that the write-backs still to come cannot bring that block to a carry. Blocks
   // are found as they are installed or incremented and kept until restore or format. Two are kept,
   // and a third refuses every line write.
-  logic        last_valid [2];
-  logic [19:0] last_node  [2];
-  logic [19:0] last_node_copy [2];
+
+  // The entries are two registers and the valid bits a packed vector, not arrays. The sign-off register
+  // comparison pairs an unpacked array's elements crosswise with the netlist's flops, and reads an array
+  // with a gate for each row as one flat vector.
+  logic [1:0]  last_valid;
+  logic [19:0] last_node0;
+  logic [19:0] last_node1;
   logic        last_all;
   logic        leaf_refused;
   logic        root_last;
@@ -2447,8 +2451,8 @@ module mie_walker #(
                         & (fill_block[63:32] == session) & (&fill_block[31:2]);
   assign found          = increment_last | install_last;
   assign found_node     = increment_last ? res_node : fill_node;
-  assign found_known    = (last_valid[0] & (last_node_copy[0] == found_node))
-                        | (last_valid[1] & (last_node_copy[1] == found_node));
+  assign found_known    = (last_valid[0] & (last_node0 == found_node))
+                        | (last_valid[1] & (last_node1 == found_node));
   assign issue_leaf     = iss_line[19:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2488,31 +2492,38 @@ module mie_walker #(
   assign last_load[0] = found & !found_known & !last_valid[0];
   assign last_load[1] = found & !found_known & last_valid[0] & !last_valid[1];
 
-  for (genvar e = 0; e < 2; e++) begin : g_last_node
-    logic node_clock;
+  logic        last_node0_clock;
+  logic        last_node1_clock;
 
-    mie_clock_gate u_gate (
-      .clk     (clk),
-      .en      (last_load[e]),
-      .test_en (scan_en),
-      .gclk    (node_clock)
-    );
+  mie_clock_gate u_last_node0_gate (
+    .clk     (clk),
+    .en      (last_load[0]),
+    .test_en (scan_en),
+    .gclk    (last_node0_clock)
+  );
 
-    always_ff @(posedge node_clock) begin
-      last_node[e] <= found_node;
-    end
+  always_ff @(posedge last_node0_clock) begin
+    last_node0 <= found_node;
   end
 
-  // The entries are read through a copy of the whole array. Read by entry, the array is taken for a
-  // memory with a write clock for each entry, which the open tools' memory mapping refuses.
-  assign last_node_copy = last_node;
+  mie_clock_gate u_last_node1_gate (
+    .clk     (clk),
+    .en      (last_load[1]),
+    .test_en (scan_en),
+    .gclk    (last_node1_clock)
+  );
+
+  always_ff @(posedge last_node1_clock) begin
+    last_node1 <= found_node;
+  end
 
   always_comb begin
     iss_refuse = last_all | root_last;
-    for (int e = 0; e < 2; e++) begin
-      if (last_valid[e] && ancestor({3'd0, issue_leaf}, last_node_copy[e][19:17]) == last_node_copy[e]) begin
-        iss_refuse = 1'b1;
-      end
+    if (last_valid[0] && ancestor({3'd0, issue_leaf}, last_node0[19:17]) == last_node0) begin
+      iss_refuse = 1'b1;
+    end
+    if (last_valid[1] && ancestor({3'd0, issue_leaf}, last_node1[19:17]) == last_node1) begin
+      iss_refuse = 1'b1;
     end
   end
 

@@ -75,8 +75,8 @@ task automatic test_last_majors();
   quiesce("last majors: write that installs block C");
 
   // White-box read of the walker's list, to show that the writes below meet both entries held
-  held[0] = dut.u_walker.last_node[0];
-  held[1] = dut.u_walker.last_node[1];
+  held[0] = dut.u_walker.last_node0;
+  held[1] = dut.u_walker.last_node1;
   if (!dut.u_walker.last_valid[0] || !dut.u_walker.last_valid[1] || dut.u_walker.last_all)
     fail($sformatf("last majors: walker list valid %b%b, all %b, expected two entries and no overflow",
                    dut.u_walker.last_valid[1], dut.u_walker.last_valid[0], dut.u_walker.last_all));

@@ -27,9 +27,9 @@ changed, count = re.subn(r"assign found_known\s*=[^;]*;", "assign found_known   
 if count != 1:
     sys.exit(f"found_known assignment found {count} times")
 open(mutant, "w").write(changed)
-changed, count = re.subn(r"\.en(\s*)\(last_load\[e\]\)", r".en\1(found)", text)
-if count != 1:
-    sys.exit(f"last_node gate enable found {count} times")
+changed, count = re.subn(r"\.en(\s*)\(last_load\[[01]\]\)", r".en\1(found)", text)
+if count != 2:
+    sys.exit(f"last_node gate enables found {count} times")
 open(gate, "w").write(changed)
 PY
 

@@ -9,8 +9,8 @@ module last_major_found_props (
   input logic [19:0] found_node,
   input logic        valid0,      // last_valid[0]
   input logic        valid1,      // last_valid[1]
-  input logic [19:0] node0,       // last_node[0]
-  input logic [19:0] node1,       // last_node[1]
+  input logic [19:0] node0,       // last_node0
+  input logic [19:0] node1,       // last_node1
   input logic        last_all
 );
 
@@ -85,7 +85,7 @@ bind mie_walker last_major_found_props found_props (
   .found_node (found_node),
   .valid0     (last_valid[0]),
   .valid1     (last_valid[1]),
-  .node0      (last_node[0]),
-  .node1      (last_node[1]),
+  .node0      (last_node0),
+  .node1      (last_node1),
   .last_all   (last_all)
 );

@@ -127,16 +127,14 @@ module retimed_step_tb;
   endfunction
 `else
   task automatic hold_start();
-    force dut.u_walker.last_valid[0] = start_valid[0];
-    force dut.u_walker.last_valid[1] = start_valid[1];
+    force dut.u_walker.last_valid = start_valid;
     force dut.u_sealer.cache_clear_q = 1'b0;
     force dut.u_reg_cdc.c_valid = 1'b1;
     force dut.u_reg_cdc.c_addr = 8'h04;
   endtask
 
   task automatic release_start();
-    release dut.u_walker.last_valid[0];
-    release dut.u_walker.last_valid[1];
+    release dut.u_walker.last_valid;
     release dut.u_sealer.cache_clear_q;
     release dut.u_reg_cdc.c_valid;
     release dut.u_reg_cdc.c_addr;
