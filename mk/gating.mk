@@ -10,7 +10,7 @@ GATING_PROOF := MIE_GATING=$(GATING) tools/gating_proof.sh
 # The walker's last-major entries were renamed after release 1.1, and both releases' names map to the new ones.
 GATING_RENAMED := scripts/renamed_registers.txt
 
-.PHONY: gating-proof gating-proof-fails
+.PHONY: gating-proof gating-proof-fails recode-proof recode-proof-fails
 
 # $(1) is the copy, $(2) the commit or empty for the work tree, $(3) the patches.
 define gating_copy
@@ -73,3 +73,35 @@ gating-proof-fails: $(VIEWS)
 	cp tests/cases/last_node_found_enable.sby tests/cases/last_node_found_enable.sv $(GATING)/last_node_found_enable/
 	cd $(GATING)/last_node_found_enable && ! sby -f last_node_found_enable.sby > sby.log 2>&1
 	grep -q 'summary: *failed assertion .* step 3$$' $(GATING)/last_node_found_enable/sby.log
+
+# RECODING PROOF
+# The work tree is proved equal to release 1.1 register by register, in both revisions with scan_en low
+# and free, the renamed registers paired through the list of old and new names.
+RECODE_RELEASE := 866ae76
+
+recode-proof: $(VIEWS)
+	$(call gating_copy,recode_release,$(RECODE_RELEASE),)
+	$(call gating_copy,recode_release_eco,$(RECODE_RELEASE),$(GATING_SRC)/recode_release_eco/eco/late_change.patch)
+	$(call gating_copy,base,,)
+	$(call gating_copy,eco,,eco/late_change.patch)
+	$(call gating_synth,base)
+	$(call gating_synth,eco)
+	$(GATING_PROOF) --name recode_base --golden $(GATING_SRC)/recode_release --synth $(GATING)/base/synth \
+	    --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name recode_base_scan_free --golden $(GATING_SRC)/recode_release --synth $(GATING)/base/synth \
+	    --scan-free --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name recode_eco --golden $(GATING_SRC)/recode_release_eco --synth $(GATING)/eco/synth \
+	    --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name recode_eco_scan_free --golden $(GATING_SRC)/recode_release_eco --synth $(GATING)/eco/synth \
+	    --scan-free --rename $(GATING_RENAMED)
+
+# With the two entries' gate enables swapped, entry 0 holds the block that entry 1 should hold, and a
+# write's refusal must differ from release 1.1 at the counter unit's access kind or at the entries.
+recode-proof-fails: $(VIEWS)
+	$(call gating_copy,recode_release,$(RECODE_RELEASE),)
+	$(call gating_copy,last_node_rows_swapped,,tests/cases/last_node_rows_swapped.patch)
+	$(call gating_synth,last_node_rows_swapped)
+	! $(GATING_PROOF) --name last_node_rows_swapped --golden $(GATING_SRC)/recode_release \
+	    --synth $(GATING)/last_node_rows_swapped/synth --rename $(GATING_RENAMED) > $(GATING)/last_node_rows_swapped.txt
+	grep -q '^gating reference registers that differ: .*u_\(counter\.s1_kind\|walker\.last_\)' \
+	    $(GATING)/last_node_rows_swapped.txt
