@@ -487,10 +487,14 @@ change's sign-off on the rebuilt base (r19).
      - The sign-off rtl check reads the gated ``last_node`` as a flat
        40-bit vector and pairs none of its flops with the netlist.
      - minor
-     - ``u_walker.last_node*`` is listed under ``[[retimed]]`` beside
-       ``last_valid``, with its reason.
-     - run r17: the rtl check passes with both listed, and the proof of G1
-       compares the 40 flops with release 1.0
+     - The entries are two registers, ``last_node0`` and ``last_node1``,
+       each behind its own gate, and ``last_valid`` is a packed vector. Until
+       then ``u_walker.last_node*`` was listed under ``[[retimed]]`` beside
+       ``last_valid``.
+     - run r17: the rtl check passes with both listed. Run r22: with no
+       ``[[retimed]]`` entry the rtl check passes in both revisions at
+       global placement, and ``make recode-proof`` proves the recoded
+       walker equal to release 1.1 register by register
    * - G10
      - The ECO flow repairs the late change's new nets on placement
        estimates only. A new NOR2 drove 130 um to the XOR2 of the epoch

@@ -1292,11 +1292,12 @@ gate included.
    * - walker
      - ``target``, ``miss_target``, ``fill_node``, ``evict_node``,
        ``cascade_node``, ``sibling_node``, ``flush_cursor``,
-       ``event_walk_index``, ``event_resign_index``, ``last_node[e]``
+       ``event_walk_index``, ``event_resign_index``, ``last_node0``,
+       ``last_node1``
      - the full conditions of the branches that write them, ``miss_valid``,
        ``event_walk_set``, ``event_resign_set``, and ``found & !found_known``
-       with ``!last_valid[0]`` for ``last_node[0]`` or with
-       ``last_valid[0] & !last_valid[1]`` for ``last_node[1]``
+       with ``!last_valid[0]`` for ``last_node0`` or with
+       ``last_valid[0] & !last_valid[1]`` for ``last_node1``
      - 11
      - 20
      - 1 to 5
@@ -1435,8 +1436,13 @@ registers kept the simulator's zero and the format record of the bench read
 generation 0. Gated registers that reset to zero start at zero in the
 simulator anyway. The counter unit's ``queue_write`` (4 flops) is not in the
 table. Arrays whose rows load on separate gates are read through copies of
-the whole array (``w_count_copy``, ``last_node_copy``), because the open
-tools' memory mapping refuses an array with a write clock for each row.
+the whole array (``w_count_copy``), because the open tools' memory mapping
+refuses an array with a write clock for each row. The walker's two
+last-major entries are two registers (``last_node0``, ``last_node1``) and
+their valid bits a packed vector (``last_valid``), not arrays, because the
+sign-off rtl check pairs no flop of an array written that way with the
+netlist and pairs the elements of the unpacked ``last_valid`` crosswise
+(runs r11, r17, r22).
 
 The layout copies each gate for at most 16 registers within 120 um, not the
 32 and 200 um assumed above. With only the master gated, copies of 32 took
@@ -1534,7 +1540,9 @@ checked as follows:
 - Before 1.1 RTL freeze, the 1.1 RTL is proved equal to the 1.0 RTL register
   by register. Gating adds and renames no register, so each register is one
   combinational problem once every flop behind a ``mie_clock_gate`` is written
-  as a flop on ``clk`` that loads on ``en | test_en`` of its gate. The proof
+  as a flop on ``clk`` that loads on ``en | test_en`` of its gate. The two
+  last-major entries, renamed after release 1.1, are paired through the list
+  of old and new names in ``scripts/renamed_registers.txt``. The proof
   runs with ``scan_en`` tied low, and again with ``scan_en`` free and the
   ``test_en`` term left out, which shows that ``scan_en`` reaches no register
   except through a gate. With the term in and ``scan_en`` free, every new gate
@@ -1542,11 +1550,11 @@ checked as follows:
   scan input, and the run could not pass. It is repeated on the ECO copies
   (1.1 against 1.0, both with the late change) and must pass with no
   exception.
-- The proof is first seen to fail on the 1.1 walker with ``last_node[e]``
-  gated on ``found`` alone. The same case, reduced to the two registers of
-  both releases, is kept as ``tests/cases/last_node_found_enable.sby``. It
-  fails at step 3 (smtbmc z3) when a second block is found and overwrites
-  ``last_node[0]``.
+- The proof is first seen to fail on the 1.1 walker with both last-major
+  entries gated on ``found`` alone. The same case, reduced to the two
+  registers of both releases, is kept as
+  ``tests/cases/last_node_found_enable.sby``. It fails at step 3 (smtbmc z3)
+  when a second block is found and overwrites entry 0.
 - The port trace of the sustained run must equal that of the unrestructured
   RTL cycle for cycle, and the locked testbench runs unchanged.
 - Directed tests reach the rare arms: two blocks within four of the major
@@ -1566,6 +1574,12 @@ on the walker case above, on a master whose write slots are gated on any
 accepted write, and, with ``scan_en`` free only, on a master register that
 also loads on ``scan_en`` (r16). Each unit's rows of the table are marked
 done when its gates are in and these pass.
+
+``make recode-proof`` proves the work tree equal to release 1.1 (866ae76)
+register by register in the same way, in both revisions with ``scan_en`` low
+and free, the last-major entries paired through the same list. ``make
+recode-proof-fails`` shows it failing on a walker whose two entry gates have
+their enables swapped (r22).
 
 Late change
 ^^^^^^^^^^^

@@ -252,3 +252,14 @@ the flow reaches the stage that measures them.
      - 77,931 / 77,982
      - 3109.6 x 2075.4
      - 47.7%
+   * - :doc:`r22_register_comparison`
+     - bc5642b and c107335, base and ECO
+     - rtl check of both revisions at global placement without ``[[retimed]]``, proof against release 1.1, CI steps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

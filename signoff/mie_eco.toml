@@ -106,9 +106,3 @@ reason = "the master issues IDs 0 to 3 only, so the responses' upper ID bits car
 what = "unread_input"
 names = ["m_axi_rresp[0]"]
 reason = "no exclusive access is issued, so RRESP[1] alone tells OKAY from SLVERR and DECERR"
-
-# The register comparison pairs the two flops of the walker's unpacked array last_valid crosswise
-# with the RTL, so they and the registers that read them compare different (runs/r11).
-[[retimed]]
-registers = ["u_walker.last_valid*", "u_walker.last_node*"]
-reason = "the register comparison reads the unpacked array last_valid with element 0 in bit 1 and pairs it with the netlist's last_valid[1], and element 1 with last_valid[0]; with the two flops' names swapped in a copy of the layout the check passes with no list, and an SBY proof shows that the RTL never holds last_valid[1] without last_valid[0], the only state in which the crosswise pairing differs (runs/r11); the same reader takes the gated last_node, written by one always_ff a row, for a flat vector last_node[0] to [39] and pairs none of it with the netlist's last_node[e][k] (runs/r17); make gating-proof proves all 40 flops equal to release 1.0 register by register with eqcheck"
