@@ -578,9 +578,10 @@ was not rebuilt, and its patch was replayed on t7 only.
        the slave's driver takes 1.14 ns over 1,309 um and the tree under it
        1.89 ns, against 0.65 and 1.2 ns in the plan's estimate.
      - serious
-     - Open. Region clock drivers are in (4.24 to 3.79 ns at global route);
-       a trunk built by the flow and the slave's sinks over several drivers
-       come next (Clock structure).
+     - Open. Region clock drivers are in (4.24 to 3.79 ns at global route).
+       Splitting the drivers and a trunk built by the flow made the tree
+       longer; shallower trees under the drivers come next (Clock
+       structure).
      - run r23 (trials v0 to v13, t7 to t10); ``make goal-insertion`` and
        ``make clock-report`` in ``make signoff``
    * - P2
@@ -589,9 +590,10 @@ was not rebuilt, and its patch was replayed on t7 only.
        balancing, branch arrivals spread by about 1.5 ns, on every port
        budget and on key store to engine and slave to dispatch.
      - moderate
-     - Open. Each trunk branch is to be delayed to end with the latest
-       branch (Clock structure).
-     - not yet run
+     - A trunk built by the flow with each branch delayed to end with the
+       latest balanced the drivers within 0.11 ns, at 5.13 ns. Open: the
+       trees under the drivers are to be made shallower first.
+     - run r23, trial k
    * - P3
      - All three routing goals fail in t7: wire 7.419 m, busiest met4 bin
        107.0% at (1310, 1311), 12,551 edges over capacity (17,211 in t8).

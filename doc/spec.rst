@@ -1242,13 +1242,14 @@ takes 1.89 ns and sets the latest arrival, and the tree builder pads every other
 driver to it with slow buffer stages. Drivers for smaller groups of sinks
 (34 by 350 um tile, 57 by count) made the tree longer still. The insertion
 limit of 3.5 ns at ss is not met by this structure yet, and the goal of
-3.35 ns even less. The next step is a trunk of clkbuf_16 built by the flow
-from the pin to the drivers, with the tree builder working only under the
-drivers and the slave's sinks split over several drivers. The subtrees under
-the drivers of t7 take 0.93 ns (control) to 1.89 ns (slave), so each trunk
-branch must then be delayed to end with the latest branch, or the skew on
-the port budgets, which count from the mean arrival, would reach about
-1.5 ns.
+3.35 ns even less. A trunk built by the flow, with the tree builder only
+under the drivers and each branch delayed to end with the latest, balanced
+the drivers within 0.11 ns but reached 5.13 ns: a clkbuf_16 stage of 400 um
+takes 0.36 ns at ss, not 0.2 ns, and the trees under the drivers take 1.5 to
+2.6 ns with their gate copies, not 1.2 ns (runs/r23). The trees under the
+drivers set the insertion, so the next step is to make them shallower (fewer
+levels above the gate copies, and gate copies that drive their registers
+without a tree behind them).
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -170,6 +170,19 @@ at global route, and the options of the tree builder are left as they were
 because every one of them made the tree longer. Smaller driver groups made
 the tree above the drivers deeper and its wire longer.
 
+A trunk built by the flow was tried once on t10's placement (trial k): the
+tree builder worked only under the 13 drivers and behind the gates, a root
+clkbuf_16 at the pin fed one chain of clkbuf_16 a driver with a stage at most
+every 400 um, and clkbuf_4 stages before each driver delayed it to end with
+the latest branch. Four rounds brought the branches within 0.11 ns of each
+other, but at 5.13 ns. The chains ran at 1.07 ns a millimetre (0.36 ns a
+stage at ss), slower than the tree builder's own trunk of 1 to 1.5 mm stages
+at about 0.87 ns a millimetre, and the trees under the drivers, each with its
+driver, gate copies and the trees behind them, took 1.5 to 2.6 ns (walker
+2.55 ns, node cache 2.34 ns, slave 2.22 ns). The plan's estimate of 0.2 ns for
+a 400 um stage and 1.2 ns for a tree under a driver is off by about two at
+ss, and the trees under the drivers, not the trunk, set the insertion.
+
 In t7 the tree under the crossbar slave's driver, over 1,691 sinks, took
 1.89 ns and the trunk to that driver 1.14 ns over 1,309 um, and the tree
 builder padded every other driver up to that branch with buf_2 and buf_4
@@ -231,5 +244,5 @@ Not done
 - The late change was not rebuilt on any trial. The design review (R1.2-5)
   found that it would move a spare flop off its leaf in t7.
 - No placement density other than 0.60 inside the regions was tried.
-- A trunk of clkbuf_16 built by the flow from the pin to the drivers, with
-  the tree builder only under them, was not tried.
+- The trunk built by the flow was tried once, with 400 um stages; longer
+  stages were not tried.
