@@ -89,7 +89,80 @@ ports, so the tree's buffers count as clock):
 of the crossbar slave and the key store rose because their gates of release
 1.0 now get copies of 16 registers too.
 
+### Release 1.2, in progress
+
+Release 1.2 lays the block out to a floorplan planned from its data flow:
+port registers at their pins, each unit in its own region, spare groups in
+every region and a clock tree under drivers in the regions (the
+specification's Floorplan and Clocking sections). It is **not signed off**
+and not built by `make signoff` yet. The figures below are the flow's own
+(router's extraction at ss) from trial t10 of runs/r23, the flow of f124651
+on the RTL of 866ae76, beside release 1.1's from r20.
+
+| Rule or goal | Bound | 1.2 trial t10 (r23) | 1.1 base (r20) |
+|---|---|---|---|
+| Port registers within reach of their pins | 100 um | all, at most 72 um | 212 inputs over, up to 1,505 um |
+| Unit cell area inside its region | 90% each | 94.7% (sealer) to 99.9% | no regions |
+| Insertion at ss | 3.5 ns limit, 3.35 ns goal | 3.766 ns (router's extraction), over | 3.265 ns (router), 3.446 ns (own clock report) |
+| Gcell edges over the adjusted capacity | under 11,053 | 13,797 | 15,131 |
+| Busiest 100 um bin, met4 | under 85% | 98.9% | 70.2% |
+| Wire length | under 5.805 m | 7.354 m | 5.805 m |
+| Setup and hold at ss and ff (flow) | slack >= 0 | +0.850 / +0.076 ns | +1.409 / +0.093 ns |
+| Routing DRC (router) | clean | 0 | 0 |
+
 ## Status
+
+Main carries the work of release 1.2, which is open; release 1.1 stays the
+declared release and builds from 866ae76. `make signoff` on main now builds
+the 1.2 floorplan, whose clock tree is over the 3.5 ns insertion limit in
+every trial, so its clock report, its goal checks and the late change's
+rebuild are expected to fail there until the tree is mended.
+
+Landed for 1.2 (on main, not signed off):
+
+- The data flow of the synthesized netlist (`make data-flow`,
+  runs/data_flow_r20.txt) and the plan drawn from it in the specification:
+  a region for each unit, port registers fixed at their pins before global
+  placement, scan chains that start and end at their pins, pin buffers for
+  `scan_en`, `test_mode` and both resets, 27 spare groups of 22 cells over
+  the regions (1% of the unit cells), and a clkbuf_16 under the tree for
+  each region box. Its design review (P1 to P9 in doc/design_review.rst)
+  and the trials with their figures are in runs/r23.
+- New own checks, each with a bad-input case and run by `make signoff` on
+  both revisions: `make port-registers` (every port register within 100 um
+  of its pin, every port without one named with its reason), `make
+  unit-regions` (90% of each unit's cell area in its region) and the goal
+  checks of `mk/goals.mk` (insertion 3.35 ns and skew 0.631 ns at ss,
+  3.5 ns at every corner, fewer than 11,053 edges over capacity, met4 under
+  85% in the busiest bin, wire under 5.805 m). On r20's layouts they
+  reproduce 1.1's figures and fail where 1.1 misses them.
+- The walker's last-major registers are recoded (`last_valid` a packed
+  vector, `last_node0` and `last_node1` one register a row), so the
+  sign-off rtl check pairs them, and the `[[retimed]]` entry is gone from
+  both configurations. The rtl check passes without it in both revisions at
+  global placement, `make recode-proof` proves the work tree equal to
+  866ae76 register by register in both revisions with `scan_en` low and
+  free, and `make recode-proof-fails` fails on swapped entry enables
+  (runs/r22). The bench, mutants, coverage and both trace comparisons are
+  unchanged. The recoded RTL has not been signed off on a routed layout.
+
+Open for 1.2:
+
+- The clock tree: insertion at ss is 3.47 to 4.19 ns routed (router's
+  extraction) over the trials, against the 3.5 ns limit and the 3.35 ns
+  goal. Region drivers brought it down from 4.24 to 3.79 ns at global
+  route; more drivers, options of the tree builder and a trunk built by the
+  flow made it longer. The trees under the drivers (1.5 to 2.6 ns with their
+  gate copies) set it (runs/r23, P1, P2).
+- Wire (7.35 m), met4 (98.9%) and congestion (13,797 edges) miss their goals
+  in t10; the busiest bin lies between dispatch and the walker (P3).
+- The late change is not rebuilt on the new base; the review found that it
+  would move a spare flop off its leaf and cannot see upsized spare flops
+  (P5, P6).
+- No sign-off run of the new layout, no `make release`, and the README's
+  1.2 figures are the flow's, not the sign-off command's.
+
+### Release 1.1
 
 Release 1.1 is **declared** at 866ae76. One `make signoff
 SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone (r20) gave SIGNOFF PASS
@@ -165,7 +238,7 @@ Landed for 1.1:
 
 Open:
 
-- The `[[retimed]]` entry lists the walker's `last_node` beside
+- (Removed on main for 1.2, see above.) The `[[retimed]]` entry lists the walker's `last_node` beside
   `last_valid`. Both stand in for faults of the sign-off command's register
   comparison, which pairs an ascending unpacked array's elements crosswise
   (`last_valid`, runs/r11) and reads the gated `last_node` as a flat 40-bit
@@ -265,6 +338,12 @@ Other targets:
   eco-trace-compare` run the ECO's bench, show its commit-hold check failing
   on the base RTL, and compare the ECO's port trace with the unrestructured
   RTL carrying the same change and with the base.
+- `make data-flow` counts the bits between units, macros and port groups
+  and the clock sinks of each unit; `make port-registers`, `make
+  unit-regions`, `make goals` and their `-fails` targets run the placement
+  and goal checks; `make unit-picture` draws the layout with each unit in
+  its own colour; `make recode-proof` and `make recode-proof-fails` prove
+  the recoded walker equal to 866ae76.
 - `tests/equiv/run.sh` runs the SBY proofs, outside CI, with every clock
   gate taken as an enable: the surviving mutants and the rules they rest on,
   the master's re-sign bursts, the seal record on the released RTL and,
