@@ -129,6 +129,12 @@ or t10's (v12, v13).
      - 3.855, 5.729, 4.286
      - 4.504, 6.740, 5.148
      - 18,050, 18,258, 18,946
+   * - g
+     - on t10: every gate sdlclkp_4 and no tree behind the gates, so that a
+       gate copy drives its registers itself
+     - 3.797
+     - 4.579
+     - 13,620
    * - t8
      - t7 with the counter unit's box 50 um shorter
      - not read
