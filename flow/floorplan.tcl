@@ -149,8 +149,12 @@ set pin_end [expr {min($pin_span, $row_west - $macro_halo)}]
 set north_pins [ports_matching {s_axi_*}]
 set south_pins [ports_matching {m_axi_*}]
 set flash_pins [ports_matching {flash_*}]
-# Chain 7 holds the hclk registers, so its scan pins stand with the AHB pins.
-set control_pins [ports_matching [list ahb_* hclk hresetn ${scan_inputs}\\\[7\\\] ${scan_outputs}\\\[7\\\]]]
+# The hclk chain's scan pins stand with the AHB pins, beside its registers.
+set control_patterns {ahb_* hclk hresetn}
+foreach chain [dict get $scan_chains hclk] {
+    lappend control_patterns ${scan_inputs}\\\[$chain\\\] ${scan_outputs}\\\[$chain\\\]
+}
+set control_pins [ports_matching $control_patterns]
 set test_pins [lmap name [ports_matching {rst_n brownout_warn test_mode scan_*}] { expr {$name in $control_pins ? [continue] : $name} }]
 set clock_pin [ports_matching {clk}]
 

@@ -435,6 +435,12 @@ def check_pins(geometry, settings, findings):
         ("rst_n", "west", band("test_band")),
         ("brownout_warn", "west", band("test_band")),
         ("test_mode", "west", band("test_band")),
+    ]
+    # The hclk chain's scan pins stand with the AHB pins, beside its registers.
+    chains = dict(zip(*[iter(words(settings["scan_chains"]))] * 2))
+    for chain in chains.get("hclk", "").split():
+        rules += [(f"scan_in[{chain}]", "west", band("control_band")), (f"scan_out[{chain}]", "west", band("control_band"))]
+    rules += [
         ("scan_*", "west", band("test_band")),
         ("clk", "west", None),
     ]
