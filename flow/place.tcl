@@ -16,6 +16,12 @@ foreach port $port_tree_inputs {
     set bterm [[block] findBTerm $port]
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    # A port that buffer_ports has buffered already keeps that buffer, which repair would otherwise
+    # fold into ours and drop.
+    if {[llength $loads] == 1 && [string match {sky130_fd_sc_hd__*buf_*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        puts "pin buffer of $port: buffered already"
+        continue
+    }
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tree_input_buffer] ${port}_pin_buffer]
     set tree [odb::dbNet_create [block] ${port}_tree]
     [$buffer findITerm A] connect $net
