@@ -27,6 +27,17 @@ global_route -congestion_report_file $build/reports/10_congestion.rpt
 # The margin keeps the ratios clear of the rule, since detailed routes differ from the global ones.
 repair_antennas $diode_master -ratio_margin $antenna_margin
 check_placement -verbose
+
+# LIMITS AFTER THE LAST ROUTES
+# The second route and the antenna buffers leave some nets over the slew limit (200 pins in trial
+# t11, up to 2.1 ns), so the limits are repaired once more and the changed nets routed again.
+estimate_parasitics -global_routing
+repair_limits {*}$repair_design_options
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/reports/10_congestion.rpt
+repair_antennas $diode_master -ratio_margin $antenna_margin
+check_placement -verbose
 set antennas [check_antennas -report_file $build/reports/10_antennas.rpt]
 
 # REPORTS
