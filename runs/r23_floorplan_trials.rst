@@ -129,6 +129,12 @@ or t10's (v12, v13).
      - 3.855, 5.729, 4.286
      - 4.504, 6.740, 5.148
      - 18,050, 18,258, 18,946
+   * - q8, q12
+     - on t12: gate copies of 8 registers within 60 um (5,085 copies), of 12
+       within 90 um (3,496), against 16 within 120 um (2,557)
+     - 3.996, 3.549
+     - 4.627, 4.114
+     - 13,609, 12,963
    * - g
      - on t10: every gate sdlclkp_4 and no tree behind the gates, so that a
        gate copy drives its registers itself
@@ -240,15 +246,64 @@ nets and the slave's write data to the master and dispatch. The busiest met4
 bin lies on the boundary of dispatch and the walker, which exchange 1,080
 bits. t10 gave the sealer one strip and a thin box at the flash pins.
 
+Sign-off checks on the last trials
+----------------------------------
+
+t11 is the flow of 1d4f1fb on the recoded RTL (r22) and t12 that of 16d1d1d.
+``signoff run signoff/mie.toml --only slack,clocks,electrical -j 4`` ran on
+their final layouts (build/so-t11, build/so-t12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t11
+     - t12
+     - release 1.1 (r20)
+   * - slack, setup and hold at ss and ff
+     - PASS, +1.048 / +0.098 ns
+     - PASS
+     - PASS, +1.461 / +0.083 ns
+   * - clocks (propagated, port skew)
+     - PASS, port skew 0.185 ns, clock arrival 3.827 ns at ss
+     - see below
+     - PASS, port skew 0.216 ns, clock arrival 3.062 ns at ss
+   * - electrical
+     - FAIL: 106 pins over the 1 ns slew at ss, rst_n and hresetn on logic
+       without a buffer
+     - FAIL: 18 pins over the 1 ns slew at ss (worst 1.326 ns)
+     - PASS
+
+On t11 the pin buffer of ``rst_n`` and ``hresetn`` had been put in front of
+the buffer that buffer_ports had placed, and repair folded the two away; those
+ports now keep the first buffer (bc589b3). The slew faults came from the last
+global route and the antenna buffers, after the last repair; the flow now
+repairs once more after them (16d1d1d). The clock arrival that the sign-off
+command reports is 0.77 ns later than release 1.1's on t11 and 0.47 ns later
+on t12 (3.531 ns, port skew 0.165 ns). ``make clock-report`` with t12's
+sign-off parasitics reads 3.969 ns most and 3.707 ns mean at ss, skew
+0.568 ns, in both modes, against the 3.5 ns limit (release 1.1: 3.446 and
+3.215 ns); tt and ff pass at 2.158 and 1.436 ns.
+
+At the routed layout of t12 every port register lies within 77 um of its pin
+and every unit has at least 93.7% of its cell area in its region; the wire is
+7.459 m and the busiest met4 bin 103.8% at (710, 1011).
+
+Two placement densities inside the regions on the flow of 16d1d1d, to global
+route: 0.75 gave 3.824 / 4.575 ns (tree, global route) and 30,578 edges over
+capacity, 0.45 gave 3.938 / 4.497 ns and 20,089 edges, both worse than 0.60
+(t12: 3.505 / 4.096 ns, 18,566 edges). The density stays 0.60.
+
 Not done
 --------
 
-- No trial was signed off or checked with the own clock report, which needs
-  the sign-off extraction. The insertion limit of 3.5 ns, the goal of
+- No trial had a whole sign-off run, and the own clock report was not run;
+  t11 and t12 had the slack, clocks and electrical checks only. The insertion limit of 3.5 ns, the goal of
   3.35 ns, the congestion goal of 11,053 edges, the met4 goal of 85% and the
   wire goal of 5.805 m are all missed by the routed trials.
 - The late change was not rebuilt on any trial. The design review (R1.2-5)
   found that it would move a spare flop off its leaf in t7.
-- No placement density other than 0.60 inside the regions was tried.
+- Placement densities were tried once each (0.45 and 0.75), not over
+  several draws.
 - The trunk built by the flow was tried once, with 400 um stages; longer
   stages were not tried.

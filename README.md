@@ -94,20 +94,24 @@ of the crossbar slave and the key store rose because their gates of release
 Release 1.2 lays the block out to a floorplan planned from its data flow:
 port registers at their pins, each unit in its own region, spare groups in
 every region and a clock tree under drivers in the regions (the
-specification's Floorplan and Clocking sections). It is **not signed off**
-and not built by `make signoff` yet. The figures below are the flow's own
-(router's extraction at ss) from trial t10 of runs/r23, the flow of f124651
-on the RTL of 866ae76, beside release 1.1's from r20.
+specification's Floorplan and Clocking sections). It is **not signed off**,
+and no `make signoff` has run on it. The figures below come from trial t12
+of runs/r23, the flow and RTL of 16d1d1d,
+with the sign-off command's slack, clocks and electrical checks and the own
+clock report run on its final layout, beside release 1.1's from r20.
 
-| Rule or goal | Bound | 1.2 trial t10 (r23) | 1.1 base (r20) |
+| Rule or goal | Bound | 1.2 trial t12 (r23) | 1.1 base (r20) |
 |---|---|---|---|
-| Port registers within reach of their pins | 100 um | all, at most 72 um | 212 inputs over, up to 1,505 um |
-| Unit cell area inside its region | 90% each | 94.7% (sealer) to 99.9% | no regions |
-| Insertion at ss | 3.5 ns limit, 3.35 ns goal | 3.766 ns (router's extraction), over | 3.265 ns (router), 3.446 ns (own clock report) |
-| Gcell edges over the adjusted capacity | under 11,053 | 13,797 | 15,131 |
-| Busiest 100 um bin, met4 | under 85% | 98.9% | 70.2% |
-| Wire length | under 5.805 m | 7.354 m | 5.805 m |
-| Setup and hold at ss and ff (flow) | slack >= 0 | +0.850 / +0.076 ns | +1.409 / +0.093 ns |
+| Port registers within reach of their pins | 100 um | all, at most 77 um | 212 inputs over, up to 1,505 um |
+| Unit cell area inside its region | 90% each | 93.7% (sealer) to 99.9% | no regions |
+| Insertion at ss (own clock report) | 3.5 ns limit, 3.35 ns goal | 3.969 ns, over | 3.446 ns |
+| Skew at ss (own clock report) | goal 0.631 ns | 0.568 ns | 0.631 ns |
+| Port skew (sign-off) | 0.256 ns | 0.165 ns | 0.216 ns |
+| Setup and hold (sign-off slack check) | slack >= 0 | +1.232 / +0.089 ns | +1.461 / +0.083 ns |
+| Slew at ss (sign-off electrical check) | 1 ns | 18 pins over, worst 1.326 ns | pass |
+| Gcell edges over the adjusted capacity | under 11,053 | 18,566 | 15,131 |
+| Busiest 100 um bin, met4 | under 85% | 103.8% | 70.2% |
+| Wire length | under 5.805 m | 7.459 m | 5.805 m |
 | Routing DRC (router) | clean | 0 | 0 |
 
 ## Status
@@ -148,14 +152,15 @@ Landed for 1.2 (on main, not signed off):
 
 Open for 1.2:
 
-- The clock tree: insertion at ss is 3.47 to 4.19 ns routed (router's
-  extraction) over the trials, against the 3.5 ns limit and the 3.35 ns
-  goal. Region drivers brought it down from 4.24 to 3.79 ns at global
+- The clock tree: insertion at ss is 3.969 ns in t12 by the own clock
+  report, and 3.47 to 4.19 ns routed over the trials by the router's
+  extraction, against the 3.5 ns limit and the 3.35 ns goal. Region drivers brought it down from 4.24 to 3.79 ns at global
   route; more drivers, options of the tree builder and a trunk built by the
   flow made it longer. The trees under the drivers (1.5 to 2.6 ns with their
   gate copies) set it (runs/r23, P1, P2).
-- Wire (7.35 m), met4 (98.9%) and congestion (13,797 edges) miss their goals
-  in t10; the busiest bin lies between dispatch and the walker (P3).
+- Wire (7.46 m), met4 (103.8%) and congestion (18,566 edges) miss their
+  goals in t12 (t10: 7.35 m, 98.9%, 13,797 edges), and 18 pins stay over the
+  1 ns slew limit at ss after routing (P3, runs/r23).
 - The late change is not rebuilt on the new base; the review found that it
   would move a spare flop off its leaf and cannot see upsized spare flops
   (P5, P6).
