@@ -263,3 +263,14 @@ the flow reaches the stage that measures them.
      - not run
      - not run
      - not run
+   * - :doc:`r23_floorplan_trials`
+     - 16d1d1d (t12)
+     - trials of the 1.2 floorplan to the routed layout; slack, clocks and electrical checks of the sign-off command on t11 and t12
+     - +1.232 (t12, sign-off)
+     - 0
+     - +0.089
+     - none; 18,566 gcell edges over the adjusted capacity
+     - 0
+     - 66,838
+     - 3109.6 x 2075.4
+     - 46.2%
