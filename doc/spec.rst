@@ -1001,60 +1001,60 @@ the final layout to them.
    * - Unit
      - Boxes (x0 y0 x1 y1, um)
      - Box area (mm2)
-     - Cells (um2, scan flops in)
+     - Cells (um2)
      - Fill
    * - crossbar slave
      - 10 1450 945 2089
      - 0.597
-     - 168,700
+     - 168,654
      - 28%
    * - DRAM master
-     - 10 10 945 520, 950 437 1640 650
-     - 0.624
-     - 72,200
-     - 12%
+     - 10 10 945 520, 950 437 1400 650
+     - 0.573
+     - 72,224
+     - 13%
    * - control
      - 10 860 250 1450
      - 0.142
-     - 23,200
+     - 23,228
      - 16%
    * - root sealer
-     - 10 520 250 860, 950 1450 2000 1660
-     - 0.302
-     - 40,700
-     - 13%
+     - 10 450 60 900, 950 1450 2000 1660
+     - 0.243
+     - 40,692
+     - 17%
    * - key store
      - 250 520 600 1450
      - 0.326
-     - 61,000
+     - 61,028
      - 19%
    * - CMAC engine
      - 600 520 945 1450
      - 0.321
-     - 53,200
+     - 53,212
      - 17%
    * - dispatch
      - 950 650 1400 1450
      - 0.360
-     - 95,800
+     - 95,764
      - 27%
    * - tree walker
-     - 1400 650 1950 1450, 1640 437 1950 650
-     - 0.506
-     - 171,700
-     - 34%
+     - 1400 437 1950 1450
+     - 0.557
+     - 171,633
+     - 31%
    * - counter unit
-     - 1950 600 2280 1500
-     - 0.297
-     - 31,800
+     - 1950 600 2280 1450
+     - 0.281
+     - 31,829
      - 11%
    * - node cache
      - 2280 437 2630 1660, 2630 971 3120 1123
-     - 0.502
-     - 22,300
+     - 0.503
+     - 22,238
      - 4%
 
-Cell areas are those placed in trial t7 before repair (runs/r23). The target
+Cell areas are those of trial t12 after placement repair (runs/r23). The target
 density stays 0.60, so each unit packs at that density at the side of its
 region that its traffic pulls to, and the rest of a large region is left for
 repair, the clock tree and routes. At least 90% of each unit's cell area
@@ -1135,7 +1135,7 @@ the tree gives them a free-running leaf, and the scan stitch puts them in the
 chain of their clock. The groups are shared out by cell count and spread on a
 grid over each unit's largest box (flow/spares.tcl):
 
-.. list-table:: Spare groups (centres in um, trial t7)
+.. list-table:: Spare groups (centres in um, trial t12)
    :header-rows: 1
    :widths: 25 10 65
 
@@ -1165,10 +1165,10 @@ grid over each unit's largest box (flow/spares.tcl):
      - (1175, 783), (1175, 1050), (1175, 1317)
    * - tree walker
      - 6
-     - (1538, 783), (1813, 783), (1538, 1050), (1813, 1050), (1538, 1317), (1813, 1317)
+     - (1538, 606), (1813, 606), (1538, 944), (1813, 944), (1538, 1281), (1813, 1281)
    * - counter unit
      - 1
-     - (2115, 1050)
+     - (2115, 1025)
    * - node cache
      - 1
      - (2455, 1049)
