@@ -1060,9 +1060,9 @@ region that its traffic pulls to, and the rest of a large region is left for
 repair, the clock tree and routes. At least 90% of each unit's cell area
 must lie in its region in the final layout (``make unit-regions``). The
 slave's region lies under the crossbar pins, the master's over the DRAM pins
-with a strip above L1 toward the walker, and the sealer's holds the flash
-pins and the strip under L0 and D0, beside dispatch, the walker and the
-counter unit. The counter unit and the node cache lie between the data
+with a strip above L1 toward dispatch, and the sealer's is the strip under L0
+and D0, beside dispatch, the walker and the counter unit, with a thin box at
+the flash pins for the flash port. The counter unit and the node cache lie between the data
 macros of the two rows, whose pins face each other 1,240 um apart, so the
 cache registers reach each macro over about 620 um whatever the
 arrangement. ``make unit-picture`` draws the layout with each unit in its own
