@@ -651,6 +651,29 @@ was not rebuilt, and its patch was replayed on t7 only.
      - Corrected; runs/r23 records the trials.
      - run r23
 
+P10 was found when the late change was built on trial t12 (runs/r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P10
+     - The late change's path from the sealer's ``epoch_q`` through its gates
+       in dispatch to the engine's ``round_next`` fails setup by 0.575 ns on
+       the t12 base, since the sealer's strip lies about 1,000 um from
+       dispatch and the engine (release 1.1: +1.256 ns).
+     - serious
+     - Open. The late change's cone is to be planned together: the sealer's
+       epoch bit by dispatch and the engine. Moving ``epoch_q`` alone into
+       the engine's region made the path fail by 1.046 ns.
+     - run r23 (``make eco-final`` on t12 and t13); the late change's
+       sign-off, not yet run
+
 The review found every region large enough (the walker fullest at 41% with
 the buffers of repair, against the target of 0.60), 912 port registers fixed
 within 67 um of their pins, chains of 2,542 or 2,543 registers with hold in

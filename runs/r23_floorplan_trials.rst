@@ -294,6 +294,31 @@ route: 0.75 gave 3.824 / 4.575 ns (tree, global route) and 30,578 edges over
 capacity, 0.45 gave 3.938 / 4.497 ns and 20,089 edges, both worse than 0.60
 (t12: 3.505 / 4.096 ns, 18,566 edges). The density stays 0.60.
 
+The late change on the new base
+-------------------------------
+
+``make eco-final`` ran on t12's routed base (the patch of release 1.1,
+rebased for the recoded walker only by the patch tool's offsets). It added,
+took over and moved 52 cells (limit 300; ``make eco-count``), and its layout
+passes the port register and unit region checks. The new flops took
+``spare_engine_2_21`` (a spare group's flop, not the engine 0 island's) and
+``spare_dispatch_29``. Setup fails in the router's extraction at -0.575 ns:
+
+::
+
+   Startpoint: u_sealer.epoch_q$_DFFE_PN0P_
+   Endpoint: g_engine[0].u_engine.round_next[2]$_DFF_PN0_
+                                       -0.575   slack (VIOLATED)
+
+The sealer's epoch bit now sits in the sealer's strip under L0, about
+1,000 um from dispatch, where the late change's gates read it, and from the
+engine's load select. Release 1.1 met this path with +1.256 ns. Placing
+``epoch_q`` in the engine's region instead (trial t13, not kept) left it at
+the region's corner toward the sealer, still driving the sealer's loads,
+and the path failed by 1.046 ns. The late change's cone (the sealer's
+epoch bit, dispatch's issue logic and the engine's load select) has to be
+planned together in the floorplan (design review P10).
+
 Not done
 --------
 

@@ -161,9 +161,12 @@ Open for 1.2:
 - Wire (7.46 m), met4 (103.8%) and congestion (18,566 edges) miss their
   goals in t12 (t10: 7.35 m, 98.9%, 13,797 edges), and 18 pins stay over the
   1 ns slew limit at ss after routing (P3, runs/r23).
-- The late change is not rebuilt on the new base; the review found that it
-  would move a spare flop off its leaf and cannot see upsized spare flops
-  (P5, P6).
+- The late change built on t12 adds, takes over and moves 52 cells and
+  keeps the placement rules, but its path from the sealer's epoch bit to
+  the engine's load select fails setup by 0.575 ns (router's extraction),
+  since the sealer's strip lies about 1,000 um from dispatch and the engine
+  (P10). The review also found spare flops on leaves of spares only and
+  spare flops upsized past the ECO's search (P5, P6).
 - No sign-off run of the new layout, no `make release`, and the README's
   1.2 figures are the flow's, not the sign-off command's.
 
