@@ -297,8 +297,8 @@ capacity, 0.45 gave 3.938 / 4.497 ns and 20,089 edges, both worse than 0.60
 The late change on the new base
 -------------------------------
 
-``make eco-final`` ran on t12's routed base (the patch of release 1.1,
-rebased for the recoded walker only by the patch tool's offsets). It added,
+``make eco-final`` ran on t12's routed base (eco/late_change.patch applies
+to the recoded RTL unchanged). It added,
 took over and moved 52 cells (limit 300; ``make eco-count``), and its layout
 passes the port register and unit region checks. The new flops took
 ``spare_engine_2_21`` (a spare group's flop, not the engine 0 island's) and
@@ -315,9 +315,14 @@ The sealer's epoch bit now sits in the sealer's strip under L0, about
 engine's load select. Release 1.1 met this path with +1.256 ns. Placing
 ``epoch_q`` in the engine's region instead (trial t13, not kept) left it at
 the region's corner toward the sealer, still driving the sealer's loads,
-and the path failed by 1.046 ns. The late change's cone (the sealer's
-epoch bit, dispatch's issue logic and the engine's load select) has to be
-planned together in the floorplan (design review P10).
+and the path failed by 1.046 ns. Shortening the sealer's strip to
+x = 950 to 1,400 um, above dispatch, with the walker taking the rest (trial
+t14, not kept) gave -1.112 ns and 22,361 edges over capacity. The path runs
+12 ns of logic from the epoch bit through the late change's four gates, which
+each drive a long wire at 0.6 to 0.8 ns, and dispatch's issue logic to the
+engine, so the late change's cone (the sealer's epoch bit, dispatch's issue
+logic and the engine's load select) has to be planned together in the
+floorplan (design review P10).
 
 Not done
 --------
