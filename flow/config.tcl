@@ -167,8 +167,9 @@ set unit_region_share 0.90
 # GLOBAL PLACEMENT
 set place_density 0.60
 set place_padding 1
-# Trials draw other placements with MIE_PLACE_SEED.
-set place_seed [expr {[info exists ::env(MIE_PLACE_SEED)] ? $::env(MIE_PLACE_SEED) : 1}]
+# Trials draw other placements with MIE_PLACE_SEED. Of three draws of the 1.2 floorplan, the third
+# gave the shortest clock tree at global route (3.39 ns against 3.85 and 3.95, runs/r23).
+set place_seed [expr {[info exists ::env(MIE_PLACE_SEED)] ? $::env(MIE_PLACE_SEED) : 3}]
 
 # PLACEMENT REPAIR
 set max_fanout 24
@@ -180,11 +181,6 @@ set repair_design_options {}
 
 # CLOCK TREE
 set clock_max_skew 0.20
-set region_clock_driver sky130_fd_sc_hd__clkbuf_16
-# A region box's clock sinks can be split over drivers of at most this many sinks (0: one driver a
-# box). Over three placement draws, drivers of 600 sinks gave 4.29 ns at global route on average
-# against 4.08 ns for one driver a box (runs/r23).
-set clock_driver_sinks 0
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_*
 # Registers clocked by one copy of a clock gate, and the width plus height in microns that they may
 # span. The crossbar's beat registers behind one gate lie over a millimetre apart, and a copy for 32
