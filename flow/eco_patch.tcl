@@ -5,6 +5,10 @@ load_stage eco_0_base both
 # smaller cells or clock tree changes, so that the count of changed cells stays small.
 set eco_timing_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp}
 set eco_slew_margin 30
+# The late change's gates read the sealer's epoch bit across the floorplan of release 1.2; repaired to
+# zero slack on the placement estimate, that path missed by 0.30 ns once routed, and met by 0.01 ns
+# with a margin of 0.6 ns (r23, trial t15).
+set eco_setup_margin 1.0
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
@@ -542,7 +546,7 @@ repair_limits -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 foreach net $held {
     $net setDoNotTouch 0
 }
-repair_timing -setup {*}$eco_timing_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_timing_options
 repair_hold
 legalize
 save_stage eco_2_repair
