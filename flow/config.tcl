@@ -205,6 +205,8 @@ set hold_margin 0.05
 set route_adjustments {met1 0.60 met2 0.45 met3 0.20 met4 0.15}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+# Slew and capacitance margin, in percent, of the last repair after global route.
+set route_slew_margin 25
 
 # DETAILED ROUTE AND FILL
 set fill_masters {

@@ -30,9 +30,10 @@ check_placement -verbose
 
 # LIMITS AFTER THE LAST ROUTES
 # The second route and the antenna buffers leave some nets over the slew limit (200 pins in trial
-# t11, up to 2.1 ns), so the limits are repaired once more and the changed nets routed again.
+# t11, up to 2.1 ns), so the limits are repaired once more and the changed nets routed again. The
+# margin covers the detailed routes, on which 22 pins of trial t15 still read up to 1.2 ns.
 estimate_parasitics -global_routing
-repair_limits {*}$repair_design_options
+repair_limits {*}$repair_design_options -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/reports/10_congestion.rpt
