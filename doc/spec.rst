@@ -1195,8 +1195,8 @@ crossing, which run on ``hclk``. The two are asynchronous.
   over its flops and the macro clock pins, with insertion of at most 3.5 ns at
   the slow corner, matching the crossbar and DRAM controller it exchanges data
   with. Port budgets count from the mean clock arrival for that reason. From
-  release 1.2 the tree of ``clk`` hangs from drivers in the unit regions
-  (Clock structure), and insertion is held to 3.35 ns at ss as a goal.
+  release 1.2 insertion is held to 3.35 ns at ss as a goal (Clock
+  structure).
 - Clock gates (sdlclkp through ``mie_clock_gate``) serve the key store, the
   line buffers, the engine state and the sealer's log interface. ``scan_en``
   drives every gate's test enable.
@@ -1216,40 +1216,34 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 With the units in their regions the sinks of ``clk`` spread over the whole
-core, up to 2,680 um from the pin at the node cache. Built over all sinks from
-the pin, the tree spent eight levels of long inverter stages on its trunk,
-0.3 to 0.4 ns each at ss, and reached 3.44 ns at the clock tree stage and
-more at global route (trial t3, runs/r23). The plan builds the tree in two
-parts:
+core, up to 2,680 um from the pin at the node cache. ``clk`` stays at the
+middle of the west edge, which is within 1,450 um of the slave, master, key
+store, engine and control and 2,460 to 2,680 um of the node cache. The tree
+builder builds one tree over every sink from the pin, the gate copies of
+release 1.1 (at most 16 registers within 120 um each) on its leaves, within
+the 0.20 ns skew bound, as before.
 
-- Each region box gets a clkbuf_16 at the centre of its clock sinks, which
-  takes every ``clk`` sink in the box: flops, the gate copies of release 1.1
-  (at most 16 registers within 120 um each), the macro clock pins and the
-  spare flops. The tree builder then reaches these 14 drivers from the pin and
-  builds a tree under each, with the gate copies on its leaves, within the
-  0.20 ns skew bound.
-- ``clk`` stays at the middle of the west edge, which is within 1,450 um of
-  the slave, master, key store, engine and control drivers and 2,460 to
-  2,680 um of the node cache's. A buffered trunk of that length costs about 1.2 ns at ss
-  (clkbuf_16 every 400 um, 0.2 ns a stage), a driver 0.3 ns, a tree of three
-  levels under it 0.8 ns and a gate copy 0.4 ns, so the latest sink should
-  see about 2.7 ns, and the balanced tree the same.
+The tree is the least stable part of the layout. Near-identical placements
+gave trees 0.3 to 1.0 ns apart, so each choice below was judged over several
+placement draws or kept only where it was better in every draw (runs/r23):
 
-In trial t7 the tree reaches 3.26 ns at the clock tree stage and 3.79 ns at
-global route. The trunk to the slave's driver takes 1.14 ns over 1,309 um,
-twice the planned rate, and the tree under that driver, over 1,691 sinks,
-takes 1.89 ns and sets the latest arrival, and the tree builder pads every other
-driver to it with slow buffer stages. Drivers for smaller groups of sinks
-(34 by 350 um tile, 57 by count) made the tree longer still. The insertion
-limit of 3.5 ns at ss is not met by this structure yet, and the goal of
-3.35 ns even less. A trunk built by the flow, with the tree builder only
-under the drivers and each branch delayed to end with the latest, balanced
-the drivers within 0.11 ns but reached 5.13 ns: a clkbuf_16 stage of 400 um
-takes 0.36 ns at ss, not 0.2 ns, and the trees under the drivers take 1.5 to
-2.6 ns with their gate copies, not 1.2 ns (runs/r23). The trees under the
-drivers set the insertion, so the next step is to make them shallower (fewer
-levels above the gate copies, and gate copies that drive their registers
-without a tree behind them).
+- Drivers of clkbuf_16 under the tree, one a region box, gave 4.10 ns at
+  global route on average over three draws, against 3.73 ns without them.
+  Smaller driver groups, a trunk built by the flow with the tree builder
+  only under the drivers, other options of the tree builder, placement
+  densities of 0.45 and 0.75 and other gate copy sizes all made the tree
+  longer. A clkbuf_16 stage of 400 um takes 0.36 ns at ss, not the 0.2 ns of
+  the first estimate, and the trees under the drivers took 1.5 to 2.6 ns.
+- Of three placement draws (``place_seed``), the third gives the shortest
+  tree, 3.39 ns at global route, and the flow takes it.
+- Moves of cells after placement wait until the tree is built, because
+  moving ten buffers before it gave another tree, 1.0 ns later.
+
+On the layout of trial t15 the own clock report reads 3.237 ns most and
+3.006 ns mean at ss, skew 0.485 ns (release 1.1: 3.446, 3.215 and 0.631 ns),
+and the sign-off clocks check gives a port skew of 0.151 ns. That meets the
+limit of 3.5 ns and the goal of 3.35 ns, by a draw rather than by a
+structure, so a change before the tree must be judged again over draws.
 
 Timing budgets
 ~~~~~~~~~~~~~~

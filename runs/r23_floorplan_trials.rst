@@ -324,6 +324,49 @@ engine, so the late change's cone (the sealer's epoch bit, dispatch's issue
 logic and the engine's load select) has to be planned together in the
 floorplan (design review P10).
 
+The tree without drivers, over three draws
+------------------------------------------
+
+On the flow of 337a94e (the pin buffer and slew fixes in), three placement
+draws with and without the region drivers, to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion at global route, seeds 1, 2, 3 (ns)
+     - mean
+     - edges over capacity, seeds 1, 2, 3
+   * - one driver a region box
+     - 4.096, 4.494, 3.723
+     - 4.10
+     - 18,566, 19,505, 15,493
+   * - no drivers, over all sinks from the pin
+     - 3.945, 3.851, 3.388
+     - 3.73
+     - 18,746, 20,462, 14,709
+
+Without drivers the tree is shorter in every draw, so the drivers went
+(e3c1009) and the flow takes the third draw. Routed (t15), that layout reads
+3.016 ns in the router's extraction, and with the sign-off parasitics the own
+clock report reads 3.237 ns most and 3.006 ns mean at ss, skew 0.485 ns, in
+both modes; tt and ff pass. The sign-off slack check passes (+0.484 ns setup,
++0.101 ns hold) and its clocks check gives a port skew of 0.151 ns. Its
+electrical check found 22 pins over the 1 ns slew limit at ss (worst
+1.199 ns), so the last repair after global route keeps a 25% margin (t16):
+2 pins stay over, ``m_axi_awburst[1]`` at 1.025 ns and its buffer. The ten
+buffers that drive the constant DRAM burst and size outputs from tie cells
+stood 820 um from their pins. Moved to their pins before the tree (in the
+placement stage), they gave another tree, 4.03 ns routed; moved after it, at
+the start of global route (t17), the tree stays as t16's.
+
+The late change on t15 failed setup by 0.304 ns on the path from the
+sealer's epoch bit through its new gates in dispatch to ``desc``. Its setup
+repair met the path on the placement estimate and left it to the routes;
+with a margin of 0.6 ns it met by 0.010 ns routed, and with 1.0 ns by
+0.233 ns, with 67 cells added, taken over and moved (t16: +0.353 ns,
+71 cells).
+
 Not done
 --------
 
