@@ -578,12 +578,13 @@ was not rebuilt, and its patch was replayed on t7 only.
        the slave's driver takes 1.14 ns over 1,309 um and the tree under it
        1.89 ns, against 0.65 and 1.2 ns in the plan's estimate.
      - serious
-     - Open. Region clock drivers are in (4.24 to 3.79 ns at global route).
-       Splitting the drivers and a trunk built by the flow made the tree
-       longer; shallower trees under the drivers come next (Clock
-       structure).
-     - run r23 (trials v0 to v13, t7 to t10); ``make goal-insertion`` and
-       ``make clock-report`` in ``make signoff``
+     - The drivers went again: over three placement draws the tree without
+       them was shorter in each (3.73 against 4.10 ns at global route on
+       average), and the flow takes the third draw. t15: 3.237 ns at ss by
+       the own clock report. The tree moves by up to 1.0 ns with small
+       changes before it, so the margin rests on a draw (Clock structure).
+     - run r23 (trials v0 to v13, t7 to t17, three draws each way);
+       ``make goal-insertion`` and ``make clock-report`` in ``make signoff``
    * - P2
      - The next step builds the trees only under the drivers, whose subtrees
        take 0.93 to 1.89 ns, at 183 to 2,677 um from the pin. Without
@@ -591,8 +592,8 @@ was not rebuilt, and its patch was replayed on t7 only.
        budget and on key store to engine and slave to dispatch.
      - moderate
      - A trunk built by the flow with each branch delayed to end with the
-       latest balanced the drivers within 0.11 ns, at 5.13 ns. Open: the
-       trees under the drivers are to be made shallower first.
+       latest balanced the drivers within 0.11 ns, at 5.13 ns. The drivers
+       and the trunk are not used (P1).
      - run r23, trial k
    * - P3
      - All three routing goals fail in t7: wire 7.419 m, busiest met4 bin
@@ -651,7 +652,8 @@ was not rebuilt, and its patch was replayed on t7 only.
      - Corrected; runs/r23 records the trials.
      - run r23
 
-P10 was found when the late change was built on trial t12 (runs/r23).
+P10 was found when the late change was built on trial t12 and P11 by the
+sign-off checks of the trials (runs/r23).
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +670,24 @@ P10 was found when the late change was built on trial t12 (runs/r23).
        the t12 base, since the sealer's strip lies about 1,000 um from
        dispatch and the engine (release 1.1: +1.256 ns).
      - serious
-     - Open. The late change's cone is to be planned together: the sealer's
-       epoch bit by dispatch and the engine. Moving ``epoch_q`` alone into
-       the engine's region made the path fail by 1.046 ns.
-     - run r23 (``make eco-final`` on t12 and t13); the late change's
-       sign-off, not yet run
+     - The late change's setup repair aims 1.0 ns past zero on the placement
+       estimate, since it met the path there and missed by 0.30 ns routed on
+       the t15 base. t15: +0.233 ns routed, t16: +0.353 ns, 67 and 71 cells.
+       Moving ``epoch_q`` into the engine's region, or the sealer's strip
+       above dispatch, made the path worse (t13, t14).
+     - run r23 (``make eco-final`` on t12 to t16, router's extraction); the
+       late change's sign-off, not yet run
+   * - P11
+     - The sign-off electrical check on t11 found 106 pins over the 1 ns slew
+       limit at ss, left by the last global route and the antenna buffers,
+       and ``rst_n`` and ``hresetn`` on logic without a buffer, since repair
+       had folded their pin buffer into the one that buffer_ports had placed.
+     - serious
+     - The limits are repaired again after the last routes with a 25% margin,
+       and a buffered test or reset input keeps its buffer. t16: 2 pins over,
+       the buffers of constant outputs 820 um from their pins, now moved to
+       the pins after the tree (t17).
+     - run r23, the sign-off electrical check on t11, t12, t15, t16 and t17
 
 The review found every region large enough (the walker fullest at 41% with
 the buffers of repair, against the target of 0.60), 912 port registers fixed
