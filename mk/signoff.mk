@@ -35,6 +35,9 @@ signoff-run-mie signoff-run-mie_eco: signoff-run-%:
 	@exit $$(cat $(SIGNOFF_OUT)/$*.status)
 
 # STEPS AND SUMMARY
+# A step that fails and has a row of its own in signoff/pending (its name, then the figure and the
+# reason) counts as OPEN, not as a failure; a listed step that passes counts as STALE and fails, so
+# that its row is removed.
 # $(1) is the list of steps, $(2) the folder of the sign-off runs among them and $(3) the settings
 # that each step's make gets. The summary gives each step's result and time, then each run's
 # verdict line and peak memory.
@@ -43,8 +46,11 @@ define run_steps
 	for step in $(1); do \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step $(3); then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-4s %-30s %5d min\n' $$result $$step $$(( ($$(date +%s) - start + 30) / 60 )) >> $(2)/steps.txt; \
+	    listed=$$(grep -c "^$$step[[:space:]]" signoff/pending 2>/dev/null); \
+	    if $(MAKE) --no-print-directory $$step $(3); then \
+	        if [ "$$listed" -gt 0 ]; then result=STALE; failed=$$((failed + 1)); else result=PASS; fi; \
+	    elif [ "$$listed" -gt 0 ]; then result=OPEN; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-30s %5d min\n' $$result $$step $$(( ($$(date +%s) - start + 30) / 60 )) >> $(2)/steps.txt; \
 	done; \
 	for step in $(filter signoff-run-%,$(1)); do \
 	    name=$${step#signoff-run-}; \
