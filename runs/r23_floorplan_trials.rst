@@ -360,6 +360,15 @@ stood 820 um from their pins. Moved to their pins before the tree (in the
 placement stage), they gave another tree, 4.03 ns routed; moved after it, at
 the start of global route (t17), the tree stays as t16's.
 
+On t17 the sign-off electrical check still finds 6 pins over the slew
+limit (worst ``antbuf87962/A`` at 1.107 ns), which the flow's own extraction
+reads under it. A second repair after the antenna buffers (t18) left 13 pins
+over, and a margin of 40% (t19) 14; the worst net there is a clkbuf_16 with
+0.42 pF over 800 um that the flow reads within the limit and the sign-off
+extraction at 1.05 ns, so the flow's parasitics are optimistic on long nets.
+A longest wire of 600 um in the last repair (t20) added 3,483 buffers and
+broke setup by 1.3 ns. None of t18 to t20 is kept.
+
 The late change on t15 failed setup by 0.304 ns on the path from the
 sealer's epoch bit through its new gates in dispatch to ``desc``. Its setup
 repair met the path on the placement estimate and left it to the routes;
