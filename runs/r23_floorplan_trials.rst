@@ -376,6 +376,29 @@ with a margin of 0.6 ns it met by 0.010 ns routed, and with 1.0 ns by
 0.233 ns, with 67 cells added, taken over and moved (t16: +0.353 ns,
 71 cells).
 
+Whole sign-off of the base on t16
+---------------------------------
+
+``make signoff-run-mie`` (the sign-off command on all checks, four jobs) ran
+on t16's layout, the flow of cd2a7ee on the RTL of main, in 64 minutes::
+
+   FAIL  electrical   17 of 19 items passed, 2242 s
+         fail slew/func/ss_100C_1v60: 2 pins over; worst m_axi_awburst[1] 1.025 ns (at most 1), _4781_/X 1.024 ns (at most 1)
+   PASS  rtl          7 of 7 items passed, 3531 s
+   FAIL  record       14 of 18 items passed, 0 s
+         fail setup_slack_ns: 0.51824, recorded as 1.4611 (within 0.256)
+         fail wire_length_um: 7.2713e+06, recorded as 5.8049e+06 (within 1.16e+05)
+   SIGNOFF FAIL mie (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed: DRC, LVS, antennas, the grid and IR drop, power,
+slack (+0.518 ns setup), clocks, equivalence, the gate-level bench, coverage,
+mutants and the rtl check, which now compares every register of the recoded
+walker without a ``[[retimed]]`` entry on a routed layout. The two slew pins
+are the constant output buffer that t17 moves to its pin. The record check
+compares with release 1.1's figures in runs/signoff.csv and fails on the new
+layout's cell area, setup slack, wire and one more excepted endpoint, as it
+must until a recorded run of 1.2 renews the file.
+
 Not done
 --------
 

@@ -175,8 +175,13 @@ Open for 1.2:
 - The late change meets setup only in the router's extraction (+0.353 ns on
   t16); the review found spare flops on leaves of spares only and upsized
   spare flops that the ECO cannot see (P5, P6).
-- No whole sign-off of both revisions and no `make release`; the README's
-  1.2 figures are from trials.
+- One whole sign-off run of the base on trial t16 (`make signoff-run-mie`,
+  64 minutes) passed 28 checks, DRC, LVS, the gate-level bench and the rtl
+  check without `[[retimed]]` among them, and failed electrical (two slew
+  pins, the constant output buffer that t17 moves) and record (the new
+  layout against 1.1's recorded figures). No whole sign-off of the late
+  change, no `make signoff` of both revisions and no `make release`; the
+  other 1.2 figures are from trials.
 
 ### Release 1.1
 
