@@ -687,7 +687,8 @@ sign-off checks of the trials (runs/r23).
        and a buffered test or reset input keeps its buffer. t16: 2 pins over,
        the buffers of constant outputs 820 um from their pins, now moved to
        the pins after the tree (t17).
-     - run r23, the sign-off electrical check on t11, t12, t15, t16 and t17
+     - run r23, the sign-off electrical check on t11, t12, t15 to t19 and in
+       the whole sign-off run of the base on t16; open on t17 with 6 pins
 
 The review found every region large enough (the walker fullest at 41% with
 the buffers of repair, against the target of 0.60), 912 port registers fixed

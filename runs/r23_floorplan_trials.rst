@@ -380,7 +380,8 @@ Whole sign-off of the base on t16
 ---------------------------------
 
 ``make signoff-run-mie`` (the sign-off command on all checks, four jobs) ran
-on t16's layout, the flow of cd2a7ee on the RTL of main, in 64 minutes::
+on t16's layout, the flow of cd2a7ee on the RTL of main, in 64 minutes with
+a peak of 30.2 GiB at 48 minutes (largest process 14.6 GiB)::
 
    FAIL  electrical   17 of 19 items passed, 2242 s
          fail slew/func/ss_100C_1v60: 2 pins over; worst m_axi_awburst[1] 1.025 ns (at most 1), _4781_/X 1.024 ns (at most 1)
