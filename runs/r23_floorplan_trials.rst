@@ -367,7 +367,12 @@ over, and a margin of 40% (t19) 14; the worst net there is a clkbuf_16 with
 0.42 pF over 800 um that the flow reads within the limit and the sign-off
 extraction at 1.05 ns, so the flow's parasitics are optimistic on long nets.
 A longest wire of 600 um in the last repair (t20) added 3,483 buffers and
-broke setup by 1.3 ns. None of t18 to t20 is kept.
+broke setup by 1.3 ns. Scaling the wire capacitance by 1.6 for the last
+repair (t21) added 4,153 buffers, cut the sign-off setup slack to +0.095 ns
+and left 9 pins over, now behind the antenna repair's own load cells
+(``antload221/A`` at 1.141 ns). None of t18 to t21 is kept. The faults sit
+on nets that the antenna repair changes after the last repair of the
+limits.
 
 The late change on t15 failed setup by 0.304 ns on the path from the
 sealer's epoch bit through its new gates in dispatch to ``desc``. Its setup
