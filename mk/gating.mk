@@ -28,20 +28,26 @@ define gating_synth
 	    || { tail -20 $(GATING)/$(1).synth.log; exit 1; }
 endef
 
-# The late change's patch of release 1.0 is applied from that release's own tree.
-gating-proof: $(VIEWS)
-	$(call gating_copy,release,$(GATING_RELEASE),)
-	$(call gating_copy,release_eco,$(GATING_RELEASE),$(GATING_SRC)/release_eco/eco/late_change.patch)
+# The work tree against a release, register by register in both revisions, with scan_en low and free.
+# $(1) is the release's copy, $(2) its commit and $(3) the prefix of the proofs' names. The late
+# change's patch of the release is applied from that release's own tree.
+define release_proofs
+	$(call gating_copy,$(1),$(2),)
+	$(call gating_copy,$(1)_eco,$(2),$(GATING_SRC)/$(1)_eco/eco/late_change.patch)
 	$(call gating_copy,base,,)
 	$(call gating_copy,eco,,eco/late_change.patch)
 	$(call gating_synth,base)
 	$(call gating_synth,eco)
-	$(GATING_PROOF) --name base --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name base_scan_free --golden $(GATING_SRC)/release --synth $(GATING)/base/synth --scan-free \
+	$(GATING_PROOF) --name $(3)base --golden $(GATING_SRC)/$(1) --synth $(GATING)/base/synth --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name $(3)base_scan_free --golden $(GATING_SRC)/$(1) --synth $(GATING)/base/synth --scan-free \
 	    --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name eco --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name eco_scan_free --golden $(GATING_SRC)/release_eco --synth $(GATING)/eco/synth --scan-free \
+	$(GATING_PROOF) --name $(3)eco --golden $(GATING_SRC)/$(1)_eco --synth $(GATING)/eco/synth --rename $(GATING_RENAMED)
+	$(GATING_PROOF) --name $(3)eco_scan_free --golden $(GATING_SRC)/$(1)_eco --synth $(GATING)/eco/synth --scan-free \
 	    --rename $(GATING_RENAMED)
+endef
+
+gating-proof: $(VIEWS)
+	$(call release_proofs,release,$(GATING_RELEASE),)
 
 # The walker with last_node gated on found alone, and the master with each write slot gated on any
 # accepted write, must fail at those registers. A master register that also loads on scan_en must pass
@@ -80,20 +86,7 @@ gating-proof-fails: $(VIEWS)
 RECODE_RELEASE := 866ae76
 
 recode-proof: $(VIEWS)
-	$(call gating_copy,recode_release,$(RECODE_RELEASE),)
-	$(call gating_copy,recode_release_eco,$(RECODE_RELEASE),$(GATING_SRC)/recode_release_eco/eco/late_change.patch)
-	$(call gating_copy,base,,)
-	$(call gating_copy,eco,,eco/late_change.patch)
-	$(call gating_synth,base)
-	$(call gating_synth,eco)
-	$(GATING_PROOF) --name recode_base --golden $(GATING_SRC)/recode_release --synth $(GATING)/base/synth \
-	    --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name recode_base_scan_free --golden $(GATING_SRC)/recode_release --synth $(GATING)/base/synth \
-	    --scan-free --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name recode_eco --golden $(GATING_SRC)/recode_release_eco --synth $(GATING)/eco/synth \
-	    --rename $(GATING_RENAMED)
-	$(GATING_PROOF) --name recode_eco_scan_free --golden $(GATING_SRC)/recode_release_eco --synth $(GATING)/eco/synth \
-	    --scan-free --rename $(GATING_RENAMED)
+	$(call release_proofs,recode_release,$(RECODE_RELEASE),recode_)
 
 # With the two entries' gate enables swapped, entry 0 holds the block that entry 1 should hold, and a
 # write's refusal must differ from release 1.1 at the counter unit's access kind or at the entries.
