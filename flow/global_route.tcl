@@ -11,7 +11,6 @@ source [file join [file dirname [info script]] port_registers.tcl]
 # A buffer that drives an output port from a tie cell is moved to the pin, since placement drew those
 # of the DRAM port's burst and size fields 820 um from their pins, over the slew limit (trial t16).
 # This waits until the tree is built: moved before it, the ten cells gave another tree, 1.0 ns later.
-set core [[block] getCoreArea]
 foreach bterm [[block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
     set driver [net_driver $net]
@@ -20,10 +19,7 @@ foreach bterm [[block] getBTerms] {
     if {![pass_through [$buffer getMaster]]} continue
     set source [net_driver [[lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]]
     if {$source eq "NULL" || ![string match *__conb_* [[[$source getInst] getMaster] getName]]} continue
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 10.0])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[inside_core [pin_centre $bterm] [dbu 10.0]]
     puts "constant output [$bterm getName]: [$buffer getName] at its pin"
 }
 detailed_placement

@@ -11,7 +11,7 @@ buffer_ports
 # PIN BUFFERS OF THE TEST AND RESET INPUTS
 # Scan enable, test mode and the resets drive their whole load from one buffer at the pin, so that
 # the tree that repair builds under it starts at the pin.
-set core [[block] getCoreArea]
+source [file join [file dirname [info script]] port_registers.tcl]
 foreach port $port_tree_inputs {
     set bterm [[block] findBTerm $port]
     set net [$bterm getNet]
@@ -30,10 +30,7 @@ foreach port $port_tree_inputs {
         $iterm disconnect
         $iterm connect $tree
     }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 10.0])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[inside_core [pin_centre $bterm] [dbu 10.0]]
     $buffer setPlacementStatus PLACED
     puts "pin buffer of $port for [llength $loads] loads"
 }

@@ -106,6 +106,19 @@ proc output_register {net} {
     return NULL
 }
 
+# A pin's centre, and a point moved inside the core with room for a cell of the given width.
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside_core {point width} {
+    set core [[block] getCoreArea]
+    lassign $point x y
+    return [list [expr {min(max($x, [$core xMin] + [dbu 5.0]), [$core xMax] - $width)}] \
+        [expr {min(max($y, [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]]
+}
+
 # Each port's registers with the pin's centre, in pin order along the edge.
 proc port_registers {} {
     set clock_ports {}
@@ -118,8 +131,7 @@ proc port_registers {} {
     foreach bterm [[block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
-        set box [$bterm getBBox]
-        set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set pin [pin_centre $bterm]
         if {[$bterm getIoType] eq "INPUT"} {
             set registers [input_registers $net]
         } else {

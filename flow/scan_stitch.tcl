@@ -1,25 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_spares
 
+source [file join [file dirname [info script]] port_registers.tcl]
 set scan_masters [dict values [dict create {*}$scan_map]]
 
 # CLOCK DOMAINS
 # A register belongs to the port at the root of its clock net, through clock gates and buffers.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 proc clock_root {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
-        set driver [driver_of $net]
+        set driver [net_driver $net]
         if {$driver eq "NULL"} {
             return ""
         }
@@ -48,7 +40,7 @@ proc first_stage {inst domain} {
             return 1
         }
     }
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
         return 1
     }
@@ -77,13 +69,12 @@ foreach inst [[block] getInsts] {
 # its scan output, so that both port registers sit by their pins. The last register needs a reset,
 # so that the scan output is known after reset, and is no first synchronizer stage. A register
 # that stands farther than the reach is moved next to the pin; detailed placement makes it legal.
-proc pin_centre {name} {
+proc port_centre {name} {
     set bterm [[block] findBTerm $name]
     if {$bterm eq "NULL"} {
         stop_flow "no port $name"
     }
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [pin_centre $bterm]
 }
 
 proc reach {inst point} {
@@ -92,7 +83,6 @@ proc reach {inst point} {
 }
 
 # Port registers stay at their own pins.
-source [file join [file dirname [info script]] port_registers.tcl]
 set ::port_flops [dict create]
 foreach pair [port_registers] {
     dict set ::port_flops [[lindex $pair 0] getName] 1
@@ -111,11 +101,8 @@ proc chain_end {members point domain last} {
         stop_flow "no register of $domain can end a chain"
     }
     if {[reach $best $point] > [dbu $::port_register_reach]} {
-        set core [[block] getCoreArea]
-        set x [expr {min(max([lindex $point 0], [$core xMin] + [dbu 5.0]), [$core xMax] - [dbu 25.0])}]
-        set y [expr {min(max([lindex $point 1], [$core yMin] + [dbu 5.0]), [$core yMax] - [dbu 5.0])}]
         puts [format "scan register %s moved %.0f um to its pin" [$best getName] [microns [reach $best $point]]]
-        $best setLocation $x $y
+        $best setLocation {*}[inside_core $point [dbu 25.0]]
     }
     return $best
 }
@@ -124,9 +111,9 @@ set ends [dict create]
 dict for {domain chain_numbers} $scan_chains {
     set members [dict get $registers $domain]
     foreach number $chain_numbers {
-        set head [chain_end $members [pin_centre ${scan_inputs}\[$number\]] $domain 0]
+        set head [chain_end $members [port_centre ${scan_inputs}\[$number\]] $domain 0]
         set members [lsearch -all -inline -not -exact $members $head]
-        set tail [chain_end $members [pin_centre ${scan_outputs}\[$number\]] $domain 1]
+        set tail [chain_end $members [port_centre ${scan_outputs}\[$number\]] $domain 1]
         set members [lsearch -all -inline -not -exact $members $tail]
         dict set ends $number [list $head $tail]
     }
