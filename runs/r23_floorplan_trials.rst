@@ -396,7 +396,9 @@ a peak of 30.2 GiB at 48 minutes (largest process 14.6 GiB)::
          fail wire_length_um: 7.2713e+06, recorded as 5.8049e+06 (within 1.16e+05)
    SIGNOFF FAIL mie (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-Every other check passed: DRC, LVS, antennas, the grid and IR drop, power,
+Its figures: setup +0.518 ns, hold +0.100 ns, port skew 0.145 ns, power
+91.39 mW (estimate), wire 7.271 m, cell area 956,053 um2. Every other check
+passed: DRC, LVS, antennas, the grid and IR drop, power,
 slack (+0.518 ns setup), clocks, equivalence, the gate-level bench, coverage,
 mutants and the rtl check, which now compares every register of the recoded
 walker without a ``[[retimed]]`` entry on a routed layout. The two slew pins

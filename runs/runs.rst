@@ -264,13 +264,13 @@ the flow reaches the stage that measures them.
      - not run
      - not run
    * - :doc:`r23_floorplan_trials`
-     - 16d1d1d (t12)
-     - trials of the 1.2 floorplan to the routed layout; slack, clocks and electrical checks of the sign-off command on t11 and t12
-     - +1.232 (t12, sign-off)
+     - cd2a7ee (t16)
+     - trials of the 1.2 floorplan to the routed layout; a whole sign-off run of the base on t16, FAIL on electrical (two slew pins) and record, 28 checks passed
+     - +0.518 (t16, sign-off)
      - 0
-     - +0.089
-     - none; 18,566 gcell edges over the adjusted capacity
+     - +0.100
+     - none; 14,852 gcell edges over the adjusted capacity
      - 0
-     - 66,838
+     - 66,789
      - 3109.6 x 2075.4
      - 46.2%
