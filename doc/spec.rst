@@ -1066,7 +1066,9 @@ the flash pins for the flash port. The counter unit and the node cache lie betwe
 macros of the two rows, whose pins face each other 1,240 um apart, so the
 cache registers reach each macro over about 620 um whatever the
 arrangement. ``make unit-picture`` draws the layout with each unit in its own
-colour.
+colour (trial t16):
+
+.. image:: ../runs/units_t16.png
 
 Port registers
 ~~~~~~~~~~~~~~

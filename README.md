@@ -115,6 +115,9 @@ routing fixes since (ebfad43), beside release 1.1's from r20.
 | Late change: cells, setup | 300, slack >= 0 | 71, +0.353 ns in the router's extraction (t16) | 54, +1.256 ns (sign-off) |
 | Routing DRC (router) | clean | 0 | 0 |
 
+The units of trial t16 in their regions (`make unit-picture`):
+![units of trial t16](runs/units_t16.png)
+
 ## Status
 
 Main carries the work of release 1.2, which is open; release 1.1 stays the
