@@ -4,3 +4,7 @@ set repair_design_options {-case_ports}
 if {[info exists eco_timing_options]} {
     lappend eco_timing_options -few_cells
 }
+# So does the setup repair on the routed layout.
+if {[info exists routed_timing_options]} {
+    lappend routed_timing_options -few_cells
+}
