@@ -73,7 +73,7 @@ synth: $(BUILD)/synth/$(TOP).v
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and saves its own.
 STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_global_place 6_spares 7_scan_stitch 8_place \
-          9_cts 10_global_route 11_detail_route
+          9_cts 10_global_route 11_detail_route 12_route_repair
 SCRIPT_1_floorplan := flow/floorplan.tcl
 SCRIPT_2_taps := flow/taps.tcl
 SCRIPT_3_pdn := flow/pdn.tcl
@@ -85,6 +85,7 @@ SCRIPT_8_place := flow/place.tcl flow/report_loops.tcl
 SCRIPT_9_cts := flow/cts.tcl flow/report_loops.tcl
 SCRIPT_10_global_route := flow/global_route.tcl flow/report_loops.tcl
 SCRIPT_11_detail_route := flow/detail_route.tcl flow/report_loops.tcl
+SCRIPT_12_route_repair := flow/route_repair.tcl flow/report_loops.tcl
 PREVIOUS_1_floorplan := $(BUILD)/synth/inputs.sum
 PREVIOUS_2_taps := $(BUILD)/1_floorplan.sum
 PREVIOUS_3_pdn := $(BUILD)/2_taps.sum
@@ -96,6 +97,7 @@ PREVIOUS_8_place := $(BUILD)/7_scan_stitch.sum
 PREVIOUS_9_cts := $(BUILD)/8_place.sum
 PREVIOUS_10_global_route := $(BUILD)/9_cts.sum
 PREVIOUS_11_detail_route := $(BUILD)/10_global_route.sum
+PREVIOUS_12_route_repair := $(BUILD)/11_detail_route.sum
 DATABASE_2_taps := $(BUILD)/1_floorplan.odb
 DATABASE_3_pdn := $(BUILD)/2_taps.odb
 DATABASE_4_scan_swap := $(BUILD)/3_pdn.odb
@@ -106,6 +108,7 @@ DATABASE_8_place := $(BUILD)/7_scan_stitch.odb
 DATABASE_9_cts := $(BUILD)/8_place.odb
 DATABASE_10_global_route := $(BUILD)/9_cts.odb
 DATABASE_11_detail_route := $(BUILD)/10_global_route.odb
+DATABASE_12_route_repair := $(BUILD)/11_detail_route.odb
 
 define stage_rules
 $(BUILD)/$(1).sum: FORCE $(PREVIOUS_$(1))
@@ -127,7 +130,7 @@ scan_stitch: $(BUILD)/7_scan_stitch.odb
 place: $(BUILD)/8_place.odb image
 cts: $(BUILD)/9_cts.odb
 global_route: $(BUILD)/10_global_route.odb
-route: $(BUILD)/11_detail_route.odb
+route: $(BUILD)/12_route_repair.odb
 
 # PICTURE
 $(BUILD)/reports/8_place.png: $(BUILD)/8_place.odb flow/image.tcl
@@ -143,11 +146,11 @@ FINAL_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_
 FINAL_LAYOUTS := $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                  $(foreach sram,$(SRAMS),$(PDK_REF)/sky130_sram_macros/gds/$(sram).gds)
 
-$(BUILD)/final.def: $(BUILD)/11_detail_route.odb
-	cp $(BUILD)/11_detail_route.def $@
+$(BUILD)/final.def: $(BUILD)/12_route_repair.odb
+	cp $(BUILD)/12_route_repair.def $@
 
-$(BUILD)/final.v: $(BUILD)/11_detail_route.odb
-	cp $(BUILD)/11_detail_route.v $@
+$(BUILD)/final.v: $(BUILD)/12_route_repair.odb
+	cp $(BUILD)/12_route_repair.v $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM)/sky130hd.lyt \

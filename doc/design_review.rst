@@ -675,8 +675,10 @@ sign-off checks of the trials (runs/r23).
        the t15 base. t15: +0.233 ns routed, t16: +0.353 ns, 67 and 71 cells.
        Moving ``epoch_q`` into the engine's region, or the sealer's strip
        above dispatch, made the path worse (t13, t14).
-     - run r23 (``make eco-final`` on t12 to t16, router's extraction); the
-       late change's sign-off, not yet run
+     - run r23 (``make eco-final`` on t12 to t16, router's extraction). On
+       the t22 base the late change read -0.239 ns in the kit's extraction
+       after its routes, and the stage after its detailed route repairs
+       setup where it fails: +0.215 ns in that extraction
    * - P11
      - The sign-off electrical check on t11 found 106 pins over the 1 ns slew
        limit at ss, left by the last global route and the antenna buffers,
@@ -686,9 +688,12 @@ sign-off checks of the trials (runs/r23).
      - The limits are repaired again after the last routes with a 25% margin,
        and a buffered test or reset input keeps its buffer. t16: 2 pins over,
        the buffers of constant outputs 820 um from their pins, now moved to
-       the pins after the tree (t17).
-     - run r23, the sign-off electrical check on t11, t12, t15 to t19 and in
-       the whole sign-off run of the base on t16; open on t17 with 6 pins
+       the pins after the tree (t17). t17 still had 6 pins over, which the
+       flow's own extraction read under the limit, so a last stage repairs
+       the routed layout on the kit's extraction rules and cut resistances
+       (t22: none over).
+     - run r23, the sign-off electrical check on t11, t12, t15 to t19, t21
+       and t22 and in the whole sign-off run of the base on t16
 
 The review found every region large enough (the walker fullest at 41% with
 the buffers of repair, against the target of 0.60), 912 port registers fixed

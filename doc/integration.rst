@@ -444,7 +444,7 @@ change, which ``make eco-final`` builds on the base's routed database:
 
    make views check-views
    make eco-final
-   make views check-views VIEWS_REV=eco VIEWS_DB=build/mie_eco/eco_4_detail_route.odb
+   make views check-views VIEWS_REV=eco VIEWS_DB=build/mie_eco/eco_5_route_repair.odb
 
 ``make handoff-base`` and ``make handoff-eco`` run the same steps, and ``make
 signoff`` runs both. The views land in ``build/mie/handoff/base`` or

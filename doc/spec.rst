@@ -1177,6 +1177,20 @@ grid over each unit's largest box (flow/spares.tcl):
 
 The late change's two islands at dispatch and engine 0 stay as they are.
 
+Repair on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs up to global route read the platform's estimates, which miss what
+the detailed routes and the antenna diodes add on long nets. A last stage
+after detailed routing reads the routed layout as the sign-off does, with the
+kit's OpenRCX rules (worst case at ss, best case at ff) and the cut
+resistances of its nominal technology LEF, and repairs the limits with a 15%
+margin, and setup where it fails, to 0.2 ns, by sizing and buffering on the
+failing paths alone. Only new and resized cells move, only their nets are
+routed again, antennas are checked and repaired after, and the stage runs at
+most two rounds. The clock tree and the other routes stay as they are. The
+late change gets the same stage after its own detailed route.
+
 Power
 ~~~~~
 

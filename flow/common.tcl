@@ -62,6 +62,26 @@ proc load_stage {stage {corners single}} {
     set_dont_use [get_lib_cells */sky130_fd_sc_hd__and2_0]
 }
 
+# The platform's technology LEF gives the cut layers no resistance, and its estimate table gives via3
+# the value of via4 and via4 that of the redistribution contact. Before extraction each cut layer
+# takes the value of the kit's nominal technology LEF.
+proc set_cut_resistances {} {
+    set technology [open $::nominal_tech_lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $technology] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            puts "via resistance $layer $ohms"
+        }
+    }
+    close $technology
+}
+
 proc save_stage {stage} {
     write_db $::build/$stage.odb
 }

@@ -208,6 +208,21 @@ set antenna_margin 30
 # Slew and capacitance margin, in percent, of the last repair after global route.
 set route_slew_margin 25
 
+# ROUTE REPAIR
+# The routed layout is read with the kit's OpenRCX rules, the worst-case ones at ss and the best-case
+# ones at ff, and with the cut resistances of the kit's nominal technology LEF.
+set extraction_rules [list \
+    ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set nominal_tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+# Slew and capacitance margin, in percent, of the repair on the routed layout.
+set routed_slew_margin 15
+# Setup is repaired there only when it fails, to this margin in ns, with no pin swaps, clones,
+# removed buffers or smaller cells. The late change on trial t17 read -0.239 ns in the kit's
+# extraction after its own routes (runs/r23).
+set routed_setup_margin 0.2
+set routed_timing_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp}
+
 # DETAILED ROUTE AND FILL
 set fill_masters {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4

@@ -89,14 +89,14 @@ $(ECO_BUILD)/views/%: $(BUILD)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_BUILD)/eco_0_base.odb: $(BUILD)/11_detail_route.odb
+$(ECO_BUILD)/eco_0_base.odb: $(BUILD)/12_route_repair.odb
 	@mkdir -p $(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	ln -sf $(abspath $<) $@
 
-$(ECO_BUILD)/patch.tcl: $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(BUILD)/11_detail_route.odb scripts/eco_netlist.py
+$(ECO_BUILD)/patch.tcl: $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(BUILD)/12_route_repair.odb scripts/eco_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) patch --base $(ECO_BASE_NETLIST) \
-	    --revised $(ECO_NETLIST) --layout $(BUILD)/11_detail_route.v --out $@ --report $(ECO_BUILD)/patch.txt \
+	    --revised $(ECO_NETLIST) --layout $(BUILD)/12_route_repair.v --out $@ --report $(ECO_BUILD)/patch.txt \
 	    > $(ECO_BUILD)/patch.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	@grep -E '^(changed|registers|substituted|rewired|new gates)' $(ECO_BUILD)/patch.txt
@@ -110,14 +110,20 @@ $(ECO_BUILD)/eco_4_detail_route.odb: $(ECO_BUILD)/eco_3_global_route.odb flow/ec
 	$(call ECO_STAGE,flow/eco_route.tcl,eco_route) > /dev/null || { tail -30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco_4_detail_route_summary.txt
 
-eco-layout: $(ECO_BUILD)/eco_4_detail_route.odb
+# The routed late change gets the base's repair on the routed layout.
+$(ECO_BUILD)/eco_5_route_repair.odb: $(ECO_BUILD)/eco_4_detail_route.odb flow/route_repair.tcl flow/report_loops.tcl
+	REPAIR_FROM=eco_4_detail_route REPAIR_TO=eco_5_route_repair $(call ECO_STAGE,flow/route_repair.tcl,eco_route_repair) \
+	    > /dev/null || { tail -30 $(ECO_BUILD)/logs/eco_route_repair.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_5_route_repair_summary.txt
+
+eco-layout: $(ECO_BUILD)/eco_5_route_repair.odb
 
 # ECO FINAL VIEWS
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_4_detail_route.odb
-	cp $(ECO_BUILD)/eco_4_detail_route.def $@
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_5_route_repair.odb
+	cp $(ECO_BUILD)/eco_5_route_repair.def $@
 
-$(ECO_BUILD)/final.v: $(ECO_BUILD)/eco_4_detail_route.odb
-	cp $(ECO_BUILD)/eco_4_detail_route.v $@
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/eco_5_route_repair.odb
+	cp $(ECO_BUILD)/eco_5_route_repair.v $@
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM)/sky130hd.lyt \
@@ -134,7 +140,7 @@ eco-final: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/reports/fina
 # ECO CHECKS
 # The count compares the ECO layout with the base layout it started from.
 eco-count: $(ECO_BUILD)/final.def
-	$(PYTHON) scripts/eco_count.py --base $(BUILD)/11_detail_route.def --eco $(ECO_BUILD)/final.def \
+	$(PYTHON) scripts/eco_count.py --base $(BUILD)/12_route_repair.def --eco $(ECO_BUILD)/final.def \
 	    --out $(ECO_BUILD)/reports/eco_count.txt > $(ECO_BUILD)/reports/eco_count.log \
 	    || { tail -4 $(ECO_BUILD)/reports/eco_count.log; exit 1; }
 	@tail -4 $(ECO_BUILD)/reports/eco_count.log
@@ -150,11 +156,11 @@ eco-count-fails:
 # flop, which has no free-running leaf left. It runs in a folder of its own beside the ECO build.
 ECO_GATED_LEAF ?= $(ECO_BUILD)_gated_leaf
 
-eco-gated-leaf-fails: $(ECO_BUILD)/patch.tcl $(BUILD)/11_detail_route.odb $(VIEWS)
+eco-gated-leaf-fails: $(ECO_BUILD)/patch.tcl $(BUILD)/12_route_repair.odb $(VIEWS)
 	rm -rf $(ECO_GATED_LEAF)
 	mkdir -p $(ECO_GATED_LEAF)/views $(ECO_GATED_LEAF)/logs $(ECO_GATED_LEAF)/reports
 	cp $(VIEWS) $(ECO_GATED_LEAF)/views/
-	ln -s $(abspath $(BUILD)/11_detail_route.odb) $(ECO_GATED_LEAF)/eco_0_base.odb
+	ln -s $(abspath $(BUILD)/12_route_repair.odb) $(ECO_GATED_LEAF)/eco_0_base.odb
 	cat $(ECO_BUILD)/patch.tcl tests/cases/eco_clock_root_gated.tcl > $(ECO_GATED_LEAF)/patch.tcl
 	! $(call ECO_STAGE,flow/eco_patch.tcl,eco_patch,$(ECO_GATED_LEAF)) > /dev/null
 	grep -E '^ERROR: ECO register g_engine\[0\]\.u_engine\.nb_epoch_q[^ ]*: (no free-running leaf of g_engine\[0\]|clock leaf [^ ]* is behind a clock gate)$$' \
@@ -167,7 +173,7 @@ eco-netlist-check: $(ECO_BUILD)/final.v $(ECO_NETLIST)
 
 # The base layout is not the revised design and must fail.
 eco-netlist-check-fails: $(ECO_NETLIST)
-	! $(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(BUILD)/11_detail_route.v \
+	! $(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(BUILD)/12_route_repair.v \
 	    --revised $(ECO_NETLIST) > $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
 	grep -q 'small_epoch D: missing' $(ECO_BUILD)/reports/eco_netlist_check_fails.txt
 
@@ -226,11 +232,11 @@ eco-check-floorplan: $(ECO_BUILD)/final.def
 	    --only layers --only macros --only keepouts --only pins --only chains
 
 # Loop slack of the routed base and ECO layouts, both from extracted parasitics.
-eco-loops: $(ECO_BUILD)/eco_4_detail_route.odb
+eco-loops: $(ECO_BUILD)/eco_5_route_repair.odb
 	@printf '%-22s %10s %10s\n' loop base eco
 	@awk 'NR == FNR { for (i = 1; i <= NF; i++) if ($$i == "slack") base[$$1] = $$(i + 1); next } \
 	      { for (i = 1; i <= NF; i++) if ($$i == "slack") printf "%-22s %10s %10s\n", $$1, base[$$1], $$(i + 1) }' \
-	    $(BUILD)/reports/11_detail_route_loops.txt $(ECO_BUILD)/reports/eco_4_detail_route_loops.txt
+	    $(BUILD)/reports/12_route_repair_loops.txt $(ECO_BUILD)/reports/eco_5_route_repair_loops.txt
 
 # ECO SIGN-OFF
 # ECO_SIGNOFF_OUT is where the ECO's sign-off run writes (mk/signoff.mk runs it). eco-signoff runs it

@@ -87,7 +87,7 @@ check-floorplan-final: final
 	    --only layers --only macros --only keepouts --only pins --only chains
 
 # HAND-OFF VIEWS OF BOTH REVISIONS
-ECO_VIEWS := VIEWS_REV=eco VIEWS_DB=$(ECO_BUILD)/eco_4_detail_route.odb
+ECO_VIEWS := VIEWS_REV=eco VIEWS_DB=$(ECO_BUILD)/eco_5_route_repair.odb
 
 handoff-base: final
 	$(MAKE) --no-print-directory views check-views

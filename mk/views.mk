@@ -3,7 +3,7 @@
 # build's routed database; the late change names its own, for example
 #   make views VIEWS_REV=eco VIEWS_DB=build/mie_eco/final.odb VIEWS_GDS=build/mie_eco/final.gds
 VIEWS_REV ?= base
-VIEWS_DB ?= $(BUILD)/11_detail_route.odb
+VIEWS_DB ?= $(BUILD)/12_route_repair.odb
 VIEWS_GDS ?= $(dir $(VIEWS_DB))final.gds
 VIEWS_OUT ?= $(BUILD)/handoff/$(VIEWS_REV)
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -374,6 +374,46 @@ and left 9 pins over, now behind the antenna repair's own load cells
 on nets that the antenna repair changes after the last repair of the
 limits.
 
+Repair on the routed layout (t22)
+---------------------------------
+
+The flow's repairs all read the platform's estimates, and the sign-off reads
+the routed layout with the kit's OpenRCX rules and cut resistances. A new
+stage after detailed routing (flow/route_repair.tcl, t22 on t17's routed
+database) extracts the layout in the same way, the worst-case rules at ss and
+the best-case ones at ff, with the cut resistances of the kit's nominal
+technology LEF, repairs the limits with a 15% margin, legalizes only the new
+and resized cells and routes only their nets again, then checks the antennas
+and extracts once more, for at most two rounds. The platform's own estimate
+table gives via3 the resistance of via4 (0.38 ohm for 3.41) and via4 that of
+the redistribution contact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - slew misses read by the stage's extraction
+     - cells changed
+     - nets routed again
+   * - 1
+     - 13
+     - 116 (68 added)
+     - 175
+   * - 2
+     - 6
+     - 4 (1 added)
+     - 10
+   * - 3
+     - 0
+     - none
+     - none
+
+The stage took 90 s on eight threads. DRC markers and antenna nets stay at
+zero, and the clock tree is t17's. ``signoff run --only electrical,slack`` on
+t22 passes both checks: no pin over the slew limit, setup +0.524 ns, hold
++0.095 ns (t17: 6 pins over, worst 1.107 ns). The late change gets the same
+stage after its own detailed route.
+
 The late change on t15 failed setup by 0.304 ns on the path from the
 sealer's epoch bit through its new gates in dispatch to ``desc``. Its setup
 repair met the path on the placement estimate and left it to the routes;

@@ -353,7 +353,7 @@ Other targets:
   one after the other, on the build of `make signoff` (111 minutes for
   release 1.0.1 in r12, 142 minutes for 1.1 in r21).
 - `make views check-views` (and with `VIEWS_REV=eco
-  VIEWS_DB=build/mie_eco/eco_4_detail_route.odb` for the ECO) write and read
+  VIEWS_DB=build/mie_eco/eco_5_route_repair.odb` for the ECO) write and read
   back the GDS, LEF, Liberty at three corners, netlists, SPEF and
   standalone SDC, and compare the timing model with the routed block at
   every port; `make check-views-fails` shows the check failing on six
