@@ -1,5 +1,7 @@
 # LAYOUT REPORTS
-.PHONY: unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails gating-checks gating-checks-fails
+UNIT_DISTANCES_OUT ?= $(CHECKS)/unit_distances.txt
+
+.PHONY: unit-distances unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails gating-checks gating-checks-fails
 
 # Cells, registers and area by unit, at synthesis and after placement repair.
 unit-sizes:
@@ -40,6 +42,10 @@ power-by-unit:
 	$(PYTHON) scripts/power_by_unit.py --power $(POWER_RUN)/power/instances.tsv --netlist $(POWER_NETLIST) \
 	    --lef $(POWER_LEFS) > $(POWER_OUT)/power_by_unit.txt
 	@cat $(POWER_OUT)/power_by_unit.txt
+
+# Distances from each unit's cells to what they read, on the final layout (a table with no bound).
+unit-distances:
+	$(PYTHON) scripts/unit_distances.py $(FINAL_DEF) --out $(UNIT_DISTANCES_OUT)
 
 # A power table with a non-numeric field on its fifth line must be refused.
 power-by-unit-fails:
