@@ -621,14 +621,18 @@ was not rebuilt, and its patch was replayed on t7 only.
      - Open. The dispatch island is to be centred on dispatch's
        free-running flops, or spare flops put on the nearest unit register's
        leaf before the tree.
-     - the late change's rebuild and its frozen table (``make eco-final``),
-       not yet run
+     - the late change's rebuild on the 1.2 base (``make eco-final``, r24):
+       ``small_epoch`` takes ``spare_dispatch_28``, whose leaf also clocks a
+       dispatch register, so no flop moves and the sign-off frozen check
+       passes; the leaves of spares only were not counted again, so the
+       weakness stays open for other changes
    * - P6
      - Repair upsized six spare flops to sdfrtp_2, which the ECO, searching
        for sdfrtp_1, does not see.
      - minor
      - Open. The ECO is to take any sdfrtp.
-     - the late change's rebuild, not yet run
+     - the late change's rebuild on the 1.2 base (r24) found sdfrtp_1 spares
+       in both islands; 5 of the 58 spare flops of that base are sdfrtp_2
    * - P7
      - Macro clock pins hung from other units' drivers (L0 on the slave's,
        D0 on the sealer's); the walker's second box held only D2's clock pin.

@@ -511,7 +511,8 @@ def check_chains(design, masters, settings, summary_path, findings):
     async_inputs = words(settings["async_inputs"])
     def buffered(net, inverted=False, depth=0):
         """The net and the nets of the same polarity behind the buffers, delay cells and inverters
-        that it drives. Repair puts buffers between the two inverters of a pair too."""
+        that it drives. Repair puts buffers between the two inverters of a pair too, and bufbuf
+        cells (two stages in one cell) on long nets, such as the end of chain 0 in r24."""
         found = [] if inverted else [net]
         if depth > 64:
             return found
@@ -519,7 +520,7 @@ def check_chains(design, masters, settings, summary_path, findings):
             master = design["components"].get(component, {}).get("master", "")
             if pin != "A":
                 continue
-            if re.search(r"__((clk)?buf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) \
+            if re.search(r"__((clk)?buf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) \
                     and (component, "X") in pin_net:
                 found += buffered(pin_net[(component, "X")], inverted, depth + 1)
             elif re.search(r"__(clk)?inv_\d+$", master) and (component, "Y") in pin_net:
