@@ -170,4 +170,5 @@ views-fails-unmatched: views
 	! $(call views_check_slow,$(VIEWS_FAILS)/unmatched,--only sdc)
 	grep '^FAIL sdc func_$(VIEWS_SLOW)_read 1 warnings' $(VIEWS_FAILS)/unmatched/check/check_views.txt
 
-check-views-fails: views-fails-good $(addprefix views-fails-,$(VIEWS_FAILS_CASES))
+# The views as built go last, so that every spoiled case has run when they fail.
+check-views-fails: $(addprefix views-fails-,$(VIEWS_FAILS_CASES)) views-fails-good
