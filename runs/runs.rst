@@ -274,3 +274,14 @@ the flow reaches the stage that measures them.
      - 66,789
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r24_signoff_12_first`
+     - 478f4f6
+     - make signoff of 1.2, stopped after the base: SIGNOFF PASS (29 checks), own checks pass but the floorplan check's chain walk (a fault of the check); the views of the same layout fail one model arc
+     - +0.524
+     - 0
+     - +0.095
+     - none; 14,737 gcell edges over the adjusted capacity
+     - 0
+     - 76,355
+     - 3109.6 x 2075.4
+     - 46.2%
