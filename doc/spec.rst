@@ -1066,9 +1066,10 @@ the flash pins for the flash port. The counter unit and the node cache lie betwe
 macros of the two rows, whose pins face each other 1,240 um apart, so the
 cache registers reach each macro over about 620 um whatever the
 arrangement. ``make unit-picture`` draws the layout with each unit in its own
-colour (trial t16):
+colour over its region boxes, the macros named (the 1.2 base as routed in
+runs/r26, drawn from its final DEF):
 
-.. image:: ../runs/units_t16.png
+.. image:: units.png
 
 Port registers
 ~~~~~~~~~~~~~~

@@ -285,3 +285,14 @@ the flow reaches the stage that measures them.
      - 76,355
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r26_signoff_12`
+     - 36123a1
+     - make signoff of 1.2, both revisions: SIGNOFF PASS (29 and 30 checks), every own check passes but the hand-off views (open, one pessimistic model arc) and the congestion, met4 and wire goals (open)
+     - +0.524 / +0.485
+     - 0
+     - +0.095 / +0.095
+     - none; 14,737 gcell edges over the adjusted capacity
+     - 0
+     - 76,355 / 76,403
+     - 3109.6 x 2075.4
+     - 46.2%

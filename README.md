@@ -26,165 +26,153 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 
 ## Targets and results
 
-Release 1.1 is the design of release 1.0.1 with the registers that hold their
-value most cycles behind clock gates, signed off again for both revisions
-with the power limit of 108 mW (`signoff/mie_power.limits.toml`, included by
-both configurations). It is declared at 866ae76. Its figures come from
-r20, `make signoff SIGNOFF_FLAGS=--record` of 866ae76 in a clean clone with
-an empty build folder, base and late change in one run, and `make release`
-passed on the same build (r21). The 1.0.1 figures come from r12
-(43f3818). Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
-with 5% OCV and the uncertainties of the limits. Paths through the SRAMs
-rest on their typical-only view, so those slacks, power and IR drop are
-estimates.
-
-| Target | Limit | 1.1 base (r20) | 1.1 ECO (r20) | 1.0.1 base / ECO (r12) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 (r21) | PASS, 30 checks; release PASS, 31 (r21) | PASS, 29 / 30 checks; release PASS, 30 / 31 |
-| Power at the sustained workload | <= 108 mW (from 1.1) | 92.57 mW (estimate) | 92.59 mW (estimate) | 120.11 / 120.12 mW |
-| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +1.461 ns | +1.256 ns | +1.076 / +1.077 ns |
-| Hold at ff | slack >= 0 | +0.083 ns | +0.072 ns | +0.080 / +0.080 ns |
-| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.789 / +0.426 ns, 2,853 gate cells | +1.778 / +0.423 ns, 2,853 gate cells | not measured |
-| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.446 ns most, 3.215 ns mean | 3.446 ns most, 3.216 ns mean | 3.004 / 3.005 ns most |
-| Port skew at the registers | 2% of the period or 300 ps | 0.216 ns (sign-off clocks) | 0.216 ns | 0.105 / 0.105 ns |
-| Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% / 0.05% (estimate) |
-| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
-| DRC and LVS | clean | clean (density is the chip's check) | clean | clean / clean |
-| Engine state loop | one cycle | slack +1.599 ns at ss, routed | +1.599 ns | +1.289 / +1.288 ns |
-| Load-select control reserve | >= 1.0 ns | 2.942 ns | 2.525 ns | 2.825 / 2.334 ns |
-| Counter loop | 7 ns | slack +3.361 ns | +3.362 ns | +3.497 / +3.500 ns |
-| Verdict latency, uncontended | <= 59 cycles | 56 cycles | 56 cycles | 56 / 56 cycles |
-| Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.65 (design built for 55) | 54.65 | 54.65 / 54.65 |
-| Die area | <= 6,700,000 um2 | 3130.06 x 2098.08 um, 6,567,116 um2 | the same (frozen) | 6,698,779 um2 |
-| Cells placed | | 77,931 (56,635 at synthesis) | 77,982 (56,445 at synthesis) | 83,785 / 83,820 |
-| Cell area | | 917,277 um2 | 917,640 um2 | 945,755 um2 (base) |
-| Wire length | | 5.805 m | 5.812 m | 5.985 m (base) |
-| Clock tree | | that of r18: 2,670 gate copies, 9 to 13 levels | frozen | 2,735 buffers, 1,022 gate copies, 9 to 10 levels |
-| Congestion at global route | no overflow | 15,131 gcell edges over the adjusted capacity by 19,707 tracks, all with free tracks | | 11,053 edges by 13,363 tracks |
-| ECO cells added and moved | <= 300 | | 54 (51 added, 2 spares taken over, 1 moved; 12 resized) | 40 |
-| Mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | 97.9% and 96.1% | 97.9% and 96.1% | 97.6% and 96.0% |
-| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes, against the same change on the unrestructured RTL and against the base (`make eco-trace-compare`, rerun on 31278a6) | equal / equal |
-| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 24.7 GiB, 66 min | 25.9 GiB, 64 min | 26.3 GiB, 44 min / 31.6 GiB, 45 min |
-
-Power by unit before and after, at the typical corner (`make power-by-unit`
-of the base in r20 and r12, mW; the clock network is traced from the clock
-ports, so the tree's buffers count as clock):
-
-| Unit | Flops 1.0.1 | Flops 1.1 | Clock 1.0.1 | Clock 1.1 | Total 1.0.1 | Total 1.1 |
-|---|---|---|---|---|---|---|
-| tree walker | 13.21 | 0.73 | 9.14 | 3.71 | 23.08 | 4.92 |
-| DRAM master | 5.95 | 0.93 | 4.17 | 2.26 | 10.51 | 3.51 |
-| dispatch | 3.04 | 0.51 | 2.45 | 3.38 | 6.15 | 4.55 |
-| root sealer | 2.79 | 0.68 | 1.51 | 0.96 | 8.64 | 5.98 |
-| counter unit | 2.65 | 2.26 | 1.55 | 2.26 | 4.31 | 4.63 |
-| node cache (macros 11.70) | 1.55 | 0.62 | 1.03 | 0.68 | 14.46 | 13.15 |
-| core registers | 1.26 | 0.18 | 1.01 | 0.35 | 2.27 | 0.53 |
-| engine | 1.88 | 1.92 | 1.00 | 1.23 | 8.62 | 8.45 |
-| crossbar slave | 2.55 | 2.55 | 4.31 | 7.65 | 7.14 | 10.46 |
-| key store | 0.03 | 0.03 | 0.81 | 2.10 | 1.87 | 3.25 |
-| all cells and macros | 35.57 | 11.05 | 27.29 | 25.02 | 88.11 | 60.57 |
-
-`power_mw` adds 4 mW for each of the eight SRAMs to the last row. The clock
-of the crossbar slave and the key store rose because their gates of release
-1.0 now get copies of 16 registers too.
-
-### Release 1.2, in progress
-
 Release 1.2 lays the block out to a floorplan planned from its data flow:
-port registers at their pins, each unit in its own region and spare groups
-in every region (the specification's Floorplan and Clocking sections). It is
-**not signed off**, and no `make signoff` has run on it. The figures below
-come from runs/r23: trial t15 (the flow of e3c1009 on the RTL of main) with
-the sign-off command's slack, clocks and electrical checks and the own clock
-report run on its final layout, and trial t17, the same tree with the
-routing fixes since (ebfad43), beside release 1.1's from r20.
+port registers at their pins, each unit in its own region, spare groups in
+every region, and a repair of the routed layout on the sign-off extraction
+rules. One `make signoff SIGNOFF_FLAGS=--record` of 36123a1 in a clean clone
+with an empty build folder (r26) gave SIGNOFF PASS for both revisions, with
+the items of signoff/pending open (below). `make release` has not passed on
+that build, so release 1.2 is **not declared**. Release 1.1 stays the
+declared release and builds from 866ae76; 1.0.1 builds from 114f7bf and
+1.0 from 5c79db5.
 
-| Rule or goal | Bound | 1.2 trials t15 / t17 (r23) | 1.1 base (r20) |
-|---|---|---|---|
-| Port registers within reach of their pins | 100 um | all, at most 74 um (t17) | 212 inputs over, up to 1,505 um |
-| Unit cell area inside its region | 90% each | 94.7% (sealer) to 99.9% (t17) | no regions |
-| Insertion at ss (own clock report) | 3.5 ns limit, 3.35 ns goal | 3.237 ns, mean 3.006 ns (t15) | 3.446 ns, mean 3.215 ns |
-| Skew at ss (own clock report) | goal 0.631 ns | 0.485 ns (t15) | 0.631 ns |
-| Port skew (sign-off) | 0.256 ns | 0.151 ns (t15) | 0.216 ns |
-| Setup and hold (sign-off slack check) | slack >= 0 | +0.484 / +0.101 ns (t15) | +1.461 / +0.083 ns |
-| Slew at ss (sign-off electrical check) | 1 ns | 6 pins over, worst 1.107 ns (t17) | pass |
-| Gcell edges over the adjusted capacity | under 11,053 | 14,737 (t17) | 15,131 |
-| Busiest 100 um bin, met4 | under 85% | 105.4% (t17) | 70.2% |
-| Wire length | under 5.805 m | 7.264 m (t17) | 5.805 m |
-| Late change: cells, setup | 300, slack >= 0 | 71, +0.353 ns in the router's extraction (t16) | 54, +1.256 ns (sign-off) |
-| Routing DRC (router) | clean | 0 | 0 |
+Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
+and the uncertainties of the limits. Paths through the SRAMs rest on their
+typical-only view, so those slacks, power and IR drop are estimates. The
+1.1 figures are r20's; those of 1.0.1 are in runs/r12.
 
-The units of trial t16 in their regions (`make unit-picture`):
-![units of trial t16](runs/units_t16.png)
+| Target | Limit | 1.2 base (r26) | 1.2 ECO (r26) | 1.1 base (r20) | 1.1 ECO (r20) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks; release PASS (r21) | PASS, 30 checks; release PASS (r21) |
+| Power at the sustained workload | <= 108 mW | 91.39 mW (estimate) | 91.41 mW (estimate) | 92.57 mW (estimate) | 92.59 mW (estimate) |
+| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +0.524 ns | +0.485 ns | +1.461 ns | +1.256 ns |
+| Hold at ff | slack >= 0 | +0.095 ns | +0.095 ns | +0.083 ns | +0.072 ns |
+| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.296 / +0.558 ns, 2,606 gate cells | +1.295 / +0.558 ns, 2,606 gate cells | +1.789 / +0.426 ns, 2,853 gate cells | +1.778 / +0.423 ns |
+| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.219 ns most, 2.999 ns mean | 3.220 ns most, 3.000 ns mean | 3.446 ns most, 3.215 ns mean | 3.446 ns most, 3.216 ns mean |
+| Port skew at the registers (sign-off clocks) | 2% of the period or 300 ps | 0.141 ns | 0.141 ns | 0.216 ns | 0.216 ns |
+| Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) |
+| Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
+| DRC and LVS | clean | clean | clean | clean | clean |
+| Engine state loop | one cycle | slack +1.171 ns at ss, routed | +1.160 ns | +1.599 ns | +1.599 ns |
+| Load-select control reserve | >= 1.0 ns | 1.623 ns | 1.300 ns | 2.942 ns | 2.525 ns |
+| Counter loop | 7 ns | slack +3.217 ns | +3.217 ns | +3.361 ns | +3.362 ns |
+| Verdict latency, uncontended | <= 59 cycles | 56 cycles | 56 cycles | 56 cycles | 56 cycles |
+| Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.65 | 54.65 | 54.65 | 54.65 |
+| Die area | <= 6,700,000 um2 | 3130.06 x 2098.08 um, 6,567,116 um2 | the same (frozen) | the same | the same |
+| Cells placed | | 76,355 (56,635 at synthesis) | 76,403 | 77,931 | 77,982 |
+| Cell area | | 958,210 um2 | 958,770 um2 | 917,277 um2 | 917,640 um2 |
+| Wire length | | 7.242 m | 7.252 m | 5.805 m | 5.812 m |
+| Congestion at global route | no overflow | 14,737 gcell edges over the adjusted capacity by 17,831 tracks, all with free tracks | the base's | 15,131 edges by 19,707 tracks | the base's |
+| ECO cells added and moved | <= 300 | | 74 (48 added, 2 spares taken over, 24 moved; 44 resized), 72 by the sign-off's count | | 54 |
+| Mutants | 85% of all, 70% of control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 97.8% and 96.1% | 97.8% and 96.1% | 97.9% and 96.1% | 97.9% and 96.1% |
+| Port trace against the unrestructured RTL | cycle for cycle | equal, 5,897 handshakes (CI) | equal, 5,897 handshakes, against the same change on the unrestructured RTL and against the base (`make eco-trace-compare` in r22, RTL unchanged since) | equal, 5,897 handshakes | equal |
+| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 29.0 GiB, 61 min | 31.0 GiB, 43 min | 24.7 GiB, 66 min | 25.9 GiB, 64 min |
+
+The layout rules and goals of 1.2, measured by the project's own checks on
+the final layouts (`make port-registers`, `make unit-regions`, `make
+goals`) in r26:
+
+| Rule or goal | Bound | 1.2 base | 1.2 ECO | 1.1 base (r20) |
+|---|---|---|---|---|
+| Port registers within reach of their pins | 100 um | all, at most 74 um | all, at most 74 um | 590 ports over, up to 2,239 um |
+| Unit cell area inside its region | 90% each | 94.7% (sealer) to 99.9% | 94.7% (sealer) to 99.9% | no regions |
+| Insertion at ss (own clock report) | goal 3.35 ns | 3.219 ns | 3.220 ns | 3.446 ns |
+| Skew at ss (own clock report) | goal 0.631 ns | 0.465 ns | 0.465 ns | 0.631 ns |
+| Gcell edges over the adjusted capacity | goal under 11,053 | 14,737, open | the base's | 15,131 |
+| Busiest 100 um bin, met4 | goal under 85% | 105.2%, open | 105.2%, open | 70.2% |
+| Wire length | goal under 5.805 m | 7.242 m, open | 7.252 m, open | 5.805 m |
+
+The congestion, met4 and wire goals are missed after three attempts and
+stand open (runs/r23). The regions put the crossbar slave and the DRAM
+master at opposite edges, so the flows from the master to the slave,
+dispatch and the walker run 460 to 530 um further than in 1.1 at the
+median, and dispatch and the walker, in regions of their own, no longer
+interleave (runs/r26).
+
+Power by unit at the typical corner (`make power-by-unit` of the base in r20
+and r26, mW; the clock network is traced from the clock ports, so the tree's
+buffers count as clock):
+
+| Unit | Flops 1.1 | Flops 1.2 | Clock 1.1 | Clock 1.2 | Total 1.1 | Total 1.2 |
+|---|---|---|---|---|---|---|
+| tree walker | 0.73 | 0.73 | 3.71 | 3.55 | 4.92 | 4.67 |
+| DRAM master | 0.93 | 0.93 | 2.26 | 1.76 | 3.51 | 3.12 |
+| dispatch | 0.51 | 0.51 | 3.38 | 2.89 | 4.55 | 3.70 |
+| root sealer | 0.68 | 0.68 | 0.96 | 1.06 | 5.98 | 6.08 |
+| counter unit | 2.26 | 2.26 | 2.26 | 1.74 | 4.63 | 4.17 |
+| node cache (macros 11.70) | 0.62 | 0.61 | 0.68 | 0.70 | 13.15 | 13.18 |
+| core registers | 0.18 | 0.18 | 0.35 | 0.54 | 0.53 | 0.72 |
+| engine | 1.92 | 2.04 | 1.23 | 1.11 | 8.45 | 9.17 |
+| crossbar slave | 2.55 | 2.55 | 7.65 | 7.28 | 10.46 | 10.15 |
+| key store | 0.03 | 0.03 | 2.10 | 2.03 | 3.25 | 3.01 |
+| all cells and macros | 11.05 | 11.37 | 25.02 | 23.04 | 60.57 | 59.39 |
+
+`power_mw` adds 4 mW for each of the eight SRAMs to the last row.
+
+The base of 1.2 with each unit's cells in its own colour over its region
+(`make unit-picture`):
+![units of the 1.2 base](doc/units.png)
 
 ## Status
 
-Main carries the work of release 1.2, which is open; release 1.1 stays the
-declared release and builds from 866ae76. `make signoff` on main builds the
-1.2 floorplan. On the chosen placement draw its own clock report meets the
-3.5 ns limit and the 3.35 ns goal, the congestion, met4 and wire goals stand
-in signoff/pending after three attempts, and the sign-off electrical check
-still finds a few pins over the slew limit, so it is not expected to pass
-yet.
+Main carries release 1.2, signed off by `make signoff` in r26 with the
+items below open; `make release` on r26's build and the declaration are
+still to come. Release 1.1 stays declared at 866ae76.
 
-Landed for 1.2 (on main, not signed off):
+### Release 1.2
+
+Closed:
 
 - The data flow of the synthesized netlist (`make data-flow`,
-  runs/data_flow_r20.txt) and the plan drawn from it in the specification:
-  a region for each unit, port registers fixed at their pins before global
-  placement, scan chains that start and end at their pins (chain 7's pins
-  beside the AHB pins), pin buffers for `scan_en` and `test_mode`, 27 spare
-  groups of 22 cells over the regions (1% of the unit cells), a tree over all
-  sinks from the pin on the third placement draw, constant output buffers at
-  their pins, and a slew margin in the last repair. Its design review (P1 to
-  P11 in doc/design_review.rst) and the trials with their figures are in
-  runs/r23.
-- New own checks, each with a bad-input case and run by `make signoff` on
-  both revisions: `make port-registers` (every port register within 100 um
-  of its pin, every port without one named with its reason), `make
-  unit-regions` (90% of each unit's cell area in its region) and the goal
-  checks of `mk/goals.mk` (insertion 3.35 ns and skew 0.631 ns at ss,
-  3.5 ns at every corner, fewer than 11,053 edges over capacity, met4 under
-  85% in the busiest bin, wire under 5.805 m). On r20's layouts they
-  reproduce 1.1's figures and fail where 1.1 misses them. `make signoff`
-  counts a failing step listed in signoff/pending as open and a listed step
-  that passes as a failure.
+  runs/data_flow_r20.txt) and the plan drawn from it in the specification's
+  Floorplan and Clocking sections: a region for each unit, port registers
+  fixed at their pins before global placement, scan chains that start and
+  end at their pins, pin buffers for `scan_en` and `test_mode`, 27 spare
+  groups of 22 cells over the regions (1% of the unit cells), and a tree
+  over all sinks from the pin. Its design review (P1 to P11 in
+  doc/design_review.rst) and the trials with their figures are in runs/r23.
+- Every port register lies within 100 um of its pin in both revisions
+  (at most 74 um), and every unit has at least 94.7% of its cell area in
+  its region, by `make port-registers` and `make unit-regions`, which run in
+  `make signoff` with their bad-input cases.
+- Insertion at ss is 3.219 ns against the goal of 3.35 ns and the limit of
+  3.5 ns, with 0.465 ns of skew against 1.1's 0.631 ns (`make goals`).
+- A last flow stage repairs the routed layout of both revisions on the kit's
+  extraction rules and cut resistances (`flow/route_repair.tcl`): limits
+  with a 15% margin, and setup where it fails. It took the base from six
+  pins over the slew limit to none, and the late change's setup from
+  -0.239 ns to +0.215 ns in that extraction (runs/r23, trial t22).
 - The walker's last-major registers are recoded (`last_valid` a packed
-  vector, `last_node0` and `last_node1` one register a row), so the
-  sign-off rtl check pairs them, and the `[[retimed]]` entry is gone from
-  both configurations. The rtl check passes without it in both revisions at
-  global placement, `make recode-proof` proves the work tree equal to
-  866ae76 register by register in both revisions with `scan_en` low and
-  free, and `make recode-proof-fails` fails on swapped entry enables
-  (runs/r22). The bench, mutants, coverage and both trace comparisons are
-  unchanged.
-- The late change's setup repair aims 1.0 ns past zero on the placement
-  estimate, so that the path from the sealer's epoch bit through its new
-  gates meets once routed (P10).
+  vector, `last_node0` and `last_node1` one register a row), the
+  `[[retimed]]` entry is gone from both configurations, and the rtl check
+  passes in both revisions. `make recode-proof` proves the work tree equal
+  to 866ae76 register by register in both revisions, and `make
+  recode-proof-fails` fails on swapped entry enables (runs/r22).
+- The late change is rebuilt on the 1.2 base: 74 cells added, taken over and moved against the limit of 300 (72 by the sign-off's count), both new flops on their spares' own free-running leaves and in existing chains, the frozen check clean, setup +0.485 ns and hold +0.095 ns in the sign-off, and a load-select control reserve of 1.300 ns against 1.0 ns.
+- `make unit-distances` tabulates the distance from each unit's cells to
+  what they read; runs/r26 compares 1.1 and 1.2 with it.
 
-Open for 1.2:
+Open:
 
-- The clock tree meets the limit by a placement draw: small changes before
-  the tree moved it by 0.3 to 1.0 ns in the trials, and region drivers, a
-  trunk built by the flow and the tree builder's options all made it longer
-  (runs/r23, P1, P2).
-- Congestion (14,737 edges), met4 (105.4%) and wire (7.264 m) miss their
-  goals after three attempts (signoff/pending, P3). The busiest bin lies
-  between dispatch and the walker.
-- The sign-off electrical check finds 6 pins over the 1 ns slew limit at ss
-  on t17, which the flow's own extraction reads under it; the flow's
-  parasitics are optimistic on long nets (P11).
-- The late change meets setup only in the router's extraction (+0.353 ns on
-  t16); the review found spare flops on leaves of spares only and upsized
-  spare flops that the ECO cannot see (P5, P6).
-- One whole sign-off run of the base on trial t16 (`make signoff-run-mie`,
-  64 minutes) passed 28 checks, DRC, LVS, the gate-level bench and the rtl
-  check without `[[retimed]]` among them, and failed electrical (two slew
-  pins, the constant output buffer that t17 moves) and record (the new
-  layout against 1.1's recorded figures). No whole sign-off of the late
-  change, no `make signoff` of both revisions and no `make release`; the
-  other 1.2 figures are from trials.
+- `make release` has not passed on r26's build (it was stopped before it
+  finished), so 1.2 is not declared.
+- Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
+  goals after three attempts (signoff/pending, design review P3). The
+  busiest bin lies between dispatch and the walker.
+- The hand-off view check fails in both revisions on one arc (signoff/
+  pending): the slow Liberty model's hold arc of `ahb_htrans[1]` gives
+  0.9845 ns of slack against the routed block's 1.0139 ns, 29.4 ps
+  pessimistic against the 20 ps bound, because the layout tool's model
+  writer pairs one register's required time with another register's arrival
+  (runs/r24). Every other arc lies within 14.8 ps. The model errs on the
+  safe side, and a chip that times this input from the model loses 29 ps
+  of hold margin there.
+- The clock tree meets its limit on the chosen placement draw: small
+  changes before the tree moved it by 0.3 to 1.0 ns in the trials (runs/r23,
+  P1, P2).
+- The late change's spare flops: the leaves of spares only (P5) were not
+  counted again, and the ECO still looks for sdfrtp_1 spares only (P6).
 
 ### Release 1.1
 
@@ -337,17 +325,15 @@ Other targets:
   sign-off, then its own checks (scan shift through all eight chains,
   four-state reset check, clock report, floorplan check, hold paths, the
   clock gate enables at ss and ff in both modes with their bad-input case,
-  power by unit, unit sizes), then builds the late change as an ECO on the
+  power by unit, unit sizes, port registers and unit regions, and the
+  insertion, congestion and track-use goals), then builds the late change as an ECO on the
   base's routed database (`make eco-final`) and does the same for it (with
   the ECO cell count and netlist check, the gate enables, power by unit and
   the loop slacks), and last builds and checks the hand-off views of both,
   with the check's spoiled-view cases. The two sign-off runs go one after
   the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
   It ends with a summary of every step's result and time, each run's verdict
-  line and peak memory, and fails if any is not a pass. In r20 the base's
-  part took 82 minutes on this machine (15 cores, 47 GB), the late change's
-  run and checks 74, and the hand-off views with their spoiled cases 25,
-  3 hours 1 minute in all.
+  line and peak memory, and fails if any is not a pass. In r26 the base's part took 80 minutes on this machine (15 cores, 47 GB), the late change's run and checks 52, and the hand-off views with their spoiled cases 16, 2 hours 32 minutes in all.
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
@@ -366,8 +352,9 @@ Other targets:
   and the clock sinks of each unit; `make port-registers`, `make
   unit-regions`, `make goals` and their `-fails` targets run the placement
   and goal checks; `make unit-picture` draws the layout with each unit in
-  its own colour; `make recode-proof` and `make recode-proof-fails` prove
-  the recoded walker equal to 866ae76.
+  its own colour, and `make unit-distances` tabulates the distance from
+  each unit's cells to what they read; `make recode-proof` and `make
+  recode-proof-fails` prove the recoded walker equal to 866ae76.
 - `tests/equiv/run.sh` runs the SBY proofs, outside CI, with every clock
   gate taken as an enable: the surviving mutants and the rules they rest on,
   the master's re-sign bursts, the seal record on the released RTL and,
