@@ -149,7 +149,11 @@ Closed:
   passes in both revisions. `make recode-proof` proves the work tree equal
   to 866ae76 register by register in both revisions, and `make
   recode-proof-fails` fails on swapped entry enables (runs/r22).
-- The late change is rebuilt on the 1.2 base: 74 cells added, taken over and moved against the limit of 300 (72 by the sign-off's count), both new flops on their spares' own free-running leaves and in existing chains, the frozen check clean, setup +0.485 ns and hold +0.095 ns in the sign-off, and a load-select control reserve of 1.300 ns against 1.0 ns.
+- The late change is rebuilt on the 1.2 base: 74 cells added, taken over
+  and moved against the limit of 300 (72 by the sign-off's count), both new
+  flops on their spares' own free-running leaves and in existing chains, the
+  frozen check clean, setup +0.485 ns and hold +0.095 ns in the sign-off,
+  and a load-select control reserve of 1.300 ns against 1.0 ns.
 - `make unit-distances` tabulates the distance from each unit's cells to
   what they read; runs/r26 compares 1.1 and 1.2 with it.
 
@@ -160,8 +164,8 @@ Open:
 - Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
   goals after three attempts (signoff/pending, design review P3). The
   busiest bin lies between dispatch and the walker.
-- The hand-off view check fails in both revisions on one arc (signoff/
-  pending): the slow Liberty model's hold arc of `ahb_htrans[1]` gives
+- The hand-off view check fails in both revisions on one arc
+  (signoff/pending): the slow Liberty model's hold arc of `ahb_htrans[1]` gives
   0.9845 ns of slack against the routed block's 1.0139 ns, 29.4 ps
   pessimistic against the 20 ps bound, because the layout tool's model
   writer pairs one register's required time with another register's arrival
