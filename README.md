@@ -188,11 +188,12 @@ items each, every port's model arc within 11 ps of the routed block), and
 so did its six spoiled-view cases. The whole run took 3 hours 1 minute.
 `make release` then ran on the same build (r21) and gave SIGNOFF PASS with
 the release bars for `mie` (30 checks) and `mie_eco` (31 checks), with
-every recorded figure equal to r20's, in 2 hours 22 minutes. Later commits
-change the documents, the layout pictures, the run records (among them
-runs/signoff.csv as r20 wrote it) and an analysis script only, apart from
-8ba135b, which makes scripts/eco_netlist.py check a base driver in one
-method and writes r20's patch byte for byte as before.
+every recorded figure equal to r20's, in 2 hours 22 minutes. The commits
+after it and before the work of 1.2 changed the documents, the layout
+pictures, the run records and an analysis script only, apart from 8ba135b,
+which makes scripts/eco_netlist.py check a base driver in one method and
+writes r20's patch byte for byte as before. Main now carries the 1.2
+flow, so 1.1 builds only from 866ae76.
 Release 1.0.1 still builds from 114f7bf and release 1.0 from 5c79db5.
 
 Landed for 1.1:
