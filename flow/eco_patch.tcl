@@ -239,6 +239,25 @@ proc gated_leaf {net} {
     stop_flow "ECO clock leaf [$net getName]: no root within 64 cells"
 }
 
+# The nearest unused spare flop to a place: with 'exact', only the scan twin itself; with
+# 'function', any drive of the twin's function, since repair may have resized spare flops.
+proc same_function {master twin} {
+    expr {[regsub {_[0-9]+$} $master ""] eq [regsub {_[0-9]+$} $twin ""]}
+}
+
+proc nearest_spare {twin place match} {
+    set spare NULL
+    foreach inst [instances_matching spare_*] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::renamed [$inst getName]]} continue
+        if {$match eq "exact" ? $master ne $twin : ![same_function $master $twin]} continue
+        if {$spare eq "NULL" || [distance [centre $inst] $place] < [distance [centre $spare] $place]} {
+            set spare $inst
+        }
+    }
+    return $spare
+}
+
 set register_nets [dict create]
 set renamed [dict create]
 set report [open $build/reports/eco_registers.txt w]
@@ -268,15 +287,12 @@ foreach register $eco_registers {
         stop_flow "ECO register $name has no placed logic around it"
     }
     set place [average $points]
-    set spare NULL
-    foreach inst [instances_matching spare_*] {
-        if {[[$inst getMaster] getName] ne $twin || [dict exists $renamed [$inst getName]]} continue
-        if {$spare eq "NULL" || [distance [centre $inst] $place] < [distance [centre $spare] $place]} {
-            set spare $inst
-        }
+    set spare [nearest_spare $twin $place exact]
+    if {$spare eq "NULL"} {
+        set spare [nearest_spare $twin $place function]
     }
     if {$spare eq "NULL"} {
-        stop_flow "ECO register $name: no spare $twin left"
+        stop_flow "ECO register $name: no spare $twin left, nor one of its function"
     }
     set spare_name [$spare getName]
     $spare rename [escaped $name]
@@ -312,7 +328,7 @@ foreach register $eco_registers {
     }
     set leaf_registers [llength [lmap iterm [$clock getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
     set leaf_driver [driver_iterm $clock]
-    puts $report [format "%s %s from %s at %.1f %.1f, clock %s (%s, %d sinks, %d of %s)" $name $twin $spare_name \
+    puts $report [format "%s %s from %s at %.1f %.1f, clock %s (%s, %d sinks, %d of %s)" $name [[$spare getMaster] getName] $spare_name \
         [microns [lindex [centre $spare] 0]] [microns [lindex [centre $spare] 1]] [$clock getName] \
         [expr {$leaf_driver ne "NULL" ? [[$leaf_driver getInst] getName] : "no driver"}] $leaf_registers $own $unit]
     puts "ECO register $name on $spare_name, clock [$clock getName]"

@@ -74,7 +74,7 @@ ECO_LEFS := $(foreach sram,$(SRAMS),--lef $(BUILD)/views/$(sram).lef)
 ECO_STAGE = MIE_BUILD=$(or $(3),$(ECO_BUILD)) ECO_BASE=$(BUILD) ECO_PATCH=$(or $(3),$(ECO_BUILD))/patch.tcl \
             ECO_BASE_CHAINS=$(BUILD)/reports/scan_chains.txt $(call run_pnr,$(1),$(or $(3),$(ECO_BUILD))/logs/$(2).log)
 
-.PHONY: eco-layout eco-final eco-count eco-count-fails eco-gated-leaf-fails eco-netlist-check \
+.PHONY: eco-layout eco-final eco-count eco-count-fails eco-gated-leaf-fails eco-spare-drive eco-netlist-check \
         eco-netlist-check-fails eco-netlist-check-copy-fails eco-scan-sim eco-clock-report eco-gating-checks \
         eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops \
         eco-signoff
@@ -166,6 +166,22 @@ eco-gated-leaf-fails: $(ECO_BUILD)/patch.tcl $(BUILD)/12_route_repair.odb $(VIEW
 	grep -E '^ERROR: ECO register g_engine\[0\]\.u_engine\.nb_epoch_q[^ ]*: (no free-running leaf of g_engine\[0\]|clock leaf [^ ]* is behind a clock gate)$$' \
 	    $(ECO_GATED_LEAF)/logs/eco_patch.log
 
+# The patch stage on the base with every spare flop of the twin's own drive hidden must take spare
+# flops of another drive for both new registers, as repair may resize spares.
+ECO_SPARE_DRIVE ?= $(ECO_BUILD)_spare_drive
+
+eco-spare-drive: $(ECO_BUILD)/patch.tcl $(BUILD)/12_route_repair.odb $(VIEWS)
+	rm -rf $(ECO_SPARE_DRIVE)
+	mkdir -p $(ECO_SPARE_DRIVE)/views $(ECO_SPARE_DRIVE)/logs $(ECO_SPARE_DRIVE)/reports
+	cp $(VIEWS) $(ECO_SPARE_DRIVE)/views/
+	ln -s $(abspath $(BUILD)/12_route_repair.odb) $(ECO_SPARE_DRIVE)/eco_0_base.odb
+	cat $(ECO_BUILD)/patch.tcl tests/cases/eco_spare_flops_upsized.tcl > $(ECO_SPARE_DRIVE)/patch.tcl
+	$(call ECO_STAGE,flow/eco_patch.tcl,eco_patch,$(ECO_SPARE_DRIVE)) > /dev/null \
+	    || { tail -20 $(ECO_SPARE_DRIVE)/logs/eco_patch.log; exit 1; }
+	grep -E '^ECO case: [0-9]+ spare sdfrtp_1 flops hidden$$' $(ECO_SPARE_DRIVE)/logs/eco_patch.log
+	test $$(grep -cE '^[^ ]+ sky130_fd_sc_hd__sdfrtp_[24] from spare_' $(ECO_SPARE_DRIVE)/reports/eco_registers.txt) -eq 2
+	cat $(ECO_SPARE_DRIVE)/reports/eco_registers.txt
+
 # The routed ECO netlist against the revised synthesis, by simulation of every register input.
 eco-netlist-check: $(ECO_BUILD)/final.v $(ECO_NETLIST)
 	$(PYTHON) scripts/eco_netlist.py --liberty $(ECO_SLOW_LIB) $(ECO_LEFS) check --netlist $(ECO_BUILD)/final.v \
@@ -242,7 +258,7 @@ eco-loops: $(ECO_BUILD)/eco_5_route_repair.odb
 # ECO_SIGNOFF_OUT is where the ECO's sign-off run writes (mk/signoff.mk runs it). eco-signoff runs it
 # and the ECO's own checks alone, on a base that is already signed off.
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mie_eco
-ECO_CHECK_STEPS := eco-count eco-count-fails eco-gated-leaf-fails eco-netlist-check eco-netlist-check-fails \
+ECO_CHECK_STEPS := eco-count eco-count-fails eco-gated-leaf-fails eco-spare-drive eco-netlist-check eco-netlist-check-fails \
                    eco-netlist-check-copy-fails eco-epoch-hold eco-epoch-hold-fails eco-scan-sim eco-clock-report \
                    eco-gating-checks eco-power-by-unit eco-xcheck eco-check-floorplan eco-loops
 
