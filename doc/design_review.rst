@@ -621,18 +621,25 @@ was not rebuilt, and its patch was replayed on t7 only.
      - Open. The dispatch island is to be centred on dispatch's
        free-running flops, or spare flops put on the nearest unit register's
        leaf before the tree.
-     - the late change's rebuild on the 1.2 base (``make eco-final``, r24):
-       ``small_epoch`` takes ``spare_dispatch_28``, whose leaf also clocks a
-       dispatch register, so no flop moves and the sign-off frozen check
-       passes; the leaves of spares only were not counted again, so the
+     - the late change's rebuild on the 1.2 base (``make eco-final``, r24
+       and r26): ``small_epoch`` takes ``spare_dispatch_28`` and stays on its
+       leaf, so no flop moves and the sign-off frozen check passes. That leaf
+       clocks spare flops only (P12). ``make spare-leaves`` on r26's final
+       layouts: 12 of the 38 leaves with spare flops hold spare flops only in
+       the base, 11 in the late change (runs/spare_leaves_r26.txt), so the
        weakness stays open for other changes
    * - P6
      - Repair upsized six spare flops to sdfrtp_2, which the ECO, searching
        for sdfrtp_1, does not see.
      - minor
-     - Open. The ECO is to take any sdfrtp.
-     - the late change's rebuild on the 1.2 base (r24) found sdfrtp_1 spares
-       in both islands; 5 of the 58 spare flops of that base are sdfrtp_2
+     - The ECO takes the nearest spare flop of the scan twin's own drive, and
+       where none is left the nearest of the same function at another drive.
+       Where twins are left, as in r26, it takes the same spares as before.
+     - ``make eco-spare-drive`` in the late change's own checks: the patch
+       stage on r26's base database with all 53 sdfrtp_1 spares hidden takes
+       two sdfrtp_2 spares; the stage as r26 ran it stops there with no
+       spare sdfrtp_1 left. Run on r26's build after r26; the recorded run
+       r26 did not hold this check
    * - P7
      - Macro clock pins hung from other units' drivers (L0 on the slave's,
        D0 on the sealer's); the walker's second box held only D2's clock pin.
@@ -704,3 +711,31 @@ the buffers of repair, against the target of 0.60), 912 port registers fixed
 within 67 um of their pins, chains of 2,542 or 2,543 registers with hold in
 shift mode at +0.099 ns at ff in t7, and the late change's ``nb_epoch_q`` on
 a spare 41 um from its logic with a leaf of 13 engine registers.
+
+P12 was found in r26's final layouts by ``make spare-leaves`` after r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P12
+     - The ECO keeps a spare's leaf when the leaf clocks registers of the new
+       flop's unit, but it counts them after the spare has taken the new
+       flop's name, so the new flop itself counts. ``small_epoch`` thus stays
+       on ``clknet_leaf_836_clk``, which in the base clocks three spare flops
+       and nothing else, against the rule that the specification's Late
+       change section states. The leaf is free-running, so the late
+       change's function and the frozen tree hold.
+     - minor
+     - Open. The count is to leave the spare out. With that alone the ECO
+       would move ``small_epoch`` to the nearest dispatch register's leaf,
+       against the frozen tree's rule (P5), so both wait for spare flops on
+       unit registers' leaves in the next layout.
+     - ``make spare-leaves`` on r26's layouts (runs/spare_leaves_r26.txt)
+       and r26's ``eco_registers.txt``, which counts ``small_epoch`` as the
+       leaf's one dispatch register

@@ -1,7 +1,7 @@
 # LAYOUT REPORTS
 UNIT_DISTANCES_OUT ?= $(CHECKS)/unit_distances.txt
 
-.PHONY: unit-distances unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails gating-checks gating-checks-fails
+.PHONY: unit-distances spare-leaves unit-sizes hold-report power-by-unit power-by-unit-fails gating-screen gating-screen-fails gating-checks gating-checks-fails
 
 # Cells, registers and area by unit, at synthesis and after placement repair.
 unit-sizes:
@@ -46,6 +46,15 @@ power-by-unit:
 # Distances from each unit's cells to what they read, on the final layout (a table with no bound).
 unit-distances:
 	$(PYTHON) scripts/unit_distances.py $(FINAL_DEF) --out $(UNIT_DISTANCES_OUT)
+
+# Clock leaves that hold spare flops, and those that hold spare flops only, in both revisions' final
+# layouts (tables with no bound).
+SPARE_LEAVES_OUT ?= $(CHECKS)/spare_leaves
+
+spare-leaves:
+	$(PYTHON) scripts/spare_leaves.py $(FINAL_DEF) --out $(SPARE_LEAVES_OUT)/base.txt > /dev/null
+	$(PYTHON) scripts/spare_leaves.py $(ECO_BUILD)/final.def --out $(SPARE_LEAVES_OUT)/eco.txt > /dev/null
+	head -2 $(SPARE_LEAVES_OUT)/base.txt $(SPARE_LEAVES_OUT)/eco.txt
 
 # A power table with a non-numeric field on its fifth line must be refused.
 power-by-unit-fails:
