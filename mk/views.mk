@@ -21,7 +21,7 @@ VIEWS_FILES := $(VIEWS_OUT)/mie.gds $(VIEWS_OUT)/mie.lef $(VIEWS_OUT)/mie.v $(VI
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/mie_$(corner).spef $(VIEWS_OUT)/mie_$(corner).lib) \
                $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/mie_$(mode)_$(corner).sdc))
 
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-fails views-hold-spread
 
 views: $(VIEWS_FILES)
 
@@ -82,6 +82,12 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --macro-libs $(VIEWS_MACRO_LIBS) \
 	    --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --out $(VIEWS_OUT)/check
+
+# The model's hold arcs that depart most from the routed block, against the spread of arrival and
+# required times over the registers each input reaches (a table with no bound), after check-views.
+views-hold-spread:
+	$(PYTHON) scripts/view_hold_spread.py --views $(VIEWS_OUT) --macro-libs $(VIEWS_MACRO_LIBS) \
+	    --out $(VIEWS_OUT)/spread
 
 # BAD VIEWS
 # Each case links the revision's views into a folder of its own, spoils one view of the slow
