@@ -8,3 +8,8 @@ if {[info exists eco_timing_options]} {
 if {[info exists routed_timing_options]} {
     lappend routed_timing_options -few_cells
 }
+# Hand-off timing models are written as OpenSTA times the block: laypnr's joint-input timing,
+# which speeds the early edge where inputs of a gate carry one signal, is off (help set_joint_inputs).
+proc timing_model_setup {} {
+    set_joint_inputs 0
+}
