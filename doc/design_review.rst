@@ -712,7 +712,8 @@ within 67 um of their pins, chains of 2,542 or 2,543 registers with hold in
 shift mode at +0.099 ns at ff in t7, and the late change's ``nb_epoch_q`` on
 a spare 41 um from its logic with a leaf of 13 engine registers.
 
-P12 was found in r26's final layouts by ``make spare-leaves`` after r26.
+P12 was found in r26's final layouts by ``make spare-leaves`` after r26,
+and P13 by the hand-off view check of r24 and r26.
 
 .. list-table::
    :header-rows: 1
@@ -739,3 +740,20 @@ P12 was found in r26's final layouts by ``make spare-leaves`` after r26.
      - ``make spare-leaves`` on r26's layouts (runs/spare_leaves_r26.txt)
        and r26's ``eco_registers.txt``, which counts ``small_epoch`` as the
        leaf's one dispatch register
+   * - P13
+     - The slow timing model's hold arc of ``ahb_htrans[1]`` gives 29.4 ps
+       less slack than the routed block, against the views' 20 ps bound, in
+       both revisions. The layout tool's timer, which writes the model, counts
+       the inputs of a gate that carry one signal as switching together and
+       so speeds the early edge; the AHB decoder takes that input into
+       ``u_ahb_regs._099_`` and its neighbours on two pins, through
+       ``_094_`` and its inverter ``_095_`` (30.2 ps on ``_099_`` alone).
+       The static timer of the check and of the chip times the inputs one by
+       one.
+     - moderate
+     - The models are written with the inputs timed one by one, as the
+       static timer reads them (the layout tool's hook). The layout is
+       unchanged.
+     - r27 (the model written both ways on r26's base), r28: the view check
+       and its six bad-view cases on r26's layouts of both revisions with
+       the models written so

@@ -493,6 +493,16 @@ slew at each pin, so the chip's own drivers give that slew, and the clock
 port's driver is not counted into every arc. The model keeps the functional
 mode's case analysis, so scan shift has no model and is timed flat.
 
+The layout tool's timer counts the inputs of a gate that carry one signal
+as switching together, which speeds the early edge through that gate; the
+chip's static timer times them one by one. A model written with the layout
+tool's default takes that speed-up into its hold arcs: at ss the hold arc of
+``ahb_htrans[1]``, which the AHB decoder takes into one AND-OR gate on two
+pins, gave 29.4 ps less slack than the routed block timed flat, and
+``ahb_hready`` 14.8 ps (runs/r24 and r26). Each model is therefore written
+with the inputs timed one by one, as the static timer reads them (runs/r27,
+r28).
+
 Derates
 ~~~~~~~
 
