@@ -14,10 +14,11 @@ Liberty models of each revision are new.
 How it ran
 ----------
 
-The work tree on 5ffb86e (``flow/views_liberty.tcl`` calling the hook
-``timing_model_setup`` of the layout tool's hook in tools/), with ``BUILD`` at r26's build and
-each revision's views copied from r26's build with ``cp -a`` into a folder of
-its own, without their check and bad-view folders. make was given ``-o`` for
+The work tree on 5ffb86e (``flow/views_liberty.tcl`` calling
+``timing_model_setup`` of the layout tool's hook in tools/), with ``BUILD``
+at r26's build and each revision's views copied from r26's build with
+``cp -a`` into a folder of its own, without their check and bad-view
+folders. make was given ``-o`` for
 both revisions' routed databases and GDS and for the SRAM views, so that
 nothing of the layouts was rebuilt::
 
