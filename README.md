@@ -29,12 +29,14 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 Release 1.2 lays the block out to a floorplan planned from its data flow:
 port registers at their pins, each unit in its own region, spare groups in
 every region, and a repair of the routed layout on the sign-off extraction
-rules. One `make signoff SIGNOFF_FLAGS=--record` of 36123a1 in a clean clone
-with an empty build folder (r26) gave SIGNOFF PASS for both revisions, with
-the items of signoff/pending open (below). `make release` has not passed on
-that build, so release 1.2 is **not declared**. Release 1.1 stays the
-declared release and builds from 866ae76; 1.0.1 builds from 114f7bf and
-1.0 from 5c79db5.
+rules. Release 1.2 is **declared** at 36123a1: one `make signoff
+SIGNOFF_FLAGS=--record` of 36123a1 in a clean clone with an empty build
+folder (r26) gave SIGNOFF PASS for both revisions, and `make release` on the
+same build (r27) gave SIGNOFF PASS with the release bars for both. Its own
+checks passed but for four items that it leaves open: the hand-off view
+check and the congestion, met4 and wire goals (below). Main has since mended
+the views without changing the layout (r28). Release 1.1 builds from
+866ae76, 1.0.1 from 114f7bf and 1.0 from 5c79db5.
 
 Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
 and the uncertainties of the limits. Paths through the SRAMs rest on their
@@ -43,7 +45,7 @@ typical-only view, so those slacks, power and IR drop are estimates. The
 
 | Target | Limit | 1.2 base (r26) | 1.2 ECO (r26) | 1.1 base (r20) | 1.1 ECO (r20) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks; release PASS (r21) | PASS, 30 checks; release PASS (r21) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 checks (r27) | PASS, 30 checks; release PASS, 31 checks (r27) | PASS, 29 checks; release PASS (r21) | PASS, 30 checks; release PASS (r21) |
 | Power at the sustained workload | <= 108 mW | 91.39 mW (estimate) | 91.41 mW (estimate) | 92.57 mW (estimate) | 92.59 mW (estimate) |
 | Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +0.524 ns | +0.485 ns | +1.461 ns | +1.256 ns |
 | Hold at ff | slack >= 0 | +0.095 ns | +0.095 ns | +0.083 ns | +0.072 ns |
@@ -53,6 +55,7 @@ typical-only view, so those slacks, power and IR drop are estimates. The
 | Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
 | DRC and LVS | clean | clean | clean | clean | clean |
+| Hand-off views against the routed block (own check) | every model arc within 20 ps | one hold arc 29.4 ps off, open; with main's models on the same layout (r28) all within 7.7 ps | the same, and 7.7 ps with main's models | all within 11.0 ps | all within 11.0 ps |
 | Engine state loop | one cycle | slack +1.171 ns at ss, routed | +1.160 ns | +1.599 ns | +1.599 ns |
 | Load-select control reserve | >= 1.0 ns | 1.623 ns | 1.300 ns | 2.942 ns | 2.525 ns |
 | Counter loop | 7 ns | slack +3.217 ns | +3.217 ns | +3.361 ns | +3.362 ns |
@@ -116,9 +119,12 @@ The base of 1.2 with each unit's cells in its own colour over its region
 
 ## Status
 
-Main carries release 1.2, signed off by `make signoff` in r26 with the
-items below open; `make release` on r26's build and the declaration are
-still to come. Release 1.1 stays declared at 866ae76.
+Release 1.2 is declared at 36123a1 (r26 and r27). Main carries it with the
+changes since: the hand-off models written as the static timer reads the
+block, the late change's ECO taking spare flops of another drive, and three
+reports (below). None of them moves the layout. The sign-off figures of
+this README are r26's at 36123a1; r28 ran main's views on r26's layouts. A
+whole `make signoff` of main from a clean clone has not been run yet.
 
 ### Release 1.2
 
@@ -151,32 +157,49 @@ Closed:
   recode-proof-fails` fails on swapped entry enables (runs/r22).
 - The late change is rebuilt on the 1.2 base: 74 cells added, taken over
   and moved against the limit of 300 (72 by the sign-off's count), both new
-  flops on their spares' own free-running leaves and in existing chains, the
+  flops on free-running leaves of the base and in existing chains, the
   frozen check clean, setup +0.485 ns and hold +0.095 ns in the sign-off,
   and a load-select control reserve of 1.300 ns against 1.0 ns.
+- `make signoff SIGNOFF_FLAGS=--record` of 36123a1 from a clean clone (r26)
+  and `make release` on its build (r27) gave SIGNOFF PASS for both
+  revisions, the release bars included.
 - `make unit-distances` tabulates the distance from each unit's cells to
   what they read; runs/r26 compares 1.1 and 1.2 with it.
 
+Mended on main after the declaration, on r26's layouts:
+
+- The hand-off views. At 36123a1 the view check failed in both revisions
+  on one arc: the slow model's hold arc of `ahb_htrans[1]` gave 0.9845 ns
+  of slack against the routed block's 1.0139 ns, 29.4 ps pessimistic
+  against the 20 ps bound. The layout tool's timer, which writes the
+  models, counts the inputs of a gate that carry one signal as switching
+  together, which the static timer does not; the AHB decoder takes that
+  input into one AND-OR gate on two pins (r27, design review P13). Main
+  writes the models with the inputs timed one by one. On r26's layouts the
+  check then passes 115 of 115 items in each revision, every arc within
+  7.7 ps at ss, and its six bad-view cases fail as they must (r28).
+- The late change's ECO takes the nearest spare flop of another drive when
+  none of the scan twin's own is left, since repair resizes spares (P6);
+  `make eco-spare-drive`, among the late change's own checks, runs the
+  patch stage on r26's base with all 53 sdfrtp_1 spares hidden and sees two
+  sdfrtp_2 spares taken, where the stage of 36123a1 stops.
+
 Open:
 
-- `make release` has not passed on r26's build (it was stopped before it
-  finished), so 1.2 is not declared.
 - Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
   goals after three attempts (signoff/pending, design review P3). The
   busiest bin lies between dispatch and the walker.
-- The hand-off view check fails in both revisions on one arc
-  (signoff/pending): the slow Liberty model's hold arc of `ahb_htrans[1]` gives
-  0.9845 ns of slack against the routed block's 1.0139 ns, 29.4 ps
-  pessimistic against the 20 ps bound, because the layout tool's model
-  writer pairs one register's required time with another register's arrival
-  (runs/r24). Every other arc lies within 14.8 ps. The model errs on the
-  safe side, and a chip that times this input from the model loses 29 ps
-  of hold margin there.
+- Main's changes have not been through a whole `make signoff` and `make
+  release` from a clean clone; r28 reran only the view steps.
 - The clock tree meets its limit on the chosen placement draw: small
   changes before the tree moved it by 0.3 to 1.0 ns in the trials (runs/r23,
   P1, P2).
-- The late change's spare flops: the leaves of spares only (P5) were not
-  counted again, and the ECO still looks for sdfrtp_1 spares only (P6).
+- Spare flops on leaves of spares only: `make spare-leaves` counts 12 of
+  the 38 leaves with spare flops in r26's base that clock spare flops and
+  nothing else (runs/spare_leaves_r26.txt, P5). The ECO counts the renamed
+  spare as a register of its unit, so the late change's `small_epoch`
+  stays on such a leaf, against the rule of the specification's Late change
+  section; the leaf is free-running and the frozen check passes (P12).
 
 ### Release 1.1
 
@@ -359,7 +382,11 @@ Other targets:
   and goal checks; `make unit-picture` draws the layout with each unit in
   its own colour, and `make unit-distances` tabulates the distance from
   each unit's cells to what they read; `make recode-proof` and `make
-  recode-proof-fails` prove the recoded walker equal to 866ae76.
+  recode-proof-fails` prove the recoded walker equal to 866ae76. `make
+  spare-leaves` counts the clock leaves that hold spare flops, and those
+  that hold spare flops only, in both revisions, and `make
+  views-hold-spread` tabulates the inputs whose model hold arc departs most
+  from the routed block, with the registers each reaches.
 - `tests/equiv/run.sh` runs the SBY proofs, outside CI, with every clock
   gate taken as an enable: the surviving mutants and the rules they rest on,
   the master's re-sign bursts, the seal record on the released RTL and,
@@ -382,9 +409,11 @@ Other targets:
 - `make eco-epoch-hold` simulates the routed ECO netlist with a node job
   written to an idle engine as `hold_nodes` rises, `make
   eco-epoch-hold-fails` shows it failing with `nb_epoch_q` on the engine's
-  gated clock, and `make eco-gated-leaf-fails` shows the ECO flow stopping
-  when a new flop would have only gated leaves. The three run among the late
-  change's own checks in `make signoff`.
+  gated clock, `make eco-gated-leaf-fails` shows the ECO flow stopping
+  when a new flop would have only gated leaves, and `make eco-spare-drive`
+  shows it taking spare flops of another drive when none of the scan twin's
+  own drive is left. The four run among the late change's own checks in
+  `make signoff`.
 - `make data-flow` counts from the synthesized netlist the bits between every
   pair of units (with the eight macros as rows of their own), between units
   and port groups, and the clock sinks of each unit, beside the unit sizes,
