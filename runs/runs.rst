@@ -296,3 +296,25 @@ the flow reaches the stage that measures them.
      - 76,355 / 76,403
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r27_release_12`
+     - 36123a1
+     - make release of 1.2 on r26's build: SIGNOFF PASS with the release bars for both revisions (30 and 31 checks), figures equal to r26's; 1.2 declared. The failing view arc traced to the layout tool's timing of inputs that switch together
+     - +0.524 / +0.485
+     - 0
+     - +0.095 / +0.095
+     - none; 14,737 gcell edges over the adjusted capacity
+     - 0
+     - 76,355 / 76,403
+     - 3109.6 x 2075.4
+     - 46.2%
+   * - :doc:`r28_views_inputs_one_by_one`
+     - 36123a1 (layouts); 5ffb86e (views)
+     - the view check and its bad-view cases on r26's layouts with the models written with the inputs timed one by one: 115 of 115 items in each revision, every arc within 7.7 ps at ss
+     - r26's
+     - r26's
+     - r26's
+     - r26's
+     - r26's
+     - r26's
+     - 3109.6 x 2075.4
+     - 46.2%
