@@ -318,3 +318,14 @@ the flow reaches the stage that measures them.
      - r26's
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r29_signoff_121`
+     - 85c2da5
+     - make signoff of main after 1.2, both revisions: SIGNOFF PASS (29 and 30 checks), every own check passes, the hand-off views included, but the congestion, met4 and wire goals (open); layouts equal to r26's
+     - +0.524 / +0.485
+     - 0
+     - +0.095 / +0.095
+     - none; 14,737 gcell edges over the adjusted capacity
+     - 0
+     - 76,355 / 76,403
+     - 3109.6 x 2075.4
+     - 46.2%
