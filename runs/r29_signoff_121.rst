@@ -63,4 +63,5 @@ What it decided
 ---------------
 
 Main passes ``make signoff`` with every own check but the three goals.
-``make release`` follows on the same build (r30).
+``make release`` followed on the same build (r30), and 1.2.1 is declared at
+85c2da5.

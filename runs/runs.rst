@@ -329,3 +329,14 @@ the flow reaches the stage that measures them.
      - 76,355 / 76,403
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r30_release_121`
+     - 85c2da5
+     - make release of 1.2.1 on r29's build: SIGNOFF PASS with the release bars for both revisions (30 and 31 checks), figures equal to r29's; 1.2.1 declared
+     - +0.524 / +0.485
+     - 0
+     - +0.095 / +0.095
+     - none; 14,737 gcell edges over the adjusted capacity
+     - 0
+     - 76,355 / 76,403
+     - 3109.6 x 2075.4
+     - 46.2%

@@ -29,23 +29,26 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 Release 1.2 lays the block out to a floorplan planned from its data flow:
 port registers at their pins, each unit in its own region, spare groups in
 every region, and a repair of the routed layout on the sign-off extraction
-rules. Release 1.2 is **declared** at 36123a1: one `make signoff
-SIGNOFF_FLAGS=--record` of 36123a1 in a clean clone with an empty build
-folder (r26) gave SIGNOFF PASS for both revisions, and `make release` on the
-same build (r27) gave SIGNOFF PASS with the release bars for both. Its own
-checks passed but for four items that it leaves open: the hand-off view
-check and the congestion, met4 and wire goals (below). Main has since mended
-the views without changing the layout (r28). Release 1.1 builds from
-866ae76, 1.0.1 from 114f7bf and 1.0 from 5c79db5.
+rules. Release **1.2.1 is declared at 85c2da5**: one `make signoff
+SIGNOFF_FLAGS=--record` of 85c2da5 in a clean clone with an empty build
+folder (r29) gave SIGNOFF PASS for both revisions with every own check
+passing but the congestion, met4 and wire goals (open, below), and `make
+release` on the same build (r30) gave SIGNOFF PASS with the release bars
+for both. Its layouts equal 1.2's byte for byte; it mends the hand-off
+timing models, which fail the view check in 1.2, and the late change's
+search for spare flops. Release 1.2 stays declared at 36123a1 (r26 and r27)
+and builds from there, 1.1 from 866ae76, 1.0.1 from 114f7bf and 1.0 from
+5c79db5.
 
 Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
 and the uncertainties of the limits. Paths through the SRAMs rest on their
 typical-only view, so those slacks, power and IR drop are estimates. The
-1.1 figures are r20's; those of 1.0.1 are in runs/r12.
+1.2 figures are r26's, which r29 gave again for 1.2.1 on the same layouts;
+the 1.1 figures are r20's; those of 1.0.1 are in runs/r12.
 
-| Target | Limit | 1.2 base (r26) | 1.2 ECO (r26) | 1.1 base (r20) | 1.1 ECO (r20) |
+| Target | Limit | 1.2 and 1.2.1 base (r26, r29) | 1.2 and 1.2.1 ECO (r26, r29) | 1.1 base (r20) | 1.1 ECO (r20) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 checks (r27) | PASS, 30 checks; release PASS, 31 checks (r27) | PASS, 29 checks; release PASS (r21) | PASS, 30 checks; release PASS (r21) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, and release PASS, 30 checks, in both (r26, r27; r29, r30) | PASS, 30 checks, and release PASS, 31 checks, in both (r26, r27; r29, r30) | PASS, 29 checks; release PASS (r21) | PASS, 30 checks; release PASS (r21) |
 | Power at the sustained workload | <= 108 mW | 91.39 mW (estimate) | 91.41 mW (estimate) | 92.57 mW (estimate) | 92.59 mW (estimate) |
 | Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +0.524 ns | +0.485 ns | +1.461 ns | +1.256 ns |
 | Hold at ff | slack >= 0 | +0.095 ns | +0.095 ns | +0.083 ns | +0.072 ns |
@@ -55,7 +58,7 @@ typical-only view, so those slacks, power and IR drop are estimates. The
 | Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
 | DRC and LVS | clean | clean | clean | clean | clean |
-| Hand-off views against the routed block (own check) | every model arc within 20 ps | one hold arc 29.4 ps off, open; with main's models on the same layout (r28) all within 7.7 ps | the same, and 7.7 ps with main's models | all within 11.0 ps | all within 11.0 ps |
+| Hand-off views against the routed block (own check) | every model arc within 20 ps | 1.2: one hold arc 29.4 ps off, open; 1.2.1: all within 7.7 ps (r29) | the same | all within 11.0 ps | all within 11.0 ps |
 | Engine state loop | one cycle | slack +1.171 ns at ss, routed | +1.160 ns | +1.599 ns | +1.599 ns |
 | Load-select control reserve | >= 1.0 ns | 1.623 ns | 1.300 ns | 2.942 ns | 2.525 ns |
 | Counter loop | 7 ns | slack +3.217 ns | +3.217 ns | +3.361 ns | +3.362 ns |
@@ -119,14 +122,54 @@ The base of 1.2 with each unit's cells in its own colour over its region
 
 ## Status
 
-Release 1.2 is declared at 36123a1 (r26 and r27). Main carries it with the
-changes since: the hand-off models written as the static timer reads the
-block, the late change's ECO taking spare flops of another drive, and three
-reports (below). None of them moves the layout. The sign-off figures of
-this README are r26's at 36123a1; r28 ran main's views on r26's layouts. A
-whole `make signoff` of main from a clean clone has not been run yet.
+Main carries release 1.2.1, declared at 85c2da5 (r29 and r30); the commits
+after it change documents and run records only.
+
+### Release 1.2.1
+
+Closed:
+
+- The hand-off views. In 1.2 the view check failed in both revisions on
+  one arc: the slow model's hold arc of `ahb_htrans[1]` gave 0.9845 ns of
+  slack against the routed block's 1.0139 ns, 29.4 ps pessimistic against
+  the 20 ps bound. The layout tool's timer, which writes the models, counts
+  the inputs of a gate that carry one signal as switching together, which
+  the static timer does not; the AHB decoder takes that input into one
+  AND-OR gate on two pins (r27, design review P13). The models are now
+  written with the inputs timed one by one: the check passes 115 of 115
+  items in each revision, every arc within 7.7 ps at ss, and its six
+  bad-view cases fail as they must (r28 on 1.2's layouts, r29 in `make
+  signoff`).
+- The late change's ECO takes the nearest spare flop of another drive when
+  none of the scan twin's own is left, since repair resizes spares (P6).
+  `make eco-spare-drive`, among the late change's own checks, runs the
+  patch stage on the base with all 53 sdfrtp_1 spares hidden and sees two
+  sdfrtp_2 spares taken, where the stage of 1.2 stops.
+- `make signoff SIGNOFF_FLAGS=--record` of 85c2da5 from a clean clone (r29)
+  and `make release` on its build (r30) gave SIGNOFF PASS for both
+  revisions, the release bars included, with every own check passing but
+  the three goals below. The layouts equal 1.2's byte for byte.
+- `make spare-leaves` and `make views-hold-spread` report the clock leaves
+  that hold spare flops and the model's hold arcs against the routed block.
+
+Open:
+
+- Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
+  goals after three attempts (signoff/pending, design review P3). The
+  busiest bin lies between dispatch and the walker.
+- The clock tree meets its limit on the chosen placement draw: small
+  changes before the tree moved it by 0.3 to 1.0 ns in the trials (runs/r23,
+  P1, P2).
+- Spare flops on leaves of spares only: `make spare-leaves` counts 12 of
+  the 38 leaves with spare flops in the base that clock spare flops and
+  nothing else (runs/spare_leaves_r26.txt, P5). The ECO counts the renamed
+  spare as a register of its unit, so the late change's `small_epoch`
+  stays on such a leaf, against the rule of the specification's Late change
+  section; the leaf is free-running and the frozen check passes (P12).
 
 ### Release 1.2
+
+Release 1.2 is declared at 36123a1 (r26 and r27).
 
 Closed:
 
@@ -166,31 +209,14 @@ Closed:
 - `make unit-distances` tabulates the distance from each unit's cells to
   what they read; runs/r26 compares 1.1 and 1.2 with it.
 
-Mended on main after the declaration, on r26's layouts:
-
-- The hand-off views. At 36123a1 the view check failed in both revisions
-  on one arc: the slow model's hold arc of `ahb_htrans[1]` gave 0.9845 ns
-  of slack against the routed block's 1.0139 ns, 29.4 ps pessimistic
-  against the 20 ps bound. The layout tool's timer, which writes the
-  models, counts the inputs of a gate that carry one signal as switching
-  together, which the static timer does not; the AHB decoder takes that
-  input into one AND-OR gate on two pins (r27, design review P13). Main
-  writes the models with the inputs timed one by one. On r26's layouts the
-  check then passes 115 of 115 items in each revision, every arc within
-  7.7 ps at ss, and its six bad-view cases fail as they must (r28).
-- The late change's ECO takes the nearest spare flop of another drive when
-  none of the scan twin's own is left, since repair resizes spares (P6);
-  `make eco-spare-drive`, among the late change's own checks, runs the
-  patch stage on r26's base with all 53 sdfrtp_1 spares hidden and sees two
-  sdfrtp_2 spares taken, where the stage of 36123a1 stops.
+Open in 1.2, and closed in 1.2.1 (above): the hand-off view check, on one
+model arc, and the ECO's search for sdfrtp_1 spares only.
 
 Open:
 
 - Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
   goals after three attempts (signoff/pending, design review P3). The
   busiest bin lies between dispatch and the walker.
-- Main's changes have not been through a whole `make signoff` and `make
-  release` from a clean clone; r28 reran only the view steps.
 - The clock tree meets its limit on the chosen placement draw: small
   changes before the tree moved it by 0.3 to 1.0 ns in the trials (runs/r23,
   P1, P2).
@@ -361,11 +387,11 @@ Other targets:
   with the check's spoiled-view cases. The two sign-off runs go one after
   the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
   It ends with a summary of every step's result and time, each run's verdict
-  line and peak memory, and fails if any is not a pass. In r26 the base's part took 80 minutes on this machine (15 cores, 47 GB), the late change's run and checks 52, and the hand-off views with their spoiled cases 16, 2 hours 32 minutes in all.
+  line and peak memory, and fails if any is not a pass. In r29 the base's part took 49 minutes on this machine (15 cores, 47 GB), the late change's run and checks 46, and the hand-off views with their spoiled cases 16, 1 hour 56 minutes in all (2 hours 32 minutes in r26).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
-  release 1.0.1 in r12, 142 minutes for 1.1 in r21).
+  release 1.0.1 in r12, 142 minutes for 1.1 in r21, 89 for 1.2 in r27).
 - `make views check-views` (and with `VIEWS_REV=eco
   VIEWS_DB=build/mie_eco/eco_5_route_repair.odb` for the ECO) write and read
   back the GDS, LEF, Liberty at three corners, netlists, SPEF and
