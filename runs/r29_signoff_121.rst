@@ -7,22 +7,56 @@ release 1.2 (36123a1, r26 and r27) with the hand-off models written with the
 inputs of a gate timed one by one (r27, r28), the late change's ECO taking
 spare flops of another drive where none of the twin's own drive is left,
 with its new case ``eco-spare-drive`` among the late change's own checks,
-the four view rows out of signoff/pending, three reports and documents.
+the four view rows out of signoff/pending, two reports (``make
+spare-leaves``, ``make views-hold-spread``) and documents.
 
 The run
 -------
 
 Every step passed, but the three goals that signoff/pending lists, in 116
-minutes in all (152 in r26)::
+minutes in all (152 in r26). Its summary, with each run's command line cut::
 
    PASS  signoff-run-mie                   42 min
-   PASS  scan-sim-final ... goal-insertion-fails     (16 steps, 7 min)
+   PASS  scan-sim-final                     0 min
+   PASS  clock-report                       1 min
+   PASS  xcheck-final                       0 min
+   PASS  check-floorplan-final              0 min
+   PASS  hold-report                        4 min
+   PASS  gating-checks                      2 min
+   PASS  gating-checks-fails                1 min
+   PASS  power-by-unit                      0 min
+   PASS  unit-sizes                         0 min
+   PASS  port-registers                     0 min
+   PASS  port-registers-fails               0 min
+   PASS  unit-regions                       0 min
+   PASS  unit-regions-fails                 0 min
+   PASS  goal-insertion                     1 min
+   PASS  goal-insertion-fails               1 min
    OPEN  goal-congestion                    0 min
    PASS  goal-congestion-fails              0 min
    OPEN  goal-route-use                     0 min
    PASS  goal-route-use-fails               0 min
    PASS  signoff-run-mie_eco               40 min
-   PASS  eco-count ... eco-goal-insertion-fails      (20 steps, 6 min)
+   PASS  eco-count                          0 min
+   PASS  eco-count-fails                    0 min
+   PASS  eco-gated-leaf-fails               0 min
+   PASS  eco-spare-drive                    0 min
+   PASS  eco-netlist-check                  0 min
+   PASS  eco-netlist-check-fails            0 min
+   PASS  eco-netlist-check-copy-fails       0 min
+   PASS  eco-epoch-hold                     0 min
+   PASS  eco-epoch-hold-fails               0 min
+   PASS  eco-scan-sim                       0 min
+   PASS  eco-clock-report                   1 min
+   PASS  eco-gating-checks                  2 min
+   PASS  eco-power-by-unit                  0 min
+   PASS  eco-xcheck                         0 min
+   PASS  eco-check-floorplan                0 min
+   PASS  eco-loops                          0 min
+   PASS  eco-port-registers                 0 min
+   PASS  eco-unit-regions                   0 min
+   PASS  eco-goal-insertion                 2 min
+   PASS  eco-goal-insertion-fails           1 min
    OPEN  eco-goal-route-use                 0 min
    PASS  eco-goal-route-use-fails           0 min
    PASS  handoff-base                       5 min
@@ -34,9 +68,6 @@ minutes in all (152 in r26)::
    SIGNOFF PASS mie_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    peak 29.3 GiB at 28 min, largest process 14.6 GiB (openroad.bin), wall 39.0 min, exit 0
    steps and verdicts failed: 0, 116 min in all
-
-The steps elided above are those of r26, each a PASS, with
-``eco-spare-drive`` after ``eco-gated-leaf-fails``.
 
 Results
 -------

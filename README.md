@@ -210,22 +210,9 @@ Closed:
   what they read; runs/r26 compares 1.1 and 1.2 with it.
 
 Open in 1.2, and closed in 1.2.1 (above): the hand-off view check, on one
-model arc, and the ECO's search for sdfrtp_1 spares only.
-
-Open:
-
-- Congestion (14,737 edges), met4 (105.2%) and wire (7.242 m) miss their
-  goals after three attempts (signoff/pending, design review P3). The
-  busiest bin lies between dispatch and the walker.
-- The clock tree meets its limit on the chosen placement draw: small
-  changes before the tree moved it by 0.3 to 1.0 ns in the trials (runs/r23,
-  P1, P2).
-- Spare flops on leaves of spares only: `make spare-leaves` counts 12 of
-  the 38 leaves with spare flops in r26's base that clock spare flops and
-  nothing else (runs/spare_leaves_r26.txt, P5). The ECO counts the renamed
-  spare as a register of its unit, so the late change's `small_epoch`
-  stays on such a leaf, against the rule of the specification's Late change
-  section; the leaf is free-running and the frozen check passes (P12).
+model arc, and the ECO's search for sdfrtp_1 spares only. Open in 1.2 and
+still open in 1.2.1 (above): the congestion, met4 and wire goals, the clock
+tree's margin on the placement draw, and the leaves of spare flops only.
 
 ### Release 1.1
 
@@ -387,7 +374,7 @@ Other targets:
   with the check's spoiled-view cases. The two sign-off runs go one after
   the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
   It ends with a summary of every step's result and time, each run's verdict
-  line and peak memory, and fails if any is not a pass. In r29 the base's part took 49 minutes on this machine (15 cores, 47 GB), the late change's run and checks 46, and the hand-off views with their spoiled cases 16, 1 hour 56 minutes in all (2 hours 32 minutes in r26).
+  line and peak memory, and fails if any is not a pass. In r29 the base's part took 52 minutes on this machine (15 cores, 47 GB), the late change's run and checks 46, and the hand-off views with their spoiled cases 16, 1 hour 56 minutes in all (2 hours 32 minutes in r26).
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
