@@ -86,7 +86,8 @@ max = 56
 figure = "bench_max_verdict_cycles"
 max = 59
 
-# Outline fixed at RTL freeze, 3160.88 x 2117.12 um at 45% starting utilization
+# Outline fixed at RTL freeze, 3160.88 x 2117.12 um (6,691,962 um2) at 45% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 6700000
+min = 6691000
+max = 6693000

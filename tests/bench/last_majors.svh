@@ -1,8 +1,4 @@
 // TWO BLOCKS ON THEIR LAST MAJORS
-function automatic bit directed_test(input string name);
-  return name == "last_majors";
-endfunction
-
 function automatic string node_name(input logic [19:0] node);
   return $sformatf("%0d/%0d", node[19:17], node[16:0]);
 endfunction
