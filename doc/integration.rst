@@ -121,7 +121,7 @@ last sealed record. The chip must follow these rules:
   be idle when the core reset is asserted.
 
 A fabric reset (``hresetn``) touches only the AHB-Lite port. It should be the
-reset of the AHB-Lite bus the block sits on. No AHB transfer may start within
+reset of the AHB-Lite bus the block sits on. No AHB transfer may begin within
 three ``hclk`` cycles after ``hresetn`` rises.
 
 After a core reset, software must load the key and restore (or format)

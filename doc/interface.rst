@@ -166,7 +166,11 @@ after their flops.
    * - ``m_axi_awid``, ``m_axi_arid``
      - out
      - 4
-     - Transfer ID, 0 to 3, the lowest free slot of its direction.
+     - Transfer ID, 0 to 3. It is the lowest slot of its direction that is
+       free when the command is queued inside the block. A command that
+       waits for an overlapping one keeps that ID, so an ID can be above a
+       slot that has freed meanwhile. No two outstanding commands of one
+       direction share an ID.
    * - ``m_axi_awaddr``, ``m_axi_araddr``
      - out
      - 32
@@ -344,8 +348,9 @@ Address acceptance works as follows:
   handshake.
 - Each channel takes at most one address every 3 cycles.
 - ``AWREADY`` and ``ARREADY`` are never high in the same cycle. When both
-  channels have an address waiting, they take turns. The acceptance order is
-  the order of the handshakes.
+  channels can take an address in the same cycle, they take turns.
+  Otherwise their order is free. The acceptance order is the order of the
+  handshakes.
 - Every accepted AW or AR, refused ones included, holds one of 4 slots of its
   kind until the last beat of its response has been loaded into the port
   register. No address is taken while its kind has no free slot.
@@ -403,6 +408,12 @@ status does not depend on either DRAM response. A DRAM write error on the line
 or its tag raises the DRAM error event, and the line then fails its next read
 (SLVERR and an integrity event, because its data and tag no longer
 match) until it is written again.
+
+A sibling whose re-sign meets a DRAM read error raises the DRAM error event
+and is not re-signed. A DRAM write error on a re-sign or on the write-back of
+an evicted block raises the DRAM error event too. In each case that line or
+block then fails its checks. A line fails until it is written again, and a
+block fails with every access below it, writes included.
 
 A served read's beats are chosen in this order: a line never written gives
 zeros with OKAY, a line that passed its check gives the data with OKAY, and
@@ -630,7 +641,7 @@ The other seven lines of the leaf, or the seven sibling blocks, are then
 re-signed under the new major with minor 0. A sibling whose old counter was
 (0, 0) is written as zeros signed under the new counter. A sibling that fails
 its check under the old counter raises an integrity event and is not re-signed,
-so it keeps failing.
+so it keeps failing. A DRAM error during a re-sign is covered in Responses.
 
 A plain wrap never carries into major[63:32], so a block has 2\ :sup:`32`
 majors in a session. Near their end a served write (full strobes, good path)
@@ -732,12 +743,20 @@ Write responses are judged as follows:
 - after a time-out the sealer raises the flash error event and sends a read
   request. The commit is complete if all eight words read back equal the
   record sent. Otherwise, or if the read-back times out, the commit has
-  failed, and the value read back is learned.
+  failed, and the value read back is learned,
+- during that read-back a lone write response word is ignored, with or
+  without ``flash_rsp_error``, and the read-back alone decides the commit
+  and the value learned,
+- a withdrawn request word fails the attempt at once, with the flash error
+  event and without a read-back.
 
 After a commit the next value is the value sent + 1. After a failure it is
 the learned value + 1 if a value was learned, and the value sent + 1
-otherwise. The first value after ``rst_n`` is 1, unless a restore has learned
-the stored value. A value is sent again only after the flash has shown that
+otherwise, so after a withdrawn word it is the value sent + 1. The first
+value after ``rst_n`` is 1, unless a restore has learned the stored value. A
+restore learns the value of every record that it reads whole (eight words,
+none with ``flash_rsp_error``), whether or not the record's tag then passes.
+``MONOTONIC`` shows that value, and the next commit uses it + 1. A value is sent again only after the flash has shown that
 it did not store it, and the controller answers in request order, so a late
 OKAY can never match the packet in flight.
 
@@ -803,9 +822,11 @@ Brownout
 ~~~~~~~~
 
 A warning that stays high for at least two cycles is always seen, and it is
-held until ``rst_n``. The slave takes no AW after the cycle that follows the
-one in which the warning is seen, because ``AWREADY`` is registered and one
-raised before the warning still completes. A snapshot, restore or
+held until ``rst_n``. Count the first ``clk`` edge that samples
+``brownout_warn`` high as edge 1. The slave can still take an AW at edge 4
+and takes none after it, because the warning passes a synchronizer and an
+``AWREADY`` raised before it still completes. When edge 1 meets the rise
+inside the synchronizer's setup window, the last AW can come at edge 5. A snapshot, restore or
 format in progress finishes first, and a restore or format can still open the
 root. Then, with a valid root:
 
@@ -868,7 +889,7 @@ accesses are served. Every register is in the core domain and is reset by
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Same bits as ``IRQ_STATUS``.
+     - Same bits as ``IRQ_STATUS``. Bits [31:6] read as zero.
    * - 0x14
      - ``SNAP_INTERVAL``
      - RW
@@ -1141,7 +1162,8 @@ access in flight on the crossing at the reset is abandoned. If it was a
 write, the core performs it once before the fabric reset ends or not at all,
 and never later.
 
-No AHB transfer may begin before the fabric reset ends. After that, an access
+No AHB transfer may begin within three ``hclk`` cycles after ``hresetn``
+rises. After that, an access
 is carried out, with wait states until the core has dropped its acknowledge of
 any abandoned access and the fabric side has seen four cycles of acknowledge
 low. It never gets ERROR because of the fabric reset. ``ahb_irq`` shows the present interrupt level within
