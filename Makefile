@@ -170,12 +170,15 @@ check-floorplan: $(BUILD)/8_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/8_place.def --settings flow/config.tcl \
 	    --chains $(BUILD)/reports/scan_chains.txt
 
-# The check must refuse a layout whose pins stand on the wrong side.
+# The check must refuse a layout whose pins stand on the wrong side, and one whose die is not the frozen outline.
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/reports
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_wrong_side_def.txt --settings flow/config.tcl \
 	    --only pins > $(BUILD)/reports/check_floorplan_fails.txt
 	grep -q "s_axi_awvalid on the west side, north planned" $(BUILD)/reports/check_floorplan_fails.txt
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_wrong_side_def.txt --settings flow/config.tcl \
+	    --only outline > $(BUILD)/reports/check_outline_fails.txt
+	grep -q "die (0.00 0.00) (3235.40 2166.08), frozen outline 3160.88 x 2117.12 um" $(BUILD)/reports/check_outline_fails.txt
 
 early: $(BUILD)/5_global_place.odb
 	signoff run signoff/mie.toml --early $(BUILD)/5_global_place.def

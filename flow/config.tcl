@@ -24,10 +24,14 @@ set power_net vccd1
 set ground_net vssd1
 
 # FLOORPLAN
+# The outline is frozen, so it is given as numbers and not sized from the cells. The core is the
+# box of the rows: 6,827 sites by 770 rows on the site grid, about 10 um inside the die.
+set die_width 3160.88
+set die_height 2117.12
+set core_box {10.12 10.88 3150.54 2105.28}
 set utilization 0.45
 set utilization_tolerance 0.03
 set aspect 1.5
-set core_margin 10.0
 set macro_halo 10.0
 set macro_gap 60.0
 set tag_channel 150.0

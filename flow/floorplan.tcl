@@ -8,7 +8,6 @@ link_design $top
 read_constraints $sdc
 
 # OUTLINE
-# The core holds the cells at 45% with flops counted as their scan twins, taps included and fill left out.
 set cell_area 0.0
 set macro_area 0.0
 set twin [dict create {*}$scan_map]
@@ -24,8 +23,6 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_density)) / ($utilization - $tap_density)}]
-
 set site_master {}
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} {
@@ -34,16 +31,22 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site_master getHeight]]
 set site_width [microns [$site_master getWidth]]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-    $core_width $core_height $cell_area $macro_area]
+lassign $core_box core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_area [expr {$core_width * $core_height}]
+set columns [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($columns - round($columns)) > 1e-6 || abs($rows - round($rows)) > 1e-6
+    || abs($core_left / $site_width - round($core_left / $site_width)) > 1e-6
+    || abs($core_bottom / $row_height - round($core_bottom / $row_height)) > 1e-6} {
+    stop_flow [format "core box %s is off the site grid (%.3f sites, %.3f rows)" $core_box $columns $rows]
+}
+puts [format "outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%% with taps" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_density) + $tap_density * $core_area) / $core_area}]]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source $platform/make_tracks.tcl
 
 # MACROS
@@ -144,7 +147,6 @@ proc ports_matching {patterns} {
     return $names
 }
 
-set die_top [expr {$core_top + $core_margin}]
 set pin_end [expr {min($pin_span, $row_west - $macro_halo)}]
 set north_pins [ports_matching {s_axi_*}]
 set south_pins [ports_matching {m_axi_*}]
@@ -169,8 +171,8 @@ proc band {fraction} {
     return [format %.2f [expr {$fraction * $::die_height}]]
 }
 
-set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $core_margin]-[format %.2f $pin_end]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.2f $core_margin]-[format %.2f $pin_end]
+set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $core_left]-[format %.2f $pin_end]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.2f $core_left]-[format %.2f $pin_end]
 set_io_pin_constraint -pin_names $flash_pins -region left:[band [lindex $flash_band 0]]-[band [lindex $flash_band 1]]
 set_io_pin_constraint -pin_names $control_pins -region left:[band [lindex $control_band 0]]-[band [lindex $control_band 1]]
 set_io_pin_constraint -pin_names $test_pins -region left:[band [lindex $test_band 0]]-[band [lindex $test_band 1]]

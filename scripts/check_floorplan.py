@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-CHECKS = ("layers", "utilization", "macros", "keepouts", "pins", "chains")
+CHECKS = ("outline", "layers", "utilization", "macros", "keepouts", "pins", "chains")
 
 
 # SETTINGS
@@ -230,6 +230,8 @@ def main():
     findings = Findings()
     geometry = Geometry(design, masters, units)
 
+    if "outline" in checks:
+        check_outline(geometry, settings, findings)
     if "layers" in checks:
         check_layers(design, settings, findings)
     if "utilization" in checks:
@@ -291,6 +293,21 @@ def check_layers(design, settings, findings):
     findings.check(settings.get("signal_layers") == "met1-met4", f"signal layers are {settings.get('signal_layers')}, met1-met4 planned")
     high = [name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL" and pin["layer"] in ("met5",)]
     findings.check(not high, f"signal pins above met4: {len(high)} {high[:3]}")
+
+
+def check_outline(geometry, settings, findings):
+    """The die is the frozen outline and the rows fill the frozen core box."""
+    units = geometry.units
+    width = number(settings, "die_width")
+    height = number(settings, "die_height")
+    planned = tuple(float(value) for value in words(settings["core_box"]))
+    die = tuple(value / units for value in geometry.die)
+    core = tuple(value / units for value in geometry.core)
+    findings.check(all(abs(a - b) < 1e-6 for a, b in zip(die, (0.0, 0.0, width, height))),
+                   f"die ({die[0]:.2f} {die[1]:.2f}) ({die[2]:.2f} {die[3]:.2f}), frozen outline {width:.2f} x {height:.2f} um")
+    findings.check(all(abs(a - b) < 1e-6 for a, b in zip(core, planned)),
+                   f"core rows ({core[0]:.2f} {core[1]:.2f}) ({core[2]:.2f} {core[3]:.2f}), "
+                   f"frozen core ({planned[0]:.2f} {planned[1]:.2f}) ({planned[2]:.2f} {planned[3]:.2f})")
 
 
 def check_utilization(geometry, settings, findings):
