@@ -120,6 +120,20 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum $(DATABASE_$(1)) $(if $(filter 1_floorplan,
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
+# The clock tree stage keeps the best of several trees, each built in a session of its own
+# (flow/cts.tcl).
+CLOCK_SLEW_AIMS := $(shell sed -n 's/^set clock_slew_aims {\(.*\)}$$/\1/p' flow/config.tcl)
+$(BUILD)/reports/9_cts_aims.txt: $(BUILD)/9_cts.sum $(BUILD)/8_place.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@test -n "$(CLOCK_SLEW_AIMS)" || { echo "flow/config.tcl gives no clock_slew_aims"; exit 1; }
+	for aim in $(CLOCK_SLEW_AIMS); do \
+	    CTS_TRIAL_AIM=$$aim $(call run_pnr,flow/cts.tcl,$(BUILD)/logs/9_cts_aim_$$aim.log) > /dev/null \
+	        || { tail -30 $(BUILD)/logs/9_cts_aim_$$aim.log; exit 1; }; \
+	done
+	cat $(foreach aim,$(CLOCK_SLEW_AIMS),$(BUILD)/reports/9_cts_aim_$(aim).txt) > $@
+
+$(BUILD)/9_cts.odb: $(BUILD)/reports/9_cts_aims.txt
+
 floorplan: $(BUILD)/1_floorplan.odb
 taps: $(BUILD)/2_taps.odb
 pdn: $(BUILD)/3_pdn.odb

@@ -68,13 +68,55 @@ detailed_placement
 # CLOCK TREE
 # One tree a clock over the register and macro clock pins. The skew bound keeps the tree from
 # spending skew on data paths, since the port budgets count from the mean arrival.
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_cells
+# The tree builder sets its depth by the slew that its leaves aim at, and a small change of that aim
+# or of the placement moves the last register by up to 1 ns, with no trend over the aim. The tree is
+# built at each aim of clock_slew_aims in a session of its own, and the aim whose last clk register
+# comes earliest at ss is built here. A second tree built in one session differs from a first one,
+# so every trial starts from the placed database.
+proc build_clock_tree {aim} {
+    set options [expr {$aim eq "library" ? {} : [list -max_slew $aim]}]
+    estimate_parasitics -placement
+    clock_tree_synthesis -max_skew $::clock_max_skew -buf_list $::clock_cells {*}$options
 
-# The port delays follow the built tree only when the constraints are read again.
-set ::clock_tree_built 1
-read_constraints $sdc
-estimate_parasitics -placement
+    # The port delays follow the built tree only when the constraints are read again.
+    set ::clock_tree_built 1
+    read_constraints $::sdc
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "CLOCK TREE: aim %s, last clk register at %.3f ns" $aim $latest]
+    return $latest
+}
+
+proc aim_file {aim} {
+    return $::build/reports/9_cts_aim_$aim.txt
+}
+
+if {[info exists ::env(CTS_TRIAL_AIM)]} {
+    set aim $::env(CTS_TRIAL_AIM)
+    set file [open [aim_file $aim] w]
+    puts $file [format "%s %.4f" $aim [build_clock_tree $aim]]
+    close $file
+    exit
+}
+
+set trials {}
+foreach aim $clock_slew_aims {
+    if {![file exists [aim_file $aim]]} {
+        stop_flow "no trial of the clock tree at aim $aim ([aim_file $aim])"
+    }
+    set file [open [aim_file $aim]]
+    lappend trials [split [string trim [read $file]]]
+    close $file
+}
+lassign [lindex [lsort -real -index 1 $trials] 0] best_aim best_latest
+set latest [build_clock_tree $best_aim]
+if {abs($latest - $best_latest) > 0.001} {
+    stop_flow [format "the tree at aim %s came out at %.3f ns, %.3f ns in its trial" $best_aim $latest $best_latest]
+}
+puts "CLOCK TREE: kept aim $best_aim of [llength $trials]"
 
 # PORT BUFFERS AT THE PINS
 # Timing-driven global placement buffers some input ports with one cell next to their far flops,
