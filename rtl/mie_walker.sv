@@ -940,8 +940,9 @@ module mie_walker #(
   // line as its read is taken (or at once for a never-written line).
   logic x_stage_zero;
 
+  // A read's line read takes the stage port first, so a zero line waits for the next cycle.
   assign x_stage_zero = (x_state == X_NEXT) & next_zero & !stage_busy[2] & (x_line_slot != 4'd8)
-                      & (x_line_slot[2:0] != queue_slot_copy[0]);
+                      & (x_line_slot[2:0] != queue_slot_copy[0]) & !rd_accept_read_line;
 
   always_comb begin
     stage_set    = 1'b0;
