@@ -26,7 +26,7 @@ module mie_counter (
   input  logic [2:0]   wop_kind,     // probe, increment or clean
   input  logic [19:0]  wop_node,     // level 6 is the root
   input  logic [2:0]   wop_slot,
-  input  logic         wop_log,      // an increment that dirties a clean block is logged
+  input  logic         wop_log,      // an increment that dirties a clean block is logged, a clean sets dirty
 
   // ISSUE CONTROL
   input  logic         hold,         // the walker wants the cache to itself
@@ -422,7 +422,7 @@ module mie_counter (
     if (s4_apply) begin
       new_tag[1] = 1'b1;
     end else if (s4_kind == K_CLEAN) begin
-      new_tag[1] = 1'b0;
+      new_tag[1] = s4_log;
     end
   end
 

@@ -627,6 +627,7 @@ module mie_walker #(
   logic [19:0]  flush_cursor;
   logic [3:0]   flush_writes;           // node writes of the flush still out
   logic         flush_failed;
+  logic         flush_marking;          // second pass of a failed flush, marking its path dirty again
   logic         flush_accept;
 
   logic [7:0]   clear_set;
@@ -783,6 +784,7 @@ module mie_walker #(
         wop_valid = 1'b1;
         wop_kind  = K_CLEAN;
         wop_node  = flush_cursor;
+        wop_log   = flush_marking;
       end
       default: begin
       end
@@ -1452,7 +1454,7 @@ module mie_walker #(
   assign flush_accept = flush_valid & flush_ready;
   assign fill_done   = (state == S_FAIL) | ((state == S_NEXT) & (level == 3'd0));
   assign fill_fail   = (state == S_FAIL);
-  assign flush_done  = (state == S_FL_WAIT) & (flush_writes == 4'd0);
+  assign flush_done  = (state == S_FL_WAIT) & (flush_writes == 4'd0) & (!flush_failed | flush_marking);
   assign flush_error = flush_failed;
   assign root_write  = (state == S_WB_INC_WAIT) & walker_result & (wb_node[19:17] == 3'd5);
   assign root_wdata  = res_new;
@@ -1512,6 +1514,7 @@ module mie_walker #(
       sibling_zero  <= 1'b0;
       flush_writes  <= '0;
       flush_failed  <= 1'b0;
+      flush_marking <= 1'b0;
     end else begin
       if (cache_clear) begin
         clear_request <= 1'b1;
@@ -1860,7 +1863,7 @@ module mie_walker #(
         end
         S_FL_CLEAN_WAIT: begin
           if (walker_result) begin
-            if (res_hit && res_tag[1]) begin
+            if (res_hit && res_tag[1] && !flush_marking) begin
               wb_log    <= 1'b0;
               wb_flush  <= 1'b1;
               wb_return <= S_FL_UP;
@@ -1877,10 +1880,16 @@ module mie_walker #(
             state <= S_FL_CLEAN;
           end
         end
+        // The clean step has already cleared the dirty bits, so after a failed write the path is
+        // walked again and marked dirty, to be written by the retry before a commit covers it.
         S_FL_WAIT: begin
-          if (flush_writes == 4'd0) begin
-            wb_flush <= 1'b0;
-            state    <= S_IDLE;
+          if (flush_writes == 4'd0 && flush_failed && !flush_marking) begin
+            flush_marking <= 1'b1;
+            state         <= S_FL_CLEAN;
+          end else if (flush_writes == 4'd0) begin
+            wb_flush      <= 1'b0;
+            flush_marking <= 1'b0;
+            state         <= S_IDLE;
           end
         end
         S_HALT: begin
@@ -1919,7 +1928,8 @@ module mie_walker #(
                            & way_pinned[lru_victim] & way_pinned[!lru_victim]
                            | (state == S_CHILD_WAIT) & walker_result & res_hit;
   assign sibling_node_load = (state == S_RS_NEXT) & (sibling != 4'd8) & !sibling_skip;
-  assign flush_cursor_load = flush_accept | (state == S_FL_UP) & (flush_cursor[19:17] != 3'd5);
+  assign flush_cursor_load = flush_accept | (state == S_FL_UP) & (flush_cursor[19:17] != 3'd5)
+                           | (state == S_FL_WAIT) & (flush_writes == 4'd0) & flush_failed & !flush_marking;
   assign parent_block_load = (state == S_CLIMB_WAIT) & walker_result & (res_hit | (level == 3'd5))
                            | (state == S_NEXT);
   assign parent_set_load   = (state == S_CLIMB_WAIT) & walker_result & res_hit | (state == S_NEXT);
@@ -1927,7 +1937,7 @@ module mie_walker #(
   assign evict_load        = (state == S_EV_PROBE_WAIT) & walker_result & res_hit;
   assign evict_parent_load = (state == S_EV_PARENT_WAIT) & walker_result;
   assign write_back_load   = (state == S_EV_PARENT_WAIT) & walker_result & evict_dirty
-                           | (state == S_FL_CLEAN_WAIT) & walker_result & res_hit & res_tag[1];
+                           | (state == S_FL_CLEAN_WAIT) & walker_result & res_hit & res_tag[1] & !flush_marking;
   assign wb_parent_load    = (state == S_WB_INC_WAIT) & walker_result & !res_held;
   assign wb_tag_load       = (state == S_WB_SIGN_WAIT) & node_done;
 
