@@ -466,6 +466,12 @@ module mie #(
   logic [1:0]   wresp_kind;
   logic [2:0]   wresp_tag;
   logic         wresp_err;
+  logic         rsent_valid;
+  logic [1:0]   rsent_kind;
+  logic [2:0]   rsent_tag;
+  logic         wsent_valid;
+  logic [1:0]   wsent_kind;
+  logic [2:0]   wsent_tag;
   logic         zero_line;
 
   // A never-written line is re-signed as zeros. The walker issues that write
@@ -533,7 +539,13 @@ module mie #(
     .wresp_valid   (wresp_valid),
     .wresp_kind    (wresp_kind),
     .wresp_tag     (wresp_tag),
-    .wresp_err     (wresp_err)
+    .wresp_err     (wresp_err),
+    .rsent_valid   (rsent_valid),
+    .rsent_kind    (rsent_kind),
+    .rsent_tag     (rsent_tag),
+    .wsent_valid   (wsent_valid),
+    .wsent_kind    (wsent_kind),
+    .wsent_tag     (wsent_tag)
   );
 
   // NODE CACHE
@@ -928,6 +940,12 @@ module mie #(
     .wresp_kind         (wresp_kind),
     .wresp_tag          (wresp_tag),
     .wresp_err          (wresp_err),
+    .rsent_valid        (rsent_valid),
+    .rsent_kind         (rsent_kind),
+    .rsent_tag          (rsent_tag),
+    .wsent_valid        (wsent_valid),
+    .wsent_kind         (wsent_kind),
+    .wsent_tag          (wsent_tag),
     .zero_line          (zero_line),
     .rbuf_we            (rbuf_we),
     .rbuf_waddr         (rbuf_waddr),

@@ -74,7 +74,15 @@ module mie_axi_master (
   output logic         wresp_valid,
   output logic [1:0]   wresp_kind,
   output logic [2:0]   wresp_tag,
-  output logic         wresp_err
+  output logic         wresp_err,
+
+  // COMMANDS AT THE PORT
+  output logic         rsent_valid,   // an AR is loaded into the pin register
+  output logic [1:0]   rsent_kind,
+  output logic [2:0]   rsent_tag,
+  output logic         wsent_valid,   // the last W beat of a burst is loaded into the pin register
+  output logic [1:0]   wsent_kind,
+  output logic [2:0]   wsent_tag
 );
 
   localparam logic [1:0] KIND_LINE  = 2'd0;
@@ -412,6 +420,10 @@ module mie_axi_master (
   // Test mode holds the request back at the pin and keeps it queued inside
   assign m_axi_arvalid = ar_valid_out & ~test_mode;
 
+  assign rsent_valid = ar_load;
+  assign rsent_kind  = read_kind[ar_slot];
+  assign rsent_tag   = read_tag[ar_slot];
+
   // READ DATA TO THE CALLER
   logic [1:0] r_kind;
 
@@ -689,6 +701,10 @@ module mie_axi_master (
   end
 
   assign m_axi_wvalid = w_valid_out & ~test_mode;
+
+  assign wsent_valid = data_pop;
+  assign wsent_kind  = data_head_kind;
+  assign wsent_tag   = write_tag[data_head_slot];
 
   // WRITE RESPONSES TO THE CALLER
   assign wresp_valid = b_taken & write_busy[b_slot_in];

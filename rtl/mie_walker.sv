@@ -111,6 +111,12 @@ module mie_walker #(
   input  logic [1:0]             wresp_kind,
   input  logic [2:0]             wresp_tag,
   input  logic                   wresp_err,
+  input  logic                   rsent_valid,
+  input  logic [1:0]             rsent_kind,
+  input  logic [2:0]             rsent_tag,
+  input  logic                   wsent_valid,
+  input  logic [1:0]             wsent_kind,
+  input  logic [2:0]             wsent_tag,
   output logic                   zero_line,     // the line write in flight carries zeros
 
   // SLAVE
@@ -279,7 +285,9 @@ module mie_walker #(
   // ACCESS ENTRIES
   // Entries 0-3 are the write buffers, 4-7 the read buffers, 8 the re-sign line.
   // An entry's DRAM commands wait for every older entry of the same line whose
-  // commands are not all issued, so the master sees them in counter order.
+  // commands are not all at the DRAM port. The master holds and reorders the
+  // commands it has taken, so an entry counts as done only when the master
+  // reports each of them at its pins.
   logic [8:0]  entry_active;
   logic [8:0]  entry_pending;
   logic [19:0] entry_line [9];
@@ -303,6 +311,8 @@ module mie_walker #(
   logic [63:0]  w_tag [4];
   logic [63:0]  w_tag_copy [4];
   logic [3:0]   w_tag_issued;
+  logic [3:0]   w_line_sent;           // at the DRAM port
+  logic [3:0]   w_tag_sent;
   logic [3:0]   w_line_resp;
   logic [3:0]   bdone_pending;
   logic [3:0]   bdone_pending_ok;
@@ -310,6 +320,8 @@ module mie_walker #(
   // READ ENTRIES
   logic [3:0]   r_line_issued;
   logic [3:0]   r_tag_issued;
+  logic [3:0]   r_line_sent;           // at the DRAM port
+  logic [3:0]   r_tag_sent;
   logic [71:0]  r_count [4];           // {minor, major} taken at lookup
   logic [71:0]  r_count_copy [4];
   logic [2:0]   r_beats [4];
@@ -848,6 +860,7 @@ module mie_walker #(
   localparam logic [2:0] X_WAIT   = 3'd4;
   localparam logic [2:0] X_ZERO   = 3'd5;
   localparam logic [2:0] X_WRITE  = 3'd6;
+  localparam logic [2:0] X_SENT   = 3'd7;
 
   // DRAM READ PORT
   // Walker fetches first, then the re-sign line, then accesses.
@@ -1086,8 +1099,8 @@ module mie_walker #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      entry_pending[b]     = entry_active[b] & !w_tag_issued[b];
-      entry_pending[4 + b] = entry_active[4 + b] & !r_tag_issued[b];
+      entry_pending[b]     = entry_active[b] & !(w_line_sent[b] & w_tag_sent[b]);
+      entry_pending[4 + b] = entry_active[4 + b] & !(r_line_sent[b] & r_tag_sent[b]);
     end
     entry_pending[8] = entry_active[8];
   end
@@ -1113,7 +1126,7 @@ module mie_walker #(
           && (x_err || x_tag_old != x_dram_tag)) begin
         entry_active[8] <= 1'b0;
       end
-      if (wr_accept_resign_tag) begin
+      if (wsent_valid && wsent_kind == KIND_TAG && wsent_tag == 3'd4) begin
         entry_active[8] <= 1'b0;
       end
     end
@@ -1176,6 +1189,8 @@ module mie_walker #(
       w_line_issued    <= '0;
       w_tag_ready      <= '0;
       w_tag_issued     <= '0;
+      w_line_sent      <= '0;
+      w_tag_sent       <= '0;
       w_line_resp      <= '0;
       bdone_pending    <= '0;
       bdone_pending_ok <= '0;
@@ -1187,6 +1202,8 @@ module mie_walker #(
           w_committed[b]   <= 1'b1;
           w_line_issued[b] <= 1'b0;
           w_tag_issued[b]  <= 1'b0;
+          w_line_sent[b]   <= 1'b0;
+          w_tag_sent[b]    <= 1'b0;
           w_line_resp[b]   <= 1'b0;
         end
         if (write_tag_in[b]) begin
@@ -1198,6 +1215,12 @@ module mie_walker #(
         if (wr_accept_write_tag && write_pick == 2'(b)) begin
           w_tag_issued[b] <= 1'b1;
         end
+        if (wsent_valid && wsent_kind == KIND_LINE && wsent_tag == {1'b0, 2'(b)}) begin
+          w_line_sent[b] <= 1'b1;
+        end
+        if (wsent_valid && wsent_kind == KIND_TAG && wsent_tag == {1'b0, 2'(b)}) begin
+          w_tag_sent[b] <= 1'b1;
+        end
         if (wresp_valid && wresp_tag == {1'b0, 2'(b)} && wresp_kind == KIND_LINE) begin
           w_line_resp[b] <= 1'b1;
         end
@@ -1207,10 +1230,10 @@ module mie_walker #(
           bdone_pending[b]    <= 1'b1;
           bdone_pending_ok[b] <= 1'b0;
         end
-        // B goes out once the tag is issued, without its DRAM response. The
-        // line's response is awaited because the master reads the line from
-        // the write buffer, which B frees.
-        if (w_committed[b] && w_line_resp[b] && w_tag_issued[b]) begin
+        // B goes out once the tag beat is on the DRAM port, without its DRAM
+        // response. The line's response is awaited because the master reads
+        // the line from the write buffer, which B frees.
+        if (w_committed[b] && w_line_resp[b] && w_tag_sent[b]) begin
           w_committed[b]      <= 1'b0;
           w_tag_ready[b]      <= 1'b0;
           bdone_pending[b]    <= 1'b1;
@@ -1268,6 +1291,8 @@ module mie_walker #(
     if (!rst_n) begin
       r_line_issued      <= '0;
       r_tag_issued       <= '0;
+      r_line_sent        <= '0;
+      r_tag_sent         <= '0;
       r_dram_tag_valid   <= '0;
       r_mac_valid        <= '0;
       r_err              <= '0;
@@ -1285,6 +1310,8 @@ module mie_walker #(
         if (take_read && res_buf == 2'(r)) begin
           r_line_issued[r]    <= 1'b0;
           r_tag_issued[r]     <= 1'b0;
+          r_line_sent[r]      <= 1'b0;
+          r_tag_sent[r]       <= 1'b0;
           r_dram_tag_valid[r] <= 1'b0;
           r_mac_valid[r]      <= 1'b0;
           r_err[r]            <= 1'b0;
@@ -1295,6 +1322,12 @@ module mie_walker #(
         end
         if (rd_accept_read_tag && read_pick == 2'(r)) begin
           r_tag_issued[r] <= 1'b1;
+        end
+        if (rsent_valid && rsent_kind == KIND_LINE && rsent_tag[1:0] != 2'd2 && stage_owner[rsent_tag[0]] == 2'(r)) begin
+          r_line_sent[r] <= 1'b1;
+        end
+        if (rsent_valid && rsent_kind == KIND_TAG && rsent_tag == {1'b0, 2'(r)}) begin
+          r_tag_sent[r] <= 1'b1;
         end
         if (read_line_beat && stage_owner[rdata_tag[0]] == 2'(r)) begin
           r_beats[r] <= r_beats[r] + 3'd1;
@@ -2367,10 +2400,15 @@ module mie_walker #(
             x_state <= X_WRITE;
           end
         end
-        default: begin
-          if (wr_accept_resign_tag) begin
+        X_SENT: begin
+          if (wsent_valid && wsent_kind == KIND_TAG && wsent_tag == 3'd4) begin
             x_line_slot <= x_line_slot + 4'd1;
             x_state     <= X_NEXT;
+          end
+        end
+        default: begin
+          if (wr_accept_resign_tag) begin
+            x_state <= X_SENT;
           end
         end
       endcase
