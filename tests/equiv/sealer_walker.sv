@@ -56,6 +56,12 @@ module sealer_walker (
   input  logic [1:0]   wresp_kind,
   input  logic [2:0]   wresp_tag,
   input  logic         wresp_err,
+  input  logic         rsent_valid,
+  input  logic [1:0]   rsent_kind,
+  input  logic [2:0]   rsent_tag,
+  input  logic         wsent_valid,
+  input  logic [1:0]   wsent_kind,
+  input  logic [2:0]   wsent_tag,
 
   // SLAVE
   input  logic         acc_valid,
