@@ -110,7 +110,7 @@ task automatic test_tag_issue();
   if (tag_issue_aws_after(seal_request) != 0)
     fail($sformatf("tag issue: %0d DRAM writes after the seal's flash request", tag_issue_aws_after(seal_request)));
 
-  // Power lost at the seal; the line reads back after the restore
+  // Power lost at the seal, then the line read back after a restore
   keep_sealed_counters();
   dram_read_latency = 12;
   brownout_warn = 1'b0;
