@@ -722,16 +722,21 @@ module mie_sealer (
 
         // Commit
         STATE_COMMIT: begin
-          hold_nodes_q     <= 1'b1;
           verify_q         <= 1'b0;
           seal_job_valid_q <= 1'b1;
           state_q          <= STATE_TAG_REQUEST;
         end
 
+        // The hold rises only once the record tag has the small-job slot. A node job
+        // already in the slot would otherwise be held there or in its engine, and the
+        // record tag would wait behind it for good.
         STATE_TAG_REQUEST: begin
           if (seal_job_ready) begin
             seal_job_valid_q <= 1'b0;
             state_q          <= STATE_TAG_WAIT;
+            if (mode_q == MODE_SNAPSHOT || mode_q == MODE_SEAL) begin
+              hold_nodes_q     <= 1'b1;
+            end
           end
         end
 
