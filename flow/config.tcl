@@ -202,9 +202,10 @@ set clock_cells {
     sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
 }
 set clock_max_latency 3.5
-# Slews in ns that the tree's leaves aim at, "library" for the builder's own aim (flow/cts.tcl). At
-# 0.20 ns the clock pins stay well under the sign-off's 150 ps at tt.
-set clock_slew_aims {library 0.17 0.18 0.19 0.20}
+# Slews in ns that the tree's leaves aim at, "library" for the builder's own aim of 0.163 ns
+# (flow/cts.tcl). An aim of 0.18 ns gave 131 ps at the clock pins at tt in the sign-off, against its
+# limit of 150 ps, so no aim goes over 0.19 ns.
+set clock_slew_aims {library 0.17 0.175 0.18 0.185 0.19}
 set hold_margin 0.05
 
 # GLOBAL ROUTE
