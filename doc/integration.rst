@@ -425,7 +425,7 @@ Revisions
 ---------
 
 Two revisions are delivered. The base revision holds every node-MAC job that
-has not started while a snapshot commits to flash. The late-change revision
+dispatch takes after the record tag while a snapshot commits to flash. The late-change revision
 holds only the jobs logged after the snapshot boundary, so fills go on during
 a commit. The late change is a placement change on the base database, with
 the same outline, pins, macros and clock tree, so either revision drops into

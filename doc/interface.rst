@@ -390,9 +390,10 @@ order between the B channel and the R channel is free.
      - DRAM error event.
    * - write, full line
      - OKAY
-     - Sent once the DRAM has answered the line's data write and the line's
-       tag beat has been issued. OKAY also when the DRAM answered with an
-       error (see below).
+     - Sent once the DRAM has answered the line's data write, and no
+       earlier than the cycle in which the line's tag beat is valid on
+       ``m_axi_w``, whether or not ``m_axi_wready`` has taken it. OKAY also
+       when the DRAM answered with an error (see below).
    * - write, partial strobes or misplaced ``WLAST``
      - SLVERR
      - Nothing changes.

@@ -175,15 +175,19 @@ The margin is derived as follows:
 - Once writes below a block B are refused, every write-back into B comes
   from a child that is dirty. A write-back cleans the block it writes, and a
   block below B becomes dirty again only through a write-back of one of its
-  own children. Counting down the levels, the write-backs into B are at most
-  the blocks below B that were dirty when the refusals began.
+  own children, or when a flush write on its path fails and the walker marks
+  that path dirty again (see Snapshot). Counting down the levels, the
+  write-backs into B are at most the blocks below B that were dirty when the
+  refusals began, plus one for each failed flush write through B.
 - Dirty blocks are held only in the node cache, 512 blocks, B among them
   unless B is the root. One line write can be past its check when the
   refusals begin, because only one accepted write is in the pipeline, and
   one more for the root, whose register follows its increment by two cycles.
   The walker runs one write-back at a time, and the one that reached the
   limit is already counted.
-- So at most 512 + 2 = 514 increments can still reach B, against 1,019.
+- So at most 512 + 2 = 514 increments can still reach B, against 1,019,
+  while at most 505 flush writes through B fail in the session. The
+  design does not bound failed flush writes, which the DRAM decides.
 - A block installed with such a major has no cached descendants, and the
   write whose miss installed it is checked again after the fill, so nothing
   can increment it in the session.
@@ -228,17 +232,20 @@ accesses.
   beat has been checked (full strobes, ``WLAST`` on beat 3), so a refused write
   changes no counter (design review R7).
 - The DRAM commands of the accesses to one line are issued in the order the
-  accesses took their counters, and the DRAM master keeps that order at the
-  DRAM. A command waits while its range overlaps an outstanding write, or for
-  a write an outstanding read. Inside the core a dependency matrix over nine
+  accesses took their counters. Inside the core a dependency matrix over nine
   entries (four write buffers, four read buffers and the re-sign line) holds
-  each line's commands behind those of the older entries for that line.
+  each line's commands until the master reports every command of the older
+  entries for that line at its pins, a read as its AR is loaded and a write
+  as its last W beat is loaded. In the master a command waits while its range
+  overlaps an outstanding write, or for a write an outstanding read, and
+  commands of different lines may pass each other.
 - A re-sign is ordered behind every access to its lines accepted before it.
   Later accesses to a block under re-sign wait before they take a counter,
   until the re-sign ends.
 - Responses leave in acceptance order, B in AW order and R in AR order.
-  A write's B is given once the DRAM has answered its line write and its tag
-  beat has been issued. It is OKAY even if the DRAM answered with an error,
+  A write's B is given once the DRAM has answered its line write, and no
+  earlier than the cycle in which its tag beat is loaded into the DRAM port's
+  W register. It is OKAY even if the DRAM answered with an error,
   which is reported by the DRAM error event instead. The line write's
   response is awaited because the master reads the line from the write
   buffer, which B frees.
@@ -353,7 +360,9 @@ The errors are handled as follows:
 - A line that fails its check under the old counter during a re-sign raises
   the integrity event and keeps its old tag.
 - A DRAM write error during a flush ends that flush with an error to the
-  sealer.
+  sealer. The clean step has already cleared the dirty bits of the record's
+  path, so once every write of the path has its response the walker walks the
+  path again and marks its cached blocks dirty.
 
 Snapshot
 --------
@@ -387,7 +396,8 @@ A failed snapshot requests the next one at once, so the commit is retried
 until it completes. If a flush write fails, the snapshot ends without a
 commit and the closed bank keeps its records. The next
 snapshot flushes that bank again from its first record before it takes a new
-boundary. A bank whose flush completed is freed even if its commit fails,
+boundary, and the path of the failed write, marked dirty again, is written
+before any commit covers it. A bank whose flush completed is freed even if its commit fails,
 because its blocks are clean and the next commit covers them.
 
 The walker passes log records to the sealer through a FIFO of four. While both
@@ -396,11 +406,13 @@ write-backs are logged, because they dirty the parent, and flush write-backs
 are not.
 
 Base revision hold. While a commit is in flight the walker holds every
-node-MAC job (check or sign) that has not started, in dispatch and at each
-engine's load select. A job that has started finishes. The hold covers a
-snapshot or seal commit from its start through the record tag job, the flash
-write, a time-out and the read-back. The record tag is requested by the
-sealer itself and is not a node job, so the hold never parks it. Restore and
+node-MAC job (check or sign) that dispatch takes after the record tag, in
+dispatch and at each engine's load select. The hold rises in the cycle in
+which the record tag job enters dispatch's small-job slot, which node jobs
+share, and lasts through the record tag job, the flash write, a time-out and
+the read-back of a snapshot or seal commit. A node job already in the slot
+when the commit starts finishes first, and no other node job enters while the
+record tag waits, so the hold never parks a job ahead of the record tag. Restore and
 format commit with the root closed and raise no hold.
 
 Late change. Only jobs whose log record is in the new epoch are held, so
@@ -418,7 +430,8 @@ Brownout
 seen the sealer stops new AWs and keeps W open, so every accepted write ends
 normally. A snapshot, restore or format in progress finishes first. With a
 valid root the sealer then waits until no accepted write or queued re-sign is
-left, closes writes and lets AWs in again, so a later write gets SLVERR
+left (a write until its B, which follows its tag beat onto the DRAM port, and
+a re-sign until its last tag write is on the port), closes writes and lets AWs in again, so a later write gets SLVERR
 instead of stalling the crossbar. It then flushes and swaps the banks until
 the active bank is empty, because evictions by reads can still log records,
 and commits. A failed seal commit is retried at once. Reads go on throughout.
@@ -1522,7 +1535,8 @@ gate included.
    * - walker
      - ``wb_block`` with ``wb_node``
      - ``walker_result & evict_dirty`` in S_EV_PARENT_WAIT, or
-       ``walker_result & res_hit & res_tag[1]`` in S_FL_CLEAN_WAIT
+       ``walker_result & res_hit & res_tag[1] & !flush_marking`` in
+       S_FL_CLEAN_WAIT
      - 1
      - 148
      - 11
@@ -1842,8 +1856,10 @@ on every node job taken, whether or not its write-back logged the parent, and
 ``nb_epoch_q`` loads on every ``nb_write``. No gate opens on all of those
 loads. On a gated leaf a missed load leaves the old epoch, and a node job that
 the late change must hold starts during a commit. For example, ``nb_epoch_q``
-on the engine's ``state`` gate misses a job written to an idle engine in the
-cycle that ``hold_nodes`` rises.
+on the engine's ``state`` gate would miss a job written to an idle engine in
+the cycle that ``hold_nodes`` rises. Since the hold rises only with the record
+tag in the small-job slot, that cycle arises only with forced inputs, as in
+``make eco-epoch-hold``.
 
 Each new flop takes a spare scan flop, which sits on a free-running leaf of
 the base layout. The ECO flow keeps the spare's leaf when it also clocks
