@@ -433,12 +433,14 @@ module mie_walker #(
   logic [2:0]  log_count;
   logic        log_push;
   logic        log_pop;
+  logic        log_stuck;             // no room for a write-back record until the banks swap
 
   assign log_push      = res_valid & res_dirtied;
   assign log_valid     = (log_count != 3'd0);
   assign log_fifo_copy = log_fifo;
   assign log_node      = log_fifo_copy[log_read_ptr];
   assign log_pop       = log_valid & log_ready;
+  assign log_stuck     = (log_count > 3'd1) & !log_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1447,7 +1449,7 @@ module mie_walker #(
   assign sibling_next_zero = (wb_old_parent[63:0] == 64'd0) & (minor_of(wb_old_parent, sibling[2:0]) == 8'd0);
   assign sibling_skip   = (sibling[2:0] == wb_node[2:0]) | ((wb_node[19:17] == 3'd5) & sibling[2]);
 
-  assign flush_ready = (state == S_IDLE) & !clear_request & !miss_pending;
+  assign flush_ready = (state == S_IDLE) & !clear_request & (!miss_pending | log_stuck);
   assign flush_accept = flush_valid & flush_ready;
   assign fill_done   = (state == S_FAIL) | ((state == S_NEXT) & (level == 3'd0));
   assign fill_fail   = (state == S_FAIL);
@@ -1554,7 +1556,7 @@ module mie_walker #(
           if (clear_request) begin
             clear_request <= 1'b0;
             state         <= S_CLEAR_WAIT;
-          end else if (miss_pending) begin
+          end else if (miss_pending && !flush_accept) begin
             miss_pending <= miss_valid;
             level        <= 3'd1;
             state        <= S_CLIMB;
@@ -1765,9 +1767,14 @@ module mie_walker #(
         end
 
         // write back wb_node under its parent's next counter
+        // An eviction that cannot log its parent gives the walker up to the flush and the miss starts
+        // again afterwards, because the log drains only after the closed bank's flush ends.
         S_WB_INC: begin
           if (wop_valid && wop_ready) begin
             state <= S_WB_INC_WAIT;
+          end else if (wb_log && log_stuck && flush_valid) begin
+            miss_pending <= 1'b1;
+            state        <= S_IDLE;
           end
         end
         // A parent increment that would carry is held, and the walker stops until reset, because a
@@ -1907,7 +1914,7 @@ module mie_walker #(
   logic wb_parent_load;
   logic wb_tag_load;
 
-  assign target_load       = (state == S_IDLE) & !clear_request & miss_pending;
+  assign target_load       = (state == S_IDLE) & !clear_request & miss_pending & !flush_accept;
   assign fill_node_load    = (state == S_FILL);
   assign evict_node_load   = (state == S_PLACE) & way_valid[0] & way_valid[1]
                            & (!way_pinned[lru_victim] | !way_pinned[!lru_victim])
