@@ -1208,8 +1208,10 @@ Where the table says the order is free, the testbench must accept either.
        overflow.
    * - an access during a snapshot
      - It is served. Its latency can grow, because writes that would dirty a
-       clean block wait while both log banks are busy, and node fills can wait
-       while the record is being committed. The record holds the writes that
+       clean block wait while both log banks are busy, an access whose node
+       fill must write back a dirty block then waits until the closed bank's
+       flush ends, and node fills can wait while the record is being
+       committed. The record holds the writes that
        had their OKAY before the snapshot was requested, with the exception
        given in Lifecycle and commands, and may hold later ones.
    * - a snapshot requested during a snapshot

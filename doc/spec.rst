@@ -401,7 +401,11 @@ before any commit covers it. A bank whose flush completed is freed even if its c
 because its blocks are clean and the next commit covers them.
 
 The walker passes log records to the sealer through a FIFO of four. While both
-banks are busy, a write that would dirty a clean block waits. Eviction
+banks are busy, a write that would dirty a clean block waits. An eviction that
+must log its parent while the FIFO holds two records and the active bank is
+full gives the walker up to the flush, and its miss starts again from the
+climb. In that state an idle walker takes an offered flush record before a
+pending miss. Eviction
 write-backs are logged, because they dirty the parent, and flush write-backs
 are not.
 
