@@ -72,12 +72,15 @@ built=$(date +%s)
 echo "built in $((built - start)) s from $rtl_root${engines:+ with ENGINES = $engines}"
 
 # RUNS
+# The crowded-set tests run for up to a few hundred thousand cycles, longer than the bench's default
+# watchdog allows; a test that stops fails by its own time-out first.
+watchdog_us=${WATCHDOG_US:-20000}
 passed=0
 failed=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
   begun=$(date +%s)
-  "$build/obj/mie_tb" +verilator+seed+1 "+test=$test" "+period_ns=$period" > "$log" 2>&1 || true
+  "$build/obj/mie_tb" +verilator+seed+1 "+test=$test" "+period_ns=$period" "+watchdog_us=$watchdog_us" > "$log" 2>&1 || true
   seconds=$(( $(date +%s) - begun ))
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
