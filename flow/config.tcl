@@ -203,9 +203,10 @@ set clock_cells {
 }
 set clock_max_latency 3.5
 # Slews in ns that the tree's leaves aim at, "library" for the builder's own aim of 0.163 ns
-# (flow/cts.tcl). An aim of 0.18 ns gave 131 ps at the clock pins at tt in the sign-off, against its
-# limit of 150 ps, so no aim goes over 0.19 ns.
-set clock_slew_aims {library 0.17 0.175 0.18 0.185 0.19}
+# (flow/cts.tcl). Each aim gives another depth and another draw of the tree: fifteen of them, 40 to
+# 60 s each. An aim of 0.18 ns gave 131 ps at the clock pins at tt in the sign-off, against its limit
+# of 150 ps, so no aim goes over 0.19 ns.
+set clock_slew_aims {library 0.150 0.153 0.156 0.159 0.162 0.165 0.168 0.171 0.174 0.177 0.180 0.183 0.186 0.189}
 set hold_margin 0.05
 
 # GLOBAL ROUTE
