@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 CI_OUT := build/ci
 FAILS := $(CI_OUT)/fails
-CI_STEPS := ci-bench directed directed-fails ci-model ci-flow equiv xcheck trace-check
+CI_STEPS := ci-bench directed directed-fails directed-mutants ci-model ci-flow equiv xcheck trace-check
 
 .PHONY: ci ci-bench ci-model ci-flow-fails trace-check
 

@@ -4,7 +4,7 @@
 DIRECTED := $(BUILD)/directed
 DIRECTED_BEFORE := 85c2da5
 
-.PHONY: directed directed-fails
+.PHONY: directed directed-fails directed-mutants
 
 directed:
 	rm -rf $(DIRECTED)/eco_rtl
@@ -28,3 +28,8 @@ directed-fails:
 	grep -q 'flush retry: leaf [0-9a-f]* was not written again after its failed write-back' $(DIRECTED)/before/flush_retry.log
 	grep -q 'record tag: snapshot [0-9]* sent no record within' $(DIRECTED)/before/record_tag_slot.log
 	grep -q 'log room: no response and no DRAM access for 5000 cycles' $(DIRECTED)/before/log_room.log
+
+# The sign-off's mutant draw leaves the walker's dependence clear on entry_take[3] inverted; tag_issue
+# must catch it.
+directed-mutants:
+	BUILD_DIR=$(abspath $(DIRECTED))/mutants tests/bench/mutants.sh tag_issue tests/cases/tag_issue_mutants.txt

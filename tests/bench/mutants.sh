@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
+# Usage: tests/bench/mutants.sh [TEST MUTANTS]   (last_majors and tests/cases/last_majors_mutants.txt by default)
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+test=${1:-last_majors}
+mutants=${2:-$root/tests/cases/last_majors_mutants.txt}
 work=${BUILD_DIR:-/var/cache/mie-build/bench-directed/mutants}
 mkdir -p "$work"
 
 # A mutant only counts as caught by a test that passes on the design as it is
-if ! BUILD_DIR="$work/build0" "$here/run.sh" last_majors > "$work/original.log" 2>&1; then
-  echo "ERROR    last_majors fails on the unchanged design, see $work/original.log"
+if ! BUILD_DIR="$work/build0" "$here/run.sh" "$test" > "$work/original.log" 2>&1; then
+  echo "ERROR    $test fails on the unchanged design, see $work/original.log"
   exit 1
 fi
 echo "passed   unchanged design: $(head -n 1 "$work/original.log")"
@@ -22,7 +25,7 @@ while IFS=$'\t' read -r message original replacement; do
   mutant="$work/walker_mutant$number.sv"
   log="$work/mutant$number.log"
   python3 "$root/tests/unit/apply_mutant.py" "$root/rtl/mie_walker.sv" "$mutant" "$original" "$replacement"
-  if WALKER_RTL="$mutant" BUILD_DIR="$work/build$number" "$here/run.sh" last_majors > "$log" 2>&1; then
+  if WALKER_RTL="$mutant" BUILD_DIR="$work/build$number" "$here/run.sh" "$test" > "$log" 2>&1; then
     echo "SURVIVED mutant $number: $replacement"
     survived=$((survived + 1))
   elif grep -qF "$message" "$log"; then
@@ -33,7 +36,7 @@ while IFS=$'\t' read -r message original replacement; do
     echo "ERROR    mutant $number: no '$message' in $log"
     survived=$((survived + 1))
   fi
-done < "$root/tests/cases/last_majors_mutants.txt"
+done < "$mutants"
 
 echo "$killed passed, $survived failed"
 [ "$survived" -eq 0 ] && [ "$killed" -gt 0 ]

@@ -49,6 +49,7 @@ task automatic test_tag_issue();
   beat = tag_addr(line) & ~32'hf;
   void'(axi_write(line, random_line(), 4'h1));
   void'(axi_write(line + 1, random_line(), 4'h2));
+  void'(axi_write(line + 2, random_line(), 4'h2));
   quiesce("tag issue: lines written");
 
   // B no earlier than the tag beat on m_axi_w
@@ -88,6 +89,26 @@ task automatic test_tag_issue();
     fail("tag issue: the read was not accepted between the two writes");
   if (tag_aw[0] >= 0 && wr_tab[first].done_cycle <= tag_aw[0])
     fail($sformatf("tag issue: B of the first write at %0d, before its tag AW at %0d", wr_tab[first].done_cycle, tag_aw[0]));
+
+  // The order holds while later accesses to other lines are taken
+  start = int'(cycle);
+  first = axi_write_raw(32'(line) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h5, 0, 0, 0, EXP_OK);
+  read = axi_read_raw(32'(line + 1) << 6, 8'd3, 3'd4, 2'b01, 4'h6, 2, EXP_OK);
+  second = axi_write_raw(32'(line) << 6, 8'd3, 3'd4, 2'b01, random_line(), '1, 4'h7, 8, 8, 0, EXP_OK);
+  void'(axi_read_raw(32'(line + 2) << 6, 8'd3, 3'd4, 2'b01, 4'h8, 30, EXP_OK));
+  quiesce("tag issue: two writes around a read of the shared beat, then a read of another line");
+  for (int k = 0; k < 2; k++) begin
+    data_aw[k] = tag_issue_aw(line_addr(line), start, k);
+    tag_aw[k] = tag_issue_aw(beat, start, k);
+  end
+  note($sformatf("with a later read: line AWs at %0d and %0d, tag AWs at %0d and %0d", data_aw[0], data_aw[1],
+                 tag_aw[0], tag_aw[1]));
+  if (data_aw[1] < 0 || tag_aw[1] < 0)
+    fail($sformatf("tag issue: line AWs at %0d and %0d, tag AWs at %0d and %0d, expected two of each",
+                   data_aw[0], data_aw[1], tag_aw[0], tag_aw[1]));
+  else if (data_aw[1] <= tag_aw[0])
+    fail($sformatf("tag issue: with a later read, second write's line AW at %0d before the first write's tag AW at %0d",
+                   data_aw[1], tag_aw[0]));
 
   // The seal after B waits for the tag write, and nothing is written after it
   dram_read_latency = 1500;
