@@ -51,6 +51,13 @@ ci-flow-fails: $(BUILD)/4_scan_swap.odb
 	$(call failing_stage,supply,constraints/mie_func.sdc,tests/cases/macro_supply_open.tcl,unconnected supply pin u_node_cache.u_tag0.u_macro/vccd1)
 	$(call failing_stage,off_grid,constraints/mie_func.sdc,tests/cases/macro_off_grid.tcl,u_tag0.u_macro .* is off the site or manufacturing grid)
 
+# The committed reference: the unrestructured RTL of add9dea with the mends of the work tree, in the
+# order of tests/cases/reference_mends.txt. Not part of CI; run after a mend.
+reference-trace:
+	scripts/reference_trace.sh add9dea tests/cases/workload_trace.txt \
+	    $(addprefix tests/cases/,$(shell cat tests/cases/reference_mends.txt))
+.PHONY: reference-trace
+
 # The comparison must reject a trace with one tag beat a cycle late.
 trace-check-fails:
 	! python3 scripts/compare_trace.py tests/cases/trace_sample.txt tests/cases/trace_sample_late_tag.txt

@@ -35,6 +35,7 @@ patch_copy "$output/eco" eco/late_change.patch
 patch_copy "$output/eco" eco/late_change_bench.patch
 
 # LATE CHANGE ON THE UNRESTRUCTURED RTL
+# The unrestructured RTL takes the mends of the work tree first, in the order of reference_mends.txt.
 # The commit's design.json takes the bench runs of the work tree, as in the reference trace.
 rm -rf "$output/reference"
 mkdir -p "$output/reference"
@@ -46,6 +47,9 @@ reference["bench"] = current["bench"]
 json.dump(reference, open(sys.argv[2], "w"), indent=2)
 PY
 add_bench "$output/reference"
+while read -r mend; do
+  patch_copy "$output/reference" "tests/cases/$mend"
+done < "$root/tests/cases/reference_mends.txt"
 patch_copy "$output/reference" eco/late_change_reference.patch
 patch_copy "$output/reference" eco/late_change_bench.patch
 
