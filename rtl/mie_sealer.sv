@@ -649,13 +649,16 @@ module mie_sealer (
           end
         end
 
-        // Accepted writes and queued re-signs finish before the seal
+        // Accepted writes and queued re-signs finish before the seal. A write can wait for log room
+        // here, so a full active bank is swapped and flushed before the writes close.
         STATE_DRAIN: begin
           if (writes_idle) begin
             writes_closed_q <= 1'b1;
             aw_stop_q       <= 1'b0;
             bounded_q       <= 1'b0;
             state_q         <= STATE_BEGIN;
+          end else if (active_full) begin
+            state_q <= STATE_BEGIN;
           end
         end
 
@@ -711,7 +714,9 @@ module mie_sealer (
         // answered, since an eviction in flight logs its parent and writes the DRAM after the check.
         STATE_FLUSH_END: begin
           other_busy_q <= 1'b0;
-          if (!bounded_q || (mode_q == MODE_SEAL && active_count != 10'd0)) begin
+          if (mode_q == MODE_SEAL && !writes_closed_q) begin
+            state_q <= STATE_DRAIN;
+          end else if (!bounded_q || (mode_q == MODE_SEAL && active_count != 10'd0)) begin
             state_q <= STATE_BOUNDARY;
           end else if (mode_q == MODE_SEAL && !(flush_ready && !log_valid && writes_idle)) begin
             state_q <= STATE_FLUSH_END;
