@@ -832,7 +832,8 @@ format in progress finishes first, and a restore or format can still open the
 root. Then, with a valid root:
 
 #. Every accepted write and every queued re-sign finishes with its normal
-   response.
+   response. If the active log bank fills meanwhile, it is swapped and
+   flushed without a commit, because a write can wait for log room.
 #. Writes are closed. AWs are taken again, and every new write takes its
    beats and gets SLVERR. Reads are served throughout.
 #. Both log banks are flushed, and the banks are swapped and flushed again

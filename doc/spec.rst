@@ -435,7 +435,10 @@ seen the sealer stops new AWs and keeps W open, so every accepted write ends
 normally. A snapshot, restore or format in progress finishes first. With a
 valid root the sealer then waits until no accepted write or queued re-sign is
 left (a write until its B, which follows its tag beat onto the DRAM port, and
-a re-sign until its last tag write is on the port), closes writes and lets AWs in again, so a later write gets SLVERR
+a re-sign until its last tag write is on the port). If the active bank fills
+during this wait, the sealer swaps and flushes it and then waits again,
+because a write waits at issue while the walker's log FIFO holds two records.
+It then closes writes and lets AWs in again, so a later write gets SLVERR
 instead of stalling the crossbar. It then flushes and swaps the banks until
 the active bank is empty, because evictions by reads can still log records,
 and commits. A failed seal commit is retried at once. Reads go on throughout.

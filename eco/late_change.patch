@@ -25,7 +25,7 @@
        .out_valid  (out_valid[e]),
        .out_data   (out_data[128 * e +: 128]),
        .busy       (engine_busy[e]),
-@@ -730,6 +734,7 @@
+@@ -742,6 +746,7 @@
    logic [127:0]           node_b1;
    logic [127:0]           node_b1new;
    logic                   node_resign;
@@ -33,7 +33,7 @@
    logic                   node_done;
    logic [63:0]            node_tag;
    logic [63:0]            node_tag_old;
-@@ -755,6 +760,7 @@
+@@ -767,6 +772,7 @@
      .nb_chain       (nb_chain),
      .nb_last        (nb_last),
      .nb_node        (nb_node),
@@ -41,7 +41,7 @@
      .nb_free        (nb_free),
      .out_valid      (out_valid),
      .out_data       (out_data),
-@@ -789,6 +795,7 @@
+@@ -801,6 +807,7 @@
      .node_b1        (node_b1),
      .node_b1new     (node_b1new),
      .node_resign    (node_resign),
@@ -49,7 +49,7 @@
      .node_done      (node_done),
      .node_tag       (node_tag),
      .node_tag_old   (node_tag_old),
-@@ -802,6 +809,7 @@
+@@ -814,6 +821,7 @@
      .l_data         (l_data),
      .sk1            (sk1),
      .hold_nodes     (hold_nodes),
@@ -57,7 +57,7 @@
      .line_done      (line_done),
      .line_kind      (line_kind),
      .line_idx       (line_idx),
-@@ -898,6 +906,7 @@
+@@ -910,6 +918,7 @@
      .node_b1            (node_b1),
      .node_b1new         (node_b1new),
      .node_resign        (node_resign),
@@ -65,7 +65,7 @@
      .node_done          (node_done),
      .node_tag           (node_tag),
      .node_tag_old       (node_tag_old),
-@@ -962,8 +971,6 @@
+@@ -980,8 +989,6 @@
    );
  
    // ROOT SEALER
@@ -74,6 +74,7 @@
    mie_sealer u_sealer (
      .clk             (clk),
      .rst_n           (core_rst_n),
+Only in b/rtl: mie.sv.orig
 --- a/rtl/mie_cmac_engine.sv
 +++ b/rtl/mie_cmac_engine.sv
 @@ -11,7 +11,9 @@
@@ -238,7 +239,7 @@
    input  logic                   node_done,
    input  logic [63:0]            node_tag,
    input  logic [63:0]            node_tag_old,
-@@ -802,6 +803,7 @@
+@@ -818,6 +819,7 @@
      node_b1     = reverse_bytes(node_beat(fill_node, parent_block, generation));
      node_b1new  = reverse_bytes(node_beat(sibling_node, wb_new_parent, generation));
      node_resign = 1'b0;
@@ -246,7 +247,7 @@
      case (state)
        S_VERIFY: begin
          node_valid = 1'b1;
-@@ -810,12 +812,14 @@
+@@ -826,12 +828,14 @@
          node_valid = (state == S_WB_SIGN);
          node_b0    = reverse_bytes(wb_block);
          node_b1    = reverse_bytes(node_beat(wb_node, wb_new_parent, generation));
@@ -261,3 +262,4 @@
        end
        default: begin
        end
+Only in b/rtl: mie_walker.sv.orig

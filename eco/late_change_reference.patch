@@ -26,7 +26,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
        .out_valid  (out_valid[e]),
        .out_data   (out_data[128 * e +: 128]),
        .busy       (engine_busy[e]),
-@@ -720,6 +724,7 @@
+@@ -732,6 +736,7 @@
    logic [127:0]           node_b1;
    logic [127:0]           node_b1new;
    logic                   node_resign;
@@ -34,7 +34,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
    logic                   node_done;
    logic [63:0]            node_tag;
    logic [63:0]            node_tag_old;
-@@ -745,6 +750,7 @@
+@@ -757,6 +762,7 @@
      .nb_chain       (nb_chain),
      .nb_last        (nb_last),
      .nb_node        (nb_node),
@@ -42,7 +42,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
      .nb_free        (nb_free),
      .out_valid      (out_valid),
      .out_data       (out_data),
-@@ -779,6 +785,7 @@
+@@ -791,6 +797,7 @@
      .node_b1        (node_b1),
      .node_b1new     (node_b1new),
      .node_resign    (node_resign),
@@ -50,7 +50,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
      .node_done      (node_done),
      .node_tag       (node_tag),
      .node_tag_old   (node_tag_old),
-@@ -792,6 +799,7 @@
+@@ -804,6 +811,7 @@
      .l_data         (l_data),
      .sk1            (sk1),
      .hold_nodes     (hold_nodes),
@@ -58,7 +58,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
      .line_done      (line_done),
      .line_kind      (line_kind),
      .line_idx       (line_idx),
-@@ -885,6 +893,7 @@
+@@ -897,6 +905,7 @@
      .node_b1            (node_b1),
      .node_b1new         (node_b1new),
      .node_resign        (node_resign),
@@ -66,7 +66,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
      .node_done          (node_done),
      .node_tag           (node_tag),
      .node_tag_old       (node_tag_old),
-@@ -947,8 +956,6 @@
+@@ -965,8 +974,6 @@
    );
  
    // ROOT SEALER
@@ -240,7 +240,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
    input  logic                   node_done,
    input  logic [63:0]            node_tag,
    input  logic [63:0]            node_tag_old,
-@@ -716,6 +717,7 @@
+@@ -732,6 +733,7 @@
      node_b1     = reverse_bytes(node_beat(fill_node, parent_block, generation));
      node_b1new  = reverse_bytes(node_beat(sibling_node, wb_new_parent, generation));
      node_resign = 1'b0;
@@ -248,7 +248,7 @@ The late change for the unrestructured RTL of add9dea, which the reference trace
      case (state)
        S_VERIFY: begin
          node_valid = 1'b1;
-@@ -724,12 +726,14 @@
+@@ -740,12 +742,14 @@
          node_valid = (state == S_WB_SIGN);
          node_b0    = reverse_bytes(wb_block);
          node_b1    = reverse_bytes(node_beat(wb_node, wb_new_parent, generation));
