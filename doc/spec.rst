@@ -911,11 +911,13 @@ At 45% utilization the core needs 2.619 / 0.45 = 5.819 mm2. At 3:2 that is
 utilization is 45.0%. The macros take 36% of the core. The outline joins the
 limits at RTL freeze.
 
-The floorplan script sizes the core from the synthesized cells, counted as
-scan flops. The cells came out at about twice the estimate (see
-Microarchitecture), so the release layout (r09, 6406567) has a core of
-3,143.64 x 2,094.40 um (die 3,164.10 x 2,117.12 um, within the locked
-6,700,000 um2) at 47.2%. The macros take 32% of that core.
+The outline is frozen at 3,160.88 x 2,117.12 um (6,691,962 um2), and the
+floorplan script takes it as numbers. The core is the box of the rows,
+6,827 sites by 770 rows from (10.12, 10.88) to (3,150.54, 2,105.28) um, and
+the floorplan check fails on any other die or core. The synthesized cells
+came out at about 1.6 times the estimate (see Microarchitecture), so the
+first placement of release 1.3 fills the core to 45.4% (r33). The macros
+take 32% of the core.
 
 Data flow
 ~~~~~~~~~
@@ -1271,16 +1273,21 @@ placement draws or kept only where it was better in every draw (runs/r23):
   densities of 0.45 and 0.75 and other gate copy sizes all made the tree
   longer. A clkbuf_16 stage of 400 um takes 0.36 ns at ss, not the 0.2 ns of
   the first estimate, and the trees under the drivers took 1.5 to 2.6 ns.
-- Of three placement draws (``place_seed``), the third gives the shortest
+- Of three placement draws (``place_seed``), the third gave the shortest
   tree, 3.39 ns at global route, and the flow takes it.
 - Moves of cells after placement wait until the tree is built, because
   moving ten buffers before it gave another tree, 1.0 ns later.
+- The tree builder sets the tree's depth by the slew that its leaves aim at,
+  and the last register moves by up to 1 ns between aims, with no trend
+  (runs/r31). The clock tree stage builds the tree at fifteen aims from
+  0.150 to 0.189 ns and the builder's own, each from the placed database in
+  a session of its own, and keeps the one whose last ``clk`` register comes
+  earliest at ss. The aims stop at 0.19 ns for the sign-off's 150 ps slew
+  bound at tt. Every level above the leaf nets takes the wider clock rule,
+  0.09 ns off the routed tree in r31.
 
-On the layout of trial t15 the own clock report reads 3.237 ns most and
-3.006 ns mean at ss, skew 0.485 ns (release 1.1: 3.446, 3.215 and 0.631 ns),
-and the sign-off clocks check gives a port skew of 0.151 ns. That meets the
-limit of 3.5 ns and the goal of 3.35 ns, by a draw rather than by a
-structure, so a change before the tree must be judged again over draws.
+The margin under the 3.5 ns limit rests on these draws rather than on a
+structure, so a change before the tree must be judged again over them.
 
 Timing budgets
 ~~~~~~~~~~~~~~
