@@ -583,7 +583,11 @@ was not rebuilt, and its patch was replayed on t7 only.
        average), and the flow takes the third draw. t15: 3.237 ns at ss by
        the own clock report. The tree moves by up to 1.0 ns with small
        changes before it, so the margin rests on a draw (Clock structure).
-     - run r23 (trials v0 to v13, t7 to t17, three draws each way);
+       On the frozen outline of 1.3 the same flow gave 3.929 ns, and the
+       tree stage now builds fifteen trees over leaf slew aims and keeps the
+       earliest, with the wider clock rule above the leaf nets: 3.456 ns in
+       r33, still a draw.
+     - runs r23 (trials v0 to v13, t7 to t17, three draws each way) and r31;
        ``make goal-insertion`` and ``make clock-report`` in ``make signoff``
    * - P2
      - The next step builds the trees only under the drivers, whose subtrees

@@ -44,58 +44,63 @@ must match the block's insertion delay at every corner. The block needs no
 phase relation between ``clk`` and ``hclk``, and the chip must not time paths
 between them.
 
-The insertion delays below are measured on the base revision's closure layout
-(runs r08 and r09) by ``make clock-report``, with the sign-off parasitics of
-each corner and the SDC of each mode. They are taken over every register and
-macro clock pin of the clock (17,749 sinks of ``clk`` and 164 of ``hclk``),
-and the skew is the latest arrival less the earliest.
+The insertion delays below are measured on the layouts of release 1.3
+(run r33) by ``make clock-report`` and ``make eco-clock-report``, with the
+sign-off parasitics of each corner and the SDC of each mode. They are taken
+over every register and macro clock pin of the clock (17,820 sinks of
+``clk``, eight of them SRAM macros, and 164 of ``hclk``), and the skew is the
+latest arrival less the earliest. Shift mode gives the same figures.
 
-.. list-table:: Clock insertion, base revision, closure layout (runs r08 and r09)
+.. list-table:: Clock insertion, release 1.3 (run r33), base and late change
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 22 10 17 17 17 17
 
    * - Corner
      - Clock
-     - Mean (ns)
-     - Latest (ns)
-     - Skew (ns)
+     - Mean (ns), base
+     - Latest (ns), base
+     - Skew (ns), base
+     - Mean / latest / skew (ns), late change
    * - ss_100C_1v60
      - ``clk``
-     - 2.874
-     - 3.004
-     - 0.374
+     - 3.227
+     - 3.456
+     - 0.480
+     - ECO_SS_CLK
    * - tt_025C_1v80
      - ``clk``
-     - 1.602
-     - 1.681
-     - 0.200
+     - 1.775
+     - 1.908
+     - 0.251
+     - ECO_TT_CLK
    * - ff_n40C_1v95
      - ``clk``
-     - 1.076
-     - 1.130
-     - 0.135
+     - 1.181
+     - 1.267
+     - 0.156
+     - ECO_FF_CLK
    * - ss_100C_1v60
      - ``hclk``
-     - 0.755
-     - 0.758
-     - 0.006
+     - 0.696
+     - 0.701
+     - 0.013
+     - ECO_SS_HCLK
    * - tt_025C_1v80
      - ``hclk``
-     - 0.436
-     - 0.438
-     - 0.004
+     - 0.401
+     - 0.405
+     - 0.010
+     - ECO_TT_HCLK
    * - ff_n40C_1v95
      - ``hclk``
-     - 0.306
-     - 0.308
-     - 0.004
+     - 0.278
+     - 0.281
+     - 0.009
+     - ECO_FF_HCLK
 
-The latest ``clk`` arrival at ss_100C_1v60 is 0.496 ns inside the 3.5 ns
-limit. Shift mode gives the same figures. The late change keeps the base's
-clock tree and its two flops take over spare flops on existing leaves. On
-its own layout (run r09) ``clk`` arrives within 1 ps of the base at every
-corner (ss 2.875 / 3.005 / 0.375 ns, tt 1.603 / 1.682 / 0.201 ns, ff
-1.076 / 1.131 / 0.135 ns), and ``hclk`` is unchanged.
+The latest ``clk`` arrival at ss_100C_1v60 is 0.044 ns inside the 3.5 ns
+limit. The late change keeps the base's clock tree, and its two new flops
+take over spare flops on existing leaves.
 
 Resets
 ------
@@ -323,9 +328,9 @@ Power
 The block's grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps. The met5 straps are the block's supply pins (``vccd1`` and ``vssd1``
 in the LEF), 1.6 um wide at a pitch of 54.4 um for each net, and run the full
-width of the core. In the closure layout (runs r08 and r09) the ``vssd1``
+width of the core. In both revisions of release 1.3 (run r33) the ``vssd1``
 straps start at y = 23.68 um and the ``vccd1`` straps at y = 50.88 um (lower
-edges), 39 and 38 of them, from x = 10.12 um to 3,153.76 um. The LEF of each
+edges), 39 and 38 of them, from x = 10.12 um to 3,150.54 um. The LEF of each
 revision gives the exact shapes. The SRAM rings inside each macro are tied
 to the met5 straps that pass over it.
 
@@ -339,13 +344,13 @@ between the straps.
 
 The static IR drop inside the block is held to 3% a rail (48 mV at 1.60 V),
 with 4 mW assumed for each SRAM macro. That is the block's share. The
-sign-off of the closure layout (run r08) found 0.80 mV on ``vccd1`` and
-0.89 mV on ``vssd1`` at the power of the sign-off workload, 120.1 mW at
-tt_025C_1v80. That power takes
-the macros from their typical-only view (48.0 mW for the eight, about 6 mW
-each, above the 4 mW assumed), so both figures are estimates. The chip's grid
-down to the block's met5 straps must stay within its own share, because the
-drops add.
+sign-off of release 1.3 (run r33) found 0.803 mV on ``vccd1`` and 0.889 mV
+on ``vssd1`` in the base, and ECO_IR in the late change, at the power of the
+sign-off workload, 92.45 mW (base) and ECO_POWER mW (late change) at
+tt_025C_1v80. That power takes the macros from their typical-only view
+(48.0 mW for the eight, about 6 mW each, above the 4 mW assumed), so these
+figures are estimates. The chip's grid down to the block's met5 straps must
+stay within its own share, because the drops add.
 
 The sign-off runs no DRC density deck, and the block's GDS holds no metal
 fill. Density is checked by the chip after its own fill, over the block too.
@@ -371,8 +376,8 @@ Pins and outline
      - ``clk`` at the middle, ``hclk`` beside the AHB pins
 
 The crossbar should sit north of the block's west end and the DRAM controller
-south of it. The block is 3,164.1 x 2,117.12 um in the closure layout (runs
-r08 and r09), and the exact outline comes with the LEF.
+south of it. The block is 3,160.88 x 2,117.12 um, the outline frozen at RTL
+freeze, in both revisions, and the exact outline comes with the LEF.
 
 Port timing
 -----------

@@ -86,7 +86,11 @@ aim came first at 3.130 ns at the tree, the other five at 3.157 to
 flow and read 3.510 ns in the own clock report, 10 ps over the limit. With
 fifteen aims and the wider rule (b4) the builder's own aim came first again
 (3.130 ns, the next 3.168 ns), and the layout routed to 3.400 ns in the flow,
-with +0.777 ns of setup, +0.085 ns of hold and no DRC marker. The late
+with +0.777 ns of setup, +0.085 ns of hold and no DRC marker. The wider rule
+costs routing room: b4 has 25,304 gcell edges over the adjusted capacity at
+global route against b3's 18,261 on the same netlist and placement (1.2.1's
+netlist on the new outline, t2: 13,419), for 0.04 ns of insertion there.
+This was seen only after r33 had started, and the rule is kept in 1.3. The late
 change's ECO on b3 routed with +0.367 ns of setup.
 
 What was not run: the own clock report and the sign-off on b4, and any trial
