@@ -9,13 +9,13 @@ gds = "build/mie_eco/final.gds"
 
 # The ECO starts from the routed base layout and keeps its ports, pins, outline and clock tree.
 # The two new registers take over spare scan flops in place, which were on the tree and in the
-# chains from the base on, so the tree sees them under new names. Which spare of its unit each
-# register takes depends on the base placement, so the spares are named by unit.
+# chains from the base on, so the tree sees them under new names. Which spares they take depends on
+# the base placement (the ECO log names them), so the list follows each new base layout.
 [frozen]
 start = "build/mie/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_dispatch.small_epoch$_DFFE_PN0P_", "g_engine[0].u_engine.nb_epoch_q$_DFFE_PN0P_", "spare_dispatch_*", "spare_engine0_*"]
-reason = "the new registers small_epoch and nb_epoch_q are a spare scan flop of the dispatch unit and one of engine 0, renamed on the clock leaves that the tree gave them"
+except = ["u_dispatch.small_epoch$_DFFE_PN0P_", "g_engine[0].u_engine.nb_epoch_q$_DFFE_PN0P_", "spare_engine_2_20", "spare_engine_2_21"]
+reason = "the new registers nb_epoch_q and small_epoch are the spare scan flops spare_engine_2_20 and spare_engine_2_21 of the base, renamed on the clock leaf that the tree gave them"
 
 [[goal]]
 figure = "eco_cells"
