@@ -735,7 +735,9 @@ and P13 by the hand-off view check of r24 and r26.
        on ``clknet_leaf_836_clk``, which in the base clocks three spare flops
        and nothing else, against the rule that the specification's Late
        change section states. The leaf is free-running, so the late
-       change's function and the frozen tree hold.
+       change's function and the frozen tree hold. On the 1.3 base (r33) it
+       stays on ``clknet_leaf_802_clk`` beside ``nb_epoch_q``, a leaf of
+       three engine registers and two spares, with no dispatch register.
      - minor
      - Open. The count is to leave the spare out. With that alone the ECO
        would move ``small_epoch`` to the nearest dispatch register's leaf,
@@ -743,7 +745,7 @@ and P13 by the hand-off view check of r24 and r26.
        unit registers' leaves in the next layout.
      - ``make spare-leaves`` on r26's layouts (runs/spare_leaves_r26.txt)
        and r26's ``eco_registers.txt``, which counts ``small_epoch`` as the
-       leaf's one dispatch register
+       leaf's one dispatch register; the same in r33's
    * - P13
      - The slow timing model's hold arc of ``ahb_htrans[1]`` gives 29.4 ps
        less slack than the routed block, against the views' 20 ps bound, in
