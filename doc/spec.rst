@@ -1286,8 +1286,12 @@ placement draws or kept only where it was better in every draw (runs/r23):
   bound at tt. Every level above the leaf nets takes the wider clock rule,
   0.09 ns off the routed tree in r31.
 
-The margin under the 3.5 ns limit rests on these draws rather than on a
-structure, so a change before the tree must be judged again over them.
+On the base of release 1.3 (r33) the tree kept the aim of 0.165 ns, and the
+own clock report reads 3.456 ns most and 3.227 ns mean at ss, skew 0.480 ns.
+The sign-off clocks check gives a port skew of 0.240 ns and 133.7 ps at the
+clock pins at tt. That meets the limit of 3.5 ns and misses the goal of
+3.35 ns. The margin rests on these draws rather than on a structure, so a
+change before the tree must be judged again over them.
 
 Timing budgets
 ~~~~~~~~~~~~~~

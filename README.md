@@ -431,7 +431,10 @@ The test command is
     make ci
 
 It runs the lock, design, bench, mutants and coverage checks of the sign-off
-command, the reference model's tests, the flow through global placement
+command, the directed tests of tests/bench on the base, the late change and
+the late change at three engines (`make directed`), each mend's test failing
+on the RTL of 1.2.1 (`make directed-fails`) and killing the sign-off's
+surviving mutant (`make directed-mutants`), the reference model's tests, the flow through global placement
 and scan stitching with its floorplan check and the early sign-off run, the
 equivalence of the stitched netlist with the RTL, the port-trace comparison
 and the four-state reset check, and ends with a line `N passed, N failed`.
@@ -451,7 +454,7 @@ Other targets:
   with the check's spoiled-view cases. The two sign-off runs go one after
   the other on four jobs (`SIGNOFF_JOBS`), since one peaks at up to 32 GiB.
   It ends with a summary of every step's result and time, each run's verdict
-  line and peak memory, and fails if any is not a pass. In r29 the base's part took 52 minutes on this machine (15 cores, 47 GB), the late change's run and checks 46, and the hand-off views with their spoiled cases 16, 1 hour 56 minutes in all (2 hours 32 minutes in r26).
+  line and peak memory, and fails if any is not a pass. In r33 the base's part took 87 minutes on this machine (15 cores, 47 GB), with CI running beside it for a while; in r29 it took 52, the late change's run and checks 46 and the hand-off views with their spoiled cases 16.
   `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make release` runs the sign-off of both revisions with the release bars,
   one after the other, on the build of `make signoff` (111 minutes for
@@ -487,15 +490,21 @@ Other targets:
   (tests/equiv/README.rst).
 - `make gating-proof` and `make gating-proof-fails` prove the gated RTL equal
   to release 1.0 register by register and show the proof failing on bad
-  enables; `make gating-checks`, `make gating-screen` and `make
+  enables (at 85c2da5; the mends of 1.3 change the RTL on purpose, as they do
+  for `make recode-proof`); `make gating-checks`, `make gating-screen` and `make
   power-by-unit` (with their `-fails` cases) time the enables and split the
   power by unit.
 - `tests/unit/core/mutants.sh`, `tests/unit/sealer/mutants.sh` and
   `tests/unit/*/run.sh` run the unit benches and their mutants.
-  `tests/bench/run.sh` builds the locked bench with one more test added at
-  build time (two blocks on their last majors, then a write under the
-  first), and `tests/bench/mutants.sh` shows it killing two mutants of the
-  walker's entry enables.
+  `tests/bench/run.sh [TEST ...]` builds the locked bench once with the
+  directed tests of tests/bench added at build time (two blocks on their
+  last majors, the six mends' tests of r32 and `slow_commit_log`), on
+  another tree's RTL with `RTL_ROOT` or at three engines with `ENGINES=3`,
+  and `tests/bench/mutants.sh [TEST MUTANTS]` runs one of them on a list of
+  walker mutants (last_majors on two entry-enable mutants by default).
+- `make reference-trace` writes tests/cases/workload_trace.txt, the
+  workload's port trace of the unrestructured RTL of add9dea with the mends
+  of tests/cases/reference_mends.txt, which CI compares with the work tree.
 - `make eco-epoch-hold` simulates the routed ECO netlist with a node job
   written to an idle engine as `hold_nodes` rises, `make
   eco-epoch-hold-fails` shows it failing with `nb_epoch_q` on the engine's
