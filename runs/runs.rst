@@ -340,3 +340,36 @@ the flow reaches the stage that measures them.
      - 76,355 / 76,403
      - 3109.6 x 2075.4
      - 46.2%
+   * - :doc:`r31_clock_tree_draws`
+     - 85c2da5, 52c6ac4
+     - clock tree trials on the frozen outline to the routed layout: 1.2.1's flow gives 3.929 ns of insertion, the tree's depth follows the leaf slew aim with no trend, the stage now keeps the earliest of several trees, with the wider rule above the leaf nets
+     - +0.879 (t2), +0.777 (b4)
+     - 0
+     - +0.097 (t2), +0.085 (b4)
+     - none; 13,419 (t2) to 25,304 (b4) gcell edges over the adjusted capacity
+     - 0
+     - 66,727 (t2) at placement
+     - 3140.4 x 2094.4
+     - 45.3%
+   * - :doc:`r32_functional_mends`
+     - ddd3cd1
+     - the six functional mends with their directed tests, each failing on 85c2da5 and passing on both revisions and at three engines; the reference trace with the same mends
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r33_signoff_13`
+     - ddd3cd1
+     - make signoff of 1.3: SIGNOFF PASS for the base (29 checks), every own check passing but four goals; the late change stopped at its frozen table
+     - +0.800
+     - 0
+     - +0.085
+     - none; 23,758 gcell edges over the adjusted capacity
+     - 0
+     - 67,083 at placement
+     - 3140.4 x 2094.4
+     - 45.4%

@@ -28,22 +28,25 @@ database (`eco/late_change.patch`, `flow/eco_patch.tcl`, `flow/eco_route.tcl`).
 
 Release 1.3 mends six functional faults in the RTL, holds the outline frozen
 at RTL freeze, and lays both revisions out again on it. Release **1.3 is
-declared at 16680d4**: one `make signoff SIGNOFF_FLAGS=--record` of ddd3cd1
-in a clean clone with an empty build folder (r33) gave SIGNOFF PASS for both
-revisions, with every own check passing but the insertion, congestion, met4
-and wire goals (open, below). 16680d4 adds the two insertion rows to
-signoff/pending, which the run took before its own checks, and changes no
-other file that the build reads. The release bars (`make release`) were not
-run for 1.3. Release 1.2.1 stays declared at 85c2da5 (r29 and r30) and
-builds from there, 1.2 from 36123a1, 1.1 from 866ae76, 1.0.1 from 114f7bf
-and 1.0 from 5c79db5.
+declared at 01b1be6**. `make signoff SIGNOFF_FLAGS=--record` of ddd3cd1 in a
+clean clone with an empty build folder (r33) gave SIGNOFF PASS for the base
+with every own check passing but the insertion, congestion, met4 and wire
+goals (open, below), and stopped at the late change's frozen table, which
+still named 1.2.1's spares. 01b1be6 names the spares that the late change
+takes on this base, and the late change's sign-off, its own checks and the
+hand-off views of both revisions then ran on r33's build (r34): R34_RESULT.
+Between ddd3cd1 and 01b1be6 only documents, run records, signoff/pending
+and the late change's frozen table change, so the layouts are the same. The
+release bars (`make release`) were not run for 1.3. Release 1.2.1 stays
+declared at 85c2da5 (r29 and r30) and builds from there, 1.2 from 36123a1,
+1.1 from 866ae76, 1.0.1 from 114f7bf and 1.0 from 5c79db5.
 
 Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with 5% OCV
 and the uncertainties of the limits. Paths through the SRAMs rest on their
 typical-only view, so those slacks, power and IR drop are estimates. The
-1.3 figures are r33's, those of 1.2.1 r29's (equal to 1.2's r26).
+1.3 figures are r33's for the base and r34's for the late change, those of 1.2.1 r29's (equal to 1.2's r26).
 
-| Target | Limit | 1.3 base (r33) | 1.3 ECO (r33) | 1.2.1 base (r29) | 1.2.1 ECO (r29) |
+| Target | Limit | 1.3 base (r33) | 1.3 ECO (r34) | 1.2.1 base (r29) | 1.2.1 ECO (r29) |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | ECO_VERDICT | PASS, 29 checks; release PASS (r30) | PASS, 30 checks; release PASS (r30) |
 | Power at the sustained workload | <= 108 mW | 92.45 mW (estimate) | ECO_POWER mW (estimate) | 91.39 mW (estimate) | 91.41 mW (estimate) |
@@ -118,9 +121,8 @@ The base of 1.3 with each unit's cells in its own colour over its region
 
 ## Status
 
-Main carries release 1.3, declared at 16680d4 (r33 and r34); the commits
-after it change documents, run records, the pending rows' texts and the
-late change's frozen table only.
+Main carries release 1.3, declared at 01b1be6 (r33 and r34); the commits
+after it change documents and run records only.
 
 ### Release 1.3
 
