@@ -45,13 +45,13 @@ phase relation between ``clk`` and ``hclk``, and the chip must not time paths
 between them.
 
 The insertion delays below are measured on the layouts of release 1.3
-(run r33) by ``make clock-report`` and ``make eco-clock-report``, with the
+(runs r33 and r34) by ``make clock-report`` and ``make eco-clock-report``, with the
 sign-off parasitics of each corner and the SDC of each mode. They are taken
 over every register and macro clock pin of the clock (17,820 sinks of
 ``clk``, eight of them SRAM macros, and 164 of ``hclk``), and the skew is the
 latest arrival less the earliest. Shift mode gives the same figures.
 
-.. list-table:: Clock insertion, release 1.3 (run r33), base and late change
+.. list-table:: Clock insertion, release 1.3 (runs r33 and r34), base and late change
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -66,40 +66,40 @@ latest arrival less the earliest. Shift mode gives the same figures.
      - 3.227
      - 3.456
      - 0.480
-     - ECO_SS_CLK
+     - 3.228 / 3.457 / 0.480
    * - tt_025C_1v80
      - ``clk``
      - 1.775
      - 1.908
      - 0.251
-     - ECO_TT_CLK
+     - 1.776 / 1.909 / 0.251
    * - ff_n40C_1v95
      - ``clk``
      - 1.181
      - 1.267
      - 0.156
-     - ECO_FF_CLK
+     - 1.182 / 1.268 / 0.156
    * - ss_100C_1v60
      - ``hclk``
      - 0.696
      - 0.701
      - 0.013
-     - ECO_SS_HCLK
+     - 0.696 / 0.701 / 0.013
    * - tt_025C_1v80
      - ``hclk``
      - 0.401
      - 0.405
      - 0.010
-     - ECO_TT_HCLK
+     - 0.401 / 0.405 / 0.010
    * - ff_n40C_1v95
      - ``hclk``
      - 0.278
      - 0.281
      - 0.009
-     - ECO_FF_HCLK
+     - 0.278 / 0.281 / 0.009
 
 The latest ``clk`` arrival at ss_100C_1v60 is 0.044 ns inside the 3.5 ns
-limit. The late change keeps the base's clock tree, and its two new flops
+limit in the base and 0.043 ns in the late change. The late change keeps the base's clock tree, and its two new flops
 take over spare flops on existing leaves.
 
 Resets
@@ -344,9 +344,9 @@ between the straps.
 
 The static IR drop inside the block is held to 3% a rail (48 mV at 1.60 V),
 with 4 mW assumed for each SRAM macro. That is the block's share. The
-sign-off of release 1.3 (run r33) found 0.803 mV on ``vccd1`` and 0.889 mV
-on ``vssd1`` in the base, and ECO_IR in the late change, at the power of the
-sign-off workload, 92.45 mW (base) and ECO_POWER mW (late change) at
+sign-off of release 1.3 (runs r33 and r34) found 0.803 mV on ``vccd1`` and
+0.889 mV on ``vssd1`` in the base, and the same in the late change, at the power of the
+sign-off workload, 92.45 mW (base) and 92.47 mW (late change) at
 tt_025C_1v80. That power takes the macros from their typical-only view
 (48.0 mW for the eight, about 6 mW each, above the 4 mW assumed), so these
 figures are estimates. The chip's grid down to the block's met5 straps must
@@ -632,44 +632,14 @@ same items must pass on the views as built.
        (``tests/cases/views_unmatched_port.sdc``)
      - sdc read, one warning
 
-Results on the views of both revisions built by ``make signoff`` in run r09
-(``make handoff-base`` and ``make handoff-eco``), the same for each revision:
-
-.. list-table:: View check, base and late change, run r09
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Group
-     - Result
-     - Figures
-   * - files
-     - 22 pass
-     - every view of three corners and two modes
-   * - layout
-     - 10 pass
-     - 988 signal pins and two met5 supply pins in the LEF, one top cell in
-       the GDS over the 3,164.1 x 2,117.12 um outline
-   * - netlists
-     - 2 pass
-     - 988 ports, powered netlist 423,185 cells with supply pins
-   * - spef
-     - 3 pass
-     - 577 drivers without parasitics at each corner, none of them loaded
-   * - sdc
-     - 18 pass
-     - 988 ports in each mode and corner, no warning, largest slack
-       difference under 0.01 ps
-   * - liberty
-     - 54 pass
-     - pins and SDC of each model, and the 48 sampled arcs within the 20 ps
-       tolerance, inputs and outputs alike
-
-``make check-views-fails`` passed on the views of the preliminary layout
-(the working tree on 7aae68b); it was not repeated in r09. Each case failed on its
-item, which passed on the views as built: the late arc read 296.8 ps short of
-the routed block, the changed budget 200 ps off at ``s_axi_rdata[0]``, the LEF
-987 signal pins with ``s_axi_rdata[0]`` missing, the missing SPEF failed both
-its file item and the timer session, and the unmatched port gave one warning.
+Results on the views of both revisions of release 1.3 (run r34, ``make
+handoff-base`` and ``make handoff-eco`` on r33's layouts): each passes 115
+of 115 items. Every view of three corners and two modes is present, the LEF
+and GDS give one top cell over the 3,160.88 x 2,117.12 um outline, and each
+corner's model compares 1,886 arcs with the routed block, 30 inputs that load
+nothing having no arc, the worst within 6.1 ps at ss, 5.9 ps at tt and
+6.0 ps at ff. ``make views-fails-base`` and ``make views-fails-eco`` passed
+in the same run: each spoiled case failed on its item.
 
 Open items
 ----------
@@ -683,9 +653,9 @@ views of the final runs are released.
 #. Pin positions. The view check compares the LEF's pins with the netlist's
    ports by name and checks their layers, but not their positions, so a pin
    moved in the LEF alone would pass it.
-#. View check figures. The view check ran on both revisions' views in r09.
-   The bad-view cases and the comparison of the un-derated model are from
-   the preliminary layout and were not repeated there.
+#. View check figures. The view check and its bad-view cases ran on both
+   revisions' views of release 1.3 in r34. The comparison of the
+   un-derated model is from the preliminary layout and was not repeated.
 #. Unsealed reset. A core reset or a loss of power without a completed seal
    loses more than the changes since the last record, as described under
    resets. This is a limit of the design.

@@ -373,3 +373,14 @@ the flow reaches the stage that measures them.
      - 67,083 at placement
      - 3140.4 x 2094.4
      - 45.4%
+   * - :doc:`r34_eco_signoff_13`
+     - 01b1be6
+     - the late change's sign-off of 1.3 on r33's build: SIGNOFF PASS (30 checks), 59 ECO cells, own checks passing but the goals and the epoch-hold case; views of both revisions pass; 1.3 declared
+     - +0.834
+     - 0
+     - +0.085
+     - the base's
+     - 0
+     - the base's
+     - 3140.4 x 2094.4
+     - 45.4%

@@ -34,7 +34,7 @@ with every own check passing but the insertion, congestion, met4 and wire
 goals (open, below), and stopped at the late change's frozen table, which
 still named 1.2.1's spares. 01b1be6 names the spares that the late change
 takes on this base, and the late change's sign-off, its own checks and the
-hand-off views of both revisions then ran on r33's build (r34): R34_RESULT.
+hand-off views of both revisions then ran on r33's build (r34): SIGNOFF PASS for the late change (30 checks), every own check passing but the insertion, met4 and wire goals and the epoch-hold case, whose net finder does not find its nets in the new netlist (open, below), and every view check passing with its spoiled cases failing.
 Between ddd3cd1 and 01b1be6 only documents, run records, signoff/pending
 and the late change's frozen table change, so the layouts are the same. The
 release bars (`make release`) were not run for 1.3. Release 1.2.1 stays
@@ -48,46 +48,46 @@ typical-only view, so those slacks, power and IR drop are estimates. The
 
 | Target | Limit | 1.3 base (r33) | 1.3 ECO (r34) | 1.2.1 base (r29) | 1.2.1 ECO (r29) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | ECO_VERDICT | PASS, 29 checks; release PASS (r30) | PASS, 30 checks; release PASS (r30) |
-| Power at the sustained workload | <= 108 mW | 92.45 mW (estimate) | ECO_POWER mW (estimate) | 91.39 mW (estimate) | 91.41 mW (estimate) |
-| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +0.800 ns | ECO_SETUP ns | +0.524 ns | +0.485 ns |
-| Hold at ff | slack >= 0 | +0.085 ns | ECO_HOLD ns | +0.095 ns | +0.095 ns |
-| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.368 / +0.445 ns, 2,603 gate cells | GATE_ECO | +1.296 / +0.558 ns, 2,606 gate cells | +1.295 / +0.558 ns |
-| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.456 ns most, 3.227 ns mean | ECO_INSERTION | 3.219 ns most, 2.999 ns mean | 3.220 ns most, 3.000 ns mean |
-| Port skew at the registers (sign-off clocks) | 0.5 ns (sign-off's clocks check) | 0.240 ns | ECO_PORTSKEW | 0.141 ns | 0.141 ns |
-| Clock pin slew at tt (sign-off clocks) | <= 150 ps | 133.7 ps | ECO_SLEW | not recorded | not recorded |
-| Static IR drop | <= 3% a rail | 0.05% (estimate) | ECO_IRPCT (estimate) | 0.05% (estimate) | 0.05% (estimate) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks; release PASS (r30) | PASS, 30 checks; release PASS (r30) |
+| Power at the sustained workload | <= 108 mW | 92.45 mW (estimate) | 92.47 mW (estimate) | 91.39 mW (estimate) | 91.41 mW (estimate) |
+| Core clock, setup, func and shift | 12.82 ns, slack >= 0 | +0.800 ns | +0.834 ns | +0.524 ns | +0.485 ns |
+| Hold at ff | slack >= 0 | +0.085 ns | +0.085 ns | +0.095 ns | +0.095 ns |
+| Clock gate enables, setup at ss and hold at ff, both modes | slack >= 0 | +1.368 / +0.445 ns, 2,603 gate cells | +1.363 / +0.445 ns | +1.296 / +0.558 ns, 2,606 gate cells | +1.295 / +0.558 ns |
+| Insertion delay at ss (own clock report) | <= 3.5 ns | 3.456 ns most, 3.227 ns mean | 3.457 ns most, 3.228 ns mean | 3.219 ns most, 2.999 ns mean | 3.220 ns most, 3.000 ns mean |
+| Port skew at the registers (sign-off clocks) | 0.5 ns (sign-off's clocks check) | 0.240 ns | 0.240 ns | 0.141 ns | 0.141 ns |
+| Clock pin slew at tt (sign-off clocks) | <= 150 ps | 133.7 ps | 133.8 ps | not recorded | not recorded |
+| Static IR drop | <= 3% a rail | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) | 0.05% (estimate) |
 | Signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 | met1 to met4 |
 | DRC and LVS | clean | clean | clean | clean | clean |
-| Hand-off views against the routed block (own check) | every model arc within 20 ps | VIEWS_BASE | VIEWS_ECO | all within 7.7 ps | all within 7.7 ps |
-| Engine state loop | one cycle | LOOP_BASE | LOOP_ECO | +1.171 ns | +1.160 ns |
-| Load-select control reserve | >= 1.0 ns | RESERVE_BASE | RESERVE_ECO | 1.623 ns | 1.300 ns |
-| Counter loop | 7 ns | COUNTER_BASE | COUNTER_ECO | slack +3.217 ns | +3.217 ns |
-| Verdict latency, uncontended | <= 59 cycles | 56 cycles | ECO_LATENCY | 56 cycles | 56 cycles |
-| Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.66 | ECO_RATE | 54.65 | 54.65 |
+| Hand-off views against the routed block (own check) | every model arc within 20 ps | all 115 items pass, every arc within 6.1 ps (r34) | all 115 items pass, within 6.1 ps (r34) | all within 7.7 ps | all within 7.7 ps |
+| Engine state loop | one cycle | slack +1.145 ns at ss, routed | +1.137 ns | +1.171 ns | +1.160 ns |
+| Load-select control reserve | >= 1.0 ns | 2.146 ns | 1.860 ns | 1.623 ns | 1.300 ns |
+| Counter loop | 7 ns | slack +4.082 ns | +4.082 ns | slack +3.217 ns | +3.217 ns |
+| Verdict latency, uncontended | <= 59 cycles | 56 cycles | 56 cycles | 56 cycles | 56 cycles |
+| Sustained rate on counter hits | <= 56 cycles a line (one engine) | 54.66 | 54.66 | 54.65 | 54.65 |
 | Die area | 6,691,000 to 6,693,000 um2 (frozen outline) | 3160.88 x 2117.12 um, 6,691,962 um2 | the same (frozen) | 3130.06 x 2098.08 um, 6,567,116 um2 | the same |
 | Cells after placement repair (`make unit-sizes`) | | 67,083 (56,489 at synthesis) | the base's and the ECO's own | not recorded | not recorded |
-| Cell area | | 960,510 um2 | ECO_AREA um2 | 958,210 um2 | 958,770 um2 |
-| Wire length | | 7.674 m | ECO_WIRE m | 7.242 m | 7.252 m |
+| Cell area | | 960,510 um2 | 960,840 um2 | 958,210 um2 | 958,770 um2 |
+| Wire length | | 7.674 m | 7.683 m | 7.242 m | 7.252 m |
 | Congestion at global route | no overflow | 23,758 gcell edges over the adjusted capacity by 32,377 tracks, all with free tracks; DRC clean | the base's | 14,737 gcell edges over the adjusted capacity by 17,831 tracks | the base's |
-| ECO cells added and moved | <= 300 | | ECO_COUNT | | 74, 72 by the sign-off's count |
-| Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | ECO_MUTANTS | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 97.5% and 95.8% | ECO_COVERAGE | 97.8% and 96.1% | 97.8% and 96.1% |
-| Port trace against the unrestructured RTL with the same mends | cycle for cycle | equal, 5,903 handshakes (CI) | ECO_TRACE | equal, 5,897 handshakes | equal, 5,897 handshakes |
-| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 29.0 GiB, 63 min | MEM_ECO | 29.0 GiB | 31.0 GiB |
+| ECO cells added and moved | <= 300 | | 59 (54 added, 2 spares taken over, 3 moved; 12 resized), 55 by the sign-off's count | | 74, 72 by the sign-off's count |
+| Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 97.5% and 95.8% | 97.5% and 95.8% | 97.8% and 96.1% | 97.8% and 96.1% |
+| Port trace against the unrestructured RTL with the same mends | cycle for cycle | equal, 5,903 handshakes (CI) | equal, 5,903 handshakes, against the same change on the unrestructured RTL with the mends and against the base (`make eco-trace-compare` on 01b1be6) | equal, 5,897 handshakes | equal, 5,897 handshakes |
+| Peak memory of one sign-off run, four jobs | within the 47 GB of the machine | 29.0 GiB, 63 min | 28.8 GiB, 67 min | 29.0 GiB | 31.0 GiB |
 
 The layout rules and goals, measured by the project's own checks on the
 final layouts (`make port-registers`, `make unit-regions`, `make goals`):
 
 | Rule or goal | Bound | 1.3 base (r33) | 1.3 ECO (r34) | 1.2.1 base (r29) |
 |---|---|---|---|---|
-| Port registers within reach of their pins | 100 um | all, at most 77 um | ECO_PORTREG | all, at most 74 um |
-| Unit cell area inside its region | 90% each | 94.4% (sealer) to 99.9% | ECO_REGIONS | 94.7% (sealer) to 99.9% |
-| Insertion at ss (own clock report) | goal 3.35 ns | 3.456 ns, open | ECO_GOALINS | 3.219 ns |
-| Skew at ss (own clock report) | goal 0.631 ns | 0.480 ns | ECO_GOALSKEW | 0.465 ns |
+| Port registers within reach of their pins | 100 um | all, at most 77 um | all, at most 77 um | all, at most 74 um |
+| Unit cell area inside its region | 90% each | 94.4% (sealer) to 99.9% | 94.4% (sealer) to 99.9% | 94.7% (sealer) to 99.9% |
+| Insertion at ss (own clock report) | goal 3.35 ns | 3.456 ns, open | 3.457 ns, open | 3.219 ns |
+| Skew at ss (own clock report) | goal 0.631 ns | 0.480 ns | 0.480 ns | 0.465 ns |
 | Gcell edges over the adjusted capacity | goal under 11,053 | 23,758, open | the base's | 14,737, open |
-| Busiest 100 um bin, met4 | goal under 85% | 112.8% at (1410, 811), open | ECO_MET4 | 105.2%, open |
-| Wire length | goal under 5.805 m | 7.674 m, open | ECO_GOALWIRE | 7.242 m, open |
+| Busiest 100 um bin, met4 | goal under 85% | 112.8% at (1410, 811), open | 112.8% at (1410, 811), open | 105.2%, open |
+| Wire length | goal under 5.805 m | 7.674 m, open | 7.683 m, open | 7.242 m, open |
 
 The congestion, met4 and wire goals were missed after three attempts in 1.2
 (runs/r23), because the regions lengthen the wires between units, and they
@@ -166,7 +166,7 @@ Closed:
   frozen check: the frozen table still named 1.2.1's spares, and the ECO had
   taken two others. With the table naming the spares it takes (01b1be6), the
   late change's sign-off, its own checks and both revisions' hand-off views
-  ran on r33's build (r34): ECO_R34.
+  ran on r33's build (r34): SIGNOFF PASS (30 checks), 59 cells added, taken over and moved against 300, every own check passing but the goals and the epoch-hold case (open), and the views of both revisions passing 115 of 115 items each, every model arc within 6.1 ps, with their six spoiled cases failing.
 
 Open:
 
@@ -186,10 +186,14 @@ Open:
   them (the read entries' sent flags, the re-sign's wait for its tag write,
   the hold at three engines); `slow_commit_log` does not reproduce the stop
   of the fault's third input on any RTL.
+- `make eco-epoch-hold` and its `-fails` case did not run in r34: the net
+  finder (tests/eco_epoch/epoch_nets.py) finds neither the engine's hold nor
+  its job nets in the new routed ECO netlist (signoff/pending).
 - The base's hold rises with the record tag in dispatch's small-job slot, so
   one node job that was in the slot at the commit's start runs inside the
   commit, and the engine's node hold and the late change's `nb_epoch_q` no
-  longer act in operation (`make eco-epoch-hold` still forces them).
+  longer act in operation (`make eco-epoch-hold` would force them; it did
+  not run, above).
 - Spare flops on leaves of spares only (P5): in the 1.3 base 24 of the 43
   leaves with spare flops clock spares and nothing else (`make
   spare-leaves` on r33's build, runs/spare_leaves_r33.txt). The late change's two flops take
