@@ -122,7 +122,7 @@ The base of 1.3 with each unit's cells in its own colour over its region
 ## Status
 
 Main carries release 1.3, declared at 01b1be6 (r33 and r34); the commits
-after it change documents and run records only.
+after it change documents, run records and the rows of signoff/pending only.
 
 ### Release 1.3
 
