@@ -83,9 +83,9 @@ are the message model ``model/walker_cache.m`` and the pipeline model
        be sealed, and the record tag can need a parked engine.
      - serious
      - Flash time-out and error path with retry, at most one pending
-       snapshot, writes that would dirty a clean block wait while both banks
-       are busy, commit only after every flush write is OKAY, record tag
-       before the commit, hold only jobs not started.
+       snapshot, every write waits at issue while both banks are busy,
+       commit only after every flush write is OKAY, record tag before the
+       commit, hold only jobs not started.
      - test=seal, with flash error, flash silence, back-to-back snapshot
        requests and a full bank
    * - R9

@@ -675,8 +675,9 @@ again normally.
 
 The design keeps a parent increment from ever needing the wrap at all ones.
 If one did, it would be held, every later write would be refused and no
-fill, eviction or flush would run until ``rst_n``. This cannot be driven from
-the ports.
+fill, eviction or flush would run until ``rst_n``. It can be reached from
+the ports only when about 505 or more flush writes through one block on its
+last majors fail in one session (see the specification's margin).
 
 Generation is the monotonic value at the last format. It enters every tag, so
 the lines and nodes of an earlier tree never verify.
@@ -1208,11 +1209,11 @@ Where the table says the order is free, the testbench must accept either.
        A re-sign follows every access to its lines accepted before the
        overflow.
    * - an access during a snapshot
-     - It is served. Its latency can grow, because writes that would dirty a
-       clean block wait while both log banks are busy, an access whose node
-       fill must write back a dirty block then waits until the closed bank's
-       flush ends, and node fills can wait while the record is being
-       committed. The record holds the writes that
+     - It is served. Its latency can grow, because while both log banks are
+       busy, every write can wait at issue, and an access whose node fill
+       must write back a dirty block waits, until the active bank has room
+       again after the commit, and node fills can wait while the record is
+       being committed. The record holds the writes that
        had their OKAY before the snapshot was requested, with the exception
        given in Lifecycle and commands, and may hold later ones.
    * - a snapshot requested during a snapshot

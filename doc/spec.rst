@@ -150,8 +150,9 @@ used up:
   write is refused there. A parent increment is held, every later line write
   is refused and the walker stops until reset, because a child signed under a
   parent counter already used would let its older copy verify. The rule
-  above keeps this case from being reached, so it cannot be driven from the
-  ports.
+  above keeps this case from being reached unless about 505 or more flush
+  writes through one block on its last majors fail in one session (see the
+  margin below).
 
 The leaf check sits at the increment stage, on the forwarded counter, and
 turns the write into a refused one as it leaves the pipeline. The block
@@ -401,10 +402,13 @@ before any commit covers it. A bank whose flush completed is freed even if its c
 because its blocks are clean and the next commit covers them.
 
 The walker passes log records to the sealer through a FIFO of four. While both
-banks are busy, a write that would dirty a clean block waits. An eviction that
-must log its parent while the FIFO holds two records and the active bank is
-full gives the walker up to the flush, and its miss starts again from the
-climb. In that state an idle walker takes an offered flush record before a
+banks are busy, the FIFO fills and holds two records until the banks swap
+after the commit, so every write waits at issue, a write to a block that is
+already dirty included. An eviction that must log its parent while the FIFO
+holds two records and the active bank is full gives the walker up to the
+flush while a flush record is offered, its miss starting again from the
+climb, and otherwise waits in the write-back until the banks swap. In that
+state an idle walker takes an offered flush record before a
 pending miss. Eviction
 write-backs are logged, because they dirty the parent, and flush write-backs
 are not.

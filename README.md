@@ -147,6 +147,11 @@ Closed:
   `IRQ_ENABLE`'s unused bits, the value a restore learns, a withdrawn flash
   word, the last AW after a brownout warning in `clk` edges, and write
   response words during a read-back.
+- The interface note, the specification and the design review state that
+  every write can wait at issue while both log banks are busy, and that the
+  held parent increment is reached from the ports only through about 505 or
+  more failed flush writes through one block on its last majors in a
+  session.
 - The outline is frozen in the flow as numbers (die 3,160.88 x 2,117.12 um,
   6,691,962 um2, core rows from (10.12, 10.88) to (3,150.54, 2,105.28) um),
   and the floorplan check fails on any other die or core (`make
@@ -176,11 +181,10 @@ Open:
 - Congestion (23,758 edges), met4 (112.8%) and wire (7.674 m) miss their
   goals. The wider clock rule on the tree's upper levels took about 7,000
   edges for 0.04 to 0.09 ns of insertion (runs/r31).
-- From the mends (runs/r32): the RTL stops every write at issue while the
-  walker's log FIFO holds two records, not only writes that would dirty a
-  clean block, against the Collisions row of the interface note (latency,
-  not a stop); about 505 consecutive failed flush writes through a block on
-  its last majors would bring it to the wrap, which no check bounds; a
+- From the mends (runs/r32): about 505 or more failed flush writes through
+  a block on its last majors in one session bring it to the held parent
+  increment (stated in the interface note and the specification's margin);
+  the design does not bound failed flush writes, which the DRAM decides; a
   failed sibling re-sign write during a flush is not retried; parts of the
   tag and hold mends rest on reasoning, because no directed case reaches
   them (the read entries' sent flags, the re-sign's wait for its tag write,
