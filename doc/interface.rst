@@ -1212,7 +1212,7 @@ Where the table says the order is free, the testbench must accept either.
      - It is served. Its latency can grow, because while both log banks are
        busy, every write can wait at issue, and an access whose node fill
        must write back a dirty block waits, until the active bank has room
-       again after the commit, and node fills can wait while the record is
+       again after the commit. Node fills can also wait while the record is
        being committed. The record holds the writes that
        had their OKAY before the snapshot was requested, with the exception
        given in Lifecycle and commands, and may hold later ones.

@@ -147,11 +147,9 @@ Closed:
   `IRQ_ENABLE`'s unused bits, the value a restore learns, a withdrawn flash
   word, the last AW after a brownout warning in `clk` edges, and write
   response words during a read-back.
-- The interface note, the specification and the design review state that
-  every write can wait at issue while both log banks are busy, and that the
-  held parent increment is reached from the ports only through about 505 or
-  more failed flush writes through one block on its last majors in a
-  session.
+- The interface note's Collisions row, the specification's Snapshot section
+  and design review R8 agree with the RTL on which writes wait while both
+  log banks are busy.
 - The outline is frozen in the flow as numbers (die 3,160.88 x 2,117.12 um,
   6,691,962 um2, core rows from (10.12, 10.88) to (3,150.54, 2,105.28) um),
   and the floorplan check fails on any other die or core (`make
